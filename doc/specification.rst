@@ -62,6 +62,11 @@ nearest 33,000. The first synthesis gave 44,653 logic cells at 19 taps and 43,39
 ``BOOT_TAPS`` is 15 and the planned size is corrected to about 43,400 logic cells. The function was not cut
 to reach a size.
 
+Size rule. The specification's cell ceiling is 66,000, twice the requirements' planned size of about 33,000,
+because synthesis settings alone move the count by up to half. Sign-off allows the synthesized netlist 1.5
+times the ceiling, buffers and tie cells aside. The corrected planned size of about 43,400 lies well inside
+both.
+
 .. list-table:: Unit sizes (logic cells, each unit synthesized alone at the slow corner)
    :header-rows: 1
 
@@ -567,9 +572,18 @@ Known limits
   cases the side lobes reach 60 against peaks of 59 to 63, so weaker signals may not acquire there.
 * Synthesis builds the test-mode bypass of ``reset_sync`` from gates ahead of the asynchronous clears and warns
   of a possible glitch. ``test_mode`` is static in each mode, so the bypass does not switch while the flops run.
-* Sign-off's RTL check finds 402 RTL register bits with no partner of the same name in the netlist, among them
-  bits of the divider's pipelined divisor array. The cause is not yet explained. The check proves the netlist
-  equal to the RTL with them unpaired.
+* Sign-off's RTL check pairs registers by name, and some RTL register bits find no flop of that name in the
+  netlist. Most of them are present under another name. Synthesis names a bit of an unpacked array by its
+  element (``divisor_d[1][5]``), while the check's reader numbers the whole array as one vector with element 0
+  at the top, so 341 bits of ``ant_d``, the first three stages of ``divisor_d`` and ``remainder_d`` and the
+  vectoring stages' ``x_q``, ``y_q`` and ``z_q`` have no partner of the same name. The bits with no flop at all
+  are never read in the RTL, and synthesis removes them: the last divider stage's ``divisor_d`` and
+  ``remainder_d`` (49 bits), the low 17 bits of ``gap_q``, 24 bits of ``live_data`` with the 28 ingress read
+  bits behind them, and the eight bootstrap code bits above tap 14 in ``cfg`` and ``cfg_active``. No register
+  is constant from reset or equal to another. Synthesis's array naming by bits pairs more of them by name but
+  renames others after the wires that copy them and costs 267 cells, so it is not used. The check proves the
+  netlist equal to the RTL with these bits unpaired, and every register that the stepping B patch reads keeps
+  its RTL name.
 * Four of sign-off's mutants survive the bench (27 of 30 and 19 of 20 are caught). Sign-off's proof leaves each
   undecided, and three of them change no output under any input:
 
