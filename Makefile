@@ -1,6 +1,6 @@
 # TARGETS
 # make ci is the landing check; make signoff rebuilds to GDS and runs the whole sign-off.
-.PHONY: all ci cases check-cases selftest bench mutants sim unit picture xcheck xcheck-fault xcheck-final
+.PHONY: all ci cases check-cases selftest bench bench-b mutants sim unit picture xcheck xcheck-fault xcheck-final xcheck-final-b
 
 all: bench place
 
@@ -16,11 +16,16 @@ cases:
 selftest:
 	python3 -m model.selftest
 
-# The committed cases must be what the generator writes now
+# The committed cases must be what the generator writes now, with the expectations of both steppings
 check-cases:
 	rm -rf build/cases
 	python3 model/gen_cases.py --quiet --out build/cases
 	diff -r -q tests/cases build/cases
+	for case in tests/cases/*/; do \
+	  for file in expect.hex expect_b.hex; do \
+	    test -s $$case$$file || { echo "$$case has no $$file"; exit 1; }; \
+	  done; \
+	done
 
 # BENCH
 bench:
@@ -28,6 +33,10 @@ bench:
 
 mutants:
 	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/mutants -j $(JOBS)
+
+# Stepping B's bench on the patched copy
+bench-b: stepping-b-sources
+	signoff run signoff/tsr_b.toml --only lock,design,bench --out build/signoff/bench_b -j $(JOBS)
 
 # The bench's runs in the second simulator
 sim:
@@ -48,10 +57,14 @@ xcheck-fault:
 xcheck-final: $(FINAL_DEF)
 	tools/xcheck.sh --out build/xcheck_final $(FLOW_RESULTS)/6_final.v
 
-signoff: xcheck-final
+xcheck-final-b: $(B_FINAL_DEF)
+	tools/xcheck.sh --out build/stepping_b/xcheck_final $(B_RESULTS)/6_final.v
+
+signoff-a: xcheck-final
+signoff-b: xcheck-final-b bench-b
 
 # LANDING CHECK
-ci: selftest check-cases mutants sim unit xcheck xcheck-fault place check-floorplan check-floorplan-fault equiv equiv-fault
+ci: selftest check-cases mutants bench-b sim unit xcheck xcheck-fault place check-floorplan check-floorplan-fault equiv equiv-fault
 	$(MAKE) early EARLY_DEF=$(GLOBAL_PLACED_DEF)
 
 # LAYOUT PICTURE

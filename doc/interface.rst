@@ -338,7 +338,8 @@ sample index of the symbol's start (subchirp 0), with 10 fractional bits, modulo
      - end cause: 0 complete, 1 acquisition time-out, 2 abort command, 3 overrun, 4 front-end reset
    * - 0
      - ``[23]``
-     - spare, driven low; reserved for stepping B's sticky saturation flag
+     - stepping A: zero. Stepping B: sticky saturation flag, set when any symbol taken since the previous
+       trailer had a valid entry with its saturation bit set
    * - 0
      - ``[22:16]``
      - zero

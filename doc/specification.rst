@@ -709,15 +709,62 @@ Stepping B
 ----------
 
 Stepping B adds two changes metal-only on stepping A's routed database, so stepping A carries what they need.
+The changes are written as a patch to the frozen RTL (``eco/``), which the build applies to a copy. Everything
+not named here behaves as in stepping A.
 
-* The clamp (up to 30 gates) limits ``loop_corr`` to a quarter sample (plus or minus 256) ahead of the delay
-  integrator. Stepping A places an ECO cluster within about 20 um of ``loop_corr``'s outputs, with the clamp's
-  cells and a drive-2 cell for its select. Stepping A keeps at least 3 ns of setup slack from ``loop_corr`` to
-  the delay integrator at the slow corner, confirmed by a trial ECO before stepping A signs off.
-* The sticky saturation flag (under 10 gates and one spare flop, from an ECO cluster at the record builder) is
-  set from the entry flags as the record builder takes them, dropped symbols included, is written into the
-  trailer's spare bit 23, and is cleared with the trailer write.
+Correction clamp
+~~~~~~~~~~~~~~~~
 
-The ECO script rewires spares and existing cells only and reroutes with every repair step off. Antennas are
-fixed by a layer change, never by a diode. Stepping B is proved equivalent to stepping A's RTL plus the patch,
-signed off with the same limits, and its GDS is unchanged below Metal1.
+The delay integrator adds the clamped correction ``c = min(256, max(-256, loop_corr))``, a quarter sample at
+most either way, so ``u = eps + c``. The same ``u`` gives the integer step, the new ``eps`` and the estimate
+``u_k`` of the averaging, so a clamped subchirp moves both the template and the symbol's timestamp by at most
+a quarter sample. ``loop_corr`` itself, its saturation to 12 bits and its flag are unchanged, and the clamp
+sets no flag. Corrections within plus or minus 256 give the records of stepping A.
+
+Sticky saturation flag
+~~~~~~~~~~~~~~~~~~~~~~
+
+A flag register in the record builder is set in every cycle in which the builder holds a closed symbol's four
+entries for its decision and at least one of them is valid with its saturation bit set. That is the symbol
+record's saturation mask, so a symbol sets the flag whether its record is then written or dropped for lack of
+queue space. The flag is cleared in the cycle in which the trailer's first word is written, and by
+``rst_core_n``. Trailer bit 23 carries the flag as it stands in that cycle. A trailer therefore reports
+whether any symbol taken since the previous trailer had a saturated entry, which within one frame is every
+symbol of that frame.
+
+ECO
+~~~
+
+Stepping A carries the clusters that the change needs. The clamp cluster (12 mux2, 5 nand2, 5 nor2, 3 a21oi,
+2 inv, 2 xor2 and a buf_2 for the select) stands within about 20 um of ``loop_corr``'s outputs, and the flag
+cluster (one scan flop and 9 gates) beside the record builder. Stepping A keeps at least 3 ns of setup slack
+from ``loop_corr`` to the delay integrator at the slow corner, so that the clamp fits in the cycle.
+
+The ECO is a scripted stage (``flow/eco_stepping_b.tcl``) on a copy of stepping A's final database. It only
+reconnects pins, so no cell is added, removed, moved or resized, and fill, taps and the clock tree stay. The
+script holds the mapping as a table of spare instance, function and pins.
+
+* Clamp, 26 of the cluster's 30 gates. ``over`` is ``!(b10 & b9 & b8)`` for a negative value and
+  ``b10 | b9 | b8 & (b7 | ... | b0)`` for a positive one, chosen by the sign in one mux2. The buf_2 drives
+  ``over`` to the 11 output mux2, which give bits 10 and 9 the sign, bit 8 a one and bits 7 to 0 a zero. Bit 11
+  passes unchanged.
+* The adder's inputs move from each ``loop_corr`` bit to the clamp output. Where a scan data input hangs
+  behind a repair buffer or inverter pair of the bit, that buffer stays on the register and only the adder
+  inputs behind it move, so every scan chain keeps its order and length.
+* Flag, 7 gates and the flop. Synthesis left the builder's decisions on nets of their own: a closed symbol
+  with an entry in its decision cycle, the trailer write, and the trailer's first and second words selected.
+  The entries' saturation mask is bits 35 to 32 of the write data in the decision cycle. The flop's next
+  state is ``!write & (flag | decide & any_saturated)``.
+* Bit 23 of the write data is one and-or gate in stepping A, tracked cycles bit 23 while the second trailer
+  word is selected. Its and-term is widened to both trailer words, and a mux2 gives it the flag in place of
+  the count during the first word, where stepping A gives zero.
+
+The routing step (``flow/eco_route.tcl``) runs on a scratch copy read from DEF. Every routed net that the edit
+left alone becomes a special net with fixed shapes, so the router keeps clear of it and moves no neighbour or
+clock wire. A spare output had no net in stepping A, so a Metal2 wire of another net may cover it and leave
+no way in. Such a net is routed again too. The router runs without timing and with antenna cures by metal
+bridges alone, so it adds no cell. The new wiring of the routed nets is then spliced into the edited DEF, whose
+other nets keep stepping A's wires exactly.
+
+Stepping B is proved equivalent to stepping A's RTL plus the patch, signed off with the same limits and a
+[frozen] table, and its GDS is unchanged below Metal1.

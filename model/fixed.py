@@ -7,6 +7,7 @@ FRACTION_BITS = 10
 CORDIC_STEPS = 15
 CORDIC_GAIN_START = 1180
 VECTOR_FRACTION = 3                  # guard bits below the vectoring input
+CORRECTION_CLAMP = 256               # stepping B, a quarter sample either way
 
 ATAN_TABLE = [math.floor(math.atan(2.0 ** -i) / (2 * math.pi) * 65536 + 0.5) for i in range(CORDIC_STEPS)]
 
@@ -230,10 +231,15 @@ def loop_error(early, late):
     return (quotient if diff >= 0 else -quotient), flag
 
 
-def loop_update(early, late, eps, b, gain):
+def clamp_correction(corr):
+    return max(-CORRECTION_CLAMP, min(CORRECTION_CLAMP, corr))
+
+
+# Stepping B integrates the clamped correction, while loop_corr and its flag stay as in stepping A
+def loop_update(early, late, eps, b, gain, clamp=False):
     e, flag = loop_error(early, late)
     corr, corr_flag = sat(b - ((e * gain) >> 6), 12)
-    u = eps + corr
+    u = eps + (clamp_correction(corr) if clamp else corr)
     step = (u + 512) >> 10
     return corr, step, u - 1024 * step, flag or corr_flag
 

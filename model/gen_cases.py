@@ -32,6 +32,8 @@ EVENT_FE_PERIOD = 0x07
 EVENT_WAIT_TRAILER = 0x08
 EVENT_END = 0xFF
 
+EXPECT_FILES = {"A": "expect.hex", "B": "expect_b.hex"}
+
 FLAG_FIGURE = 1
 FLAG_BACKPRESSURE = 2
 FLAG_RESET = 4
@@ -39,6 +41,10 @@ FLAG_FREE_LOOP = 8
 
 MARGIN_NS = 2000.0
 TRACKING_LIMIT = 0.1
+
+# Symbols that tracking may take to settle after a lock. Stepping B's clamp moves a subchirp by a quarter
+# sample at most, so a lock that starts a sample off settles about one symbol later than in stepping A.
+SETTLE_SYMBOLS = {"A": 3, "B": 4}
 
 
 def boot_taps():
@@ -149,6 +155,7 @@ class Scenario:
         self.frames = []
         self.drop_times = []
         self.converge = True
+        self.verify = None
         if fe_period_ps != 31250:
             self.events.append((EVENT_FE_PERIOD, 0, fe_period_ps))
 
@@ -201,7 +208,7 @@ class Scenario:
         first = fe.count_at(self.now)
         frame = tsr_model.Frame(seq, nsym, mask, self.slave.config.copy(), first, self.now)
         self.frames.append({"frame": frame, "fe": fe, "stream": self.current, "end": None, "result": None,
-                            "trailer": True})
+                            "results": {}, "trailer": True})
         around = slice(max(first - 16, 0), first + 16)
         if fe.i[:, around].any() or fe.q[:, around].any():
             raise SystemExit(f"{self.name}: frame {seq} starts outside silence")
@@ -255,7 +262,7 @@ class Scenario:
         self.now = max(self.now, ends[count - 1] + 200.0)
 
     def finish(self):
-        expected = []
+        expected = {stepping: [] for stepping in tsr_model.STEPPINGS}
         trailers = 0
         drop_times = sorted(self.drop_times)
         for entry in self.frames:
@@ -268,22 +275,31 @@ class Scenario:
             for t in drops + drop_times:
                 if abs(t - result.end_time) < MARGIN_NS:
                     raise SystemExit(f"{self.name}: command drop within {MARGIN_NS} ns of a trailer")
-            result = tsr_model.run_frame(entry["fe"], frame, self.taps, drops=min(len(drops), 255))
-            entry["result"] = result
-            for warning in result.warnings:
-                raise SystemExit(f"{self.name}: frame {frame.seq}: {warning}")
-            self.check_tracking(entry)
-            for record in result.records:
-                expected.extend(record)
-            expected.extend(result.trailer)
+
+            # The events are timed from stepping A's frames, so stepping B's must end alike
+            for stepping in tsr_model.STEPPINGS:
+                result = tsr_model.run_frame(entry["fe"], frame, self.taps, drops=min(len(drops), 255),
+                                             stepping=stepping)
+                entry["results"][stepping] = result
+                for warning in result.warnings:
+                    raise SystemExit(f"{self.name}: frame {frame.seq}, stepping {stepping}: {warning}")
+                self.check_tracking(entry, result, SETTLE_SYMBOLS[stepping])
+                for record in result.records:
+                    expected[stepping].extend(record)
+                expected[stepping].extend(result.trailer)
+            entry["result"] = entry["results"]["A"]
+            stepping_b = entry["results"]["B"]
+            if (stepping_b.end_time, stepping_b.cause) != (entry["result"].end_time, entry["result"].cause):
+                raise SystemExit(f"{self.name}: frame {frame.seq} ends otherwise in stepping B")
             trailers += 1
         position = 1 if self.events[0][0] == EVENT_FE_PERIOD else 0
         self.events[position:position] = [(EVENT_EXPECT_TRAILERS, 0, trailers), (EVENT_REC_READY, 0, 0xFFFFFFFF)]
         self.events.append((EVENT_END, 0, 0))
         self.expected = expected
+        if self.verify:
+            self.verify(self)
 
-    def check_tracking(self, entry):
-        result = entry["result"]
+    def check_tracking(self, entry, result, settle):
         bursts = entry["stream"].bursts
         peak = (entry["frame"].config.boot_sub + 1) * 38 - 1
         for a, lock in result.locks.items():
@@ -293,7 +309,7 @@ class Scenario:
         if not self.converge:
             return
         for a, errors in convergence(result, bursts).items():
-            worst = np.max(np.abs(errors[3:])) if len(errors) > 3 else 0.0
+            worst = np.max(np.abs(errors[settle:])) if len(errors) > settle else 0.0
             if worst > TRACKING_LIMIT:
                 raise SystemExit(f"{self.name}: antenna {a} misses the true timestamps by {worst:.3f} sample")
 
@@ -310,10 +326,11 @@ class Scenario:
             out.write(HEADER + "\n")
             for opcode, arg0, arg1 in self.events:
                 out.write(f"{opcode:02x}{arg0 & 0xFFFFFF:06x}{arg1 & 0xFFFFFFFF:08x}\n")
-        with open(os.path.join(folder, "expect.hex"), "w") as out:
-            out.write(HEADER + "\n")
-            for data, last in self.expected:
-                out.write(f"{int(last):01x}{data:016x}\n")
+        for stepping, name in EXPECT_FILES.items():
+            with open(os.path.join(folder, name), "w") as out:
+                out.write(HEADER + "\n")
+                for data, last in self.expected[stepping]:
+                    out.write(f"{int(last):01x}{data:016x}\n")
         with open(os.path.join(folder, "case.hex"), "w") as out:
             out.write(HEADER + "\n" + f"{self.flags:016x}\n")
 
@@ -617,6 +634,156 @@ def case_stagger(taps):
     return scenario
 
 
+# STEPPING B CASES
+
+class DelayStepBurst(css_signal.Burst):
+    def __init__(self, *args, step_symbol, steps, **kwargs):
+        super().__init__(*args, **kwargs)
+        self.step_start = self.symbol_starts[step_symbol]
+        self.steps = np.asarray(steps, dtype=float)
+
+    def delay(self, antenna, position):
+        step = self.steps[antenna] if position >= self.step_start else 0.0
+        return super().delay(antenna, position) + step
+
+
+def record_entries(record):
+    return [record[1][0] & 0xFFFFFFFF, record[1][0] >> 32, record[2][0] & 0xFFFFFFFF, record[2][0] >> 32]
+
+
+def record_number(record):
+    return (record[0][0] >> 40) & 0xFF
+
+
+def logged_corrections(result, nsym):
+    widest = {}
+    for a, track in result.tracks.items():
+        logged = [s for s in track.subchirps
+                  if fixed.symbol_number(s["start"] - fixed.SUBCHIRP_LEN * s["k"], result.ref) < nsym]
+        widest[a] = max((abs(s["corr"]) for s in logged), default=0)
+    return widest
+
+
+def case_clamp_step(taps):
+    scenario = Scenario("clamp_step", taps)
+    first = 96
+    nsym = 8
+    stream = scenario.stream(first + burst_length(nsym + 3, "I") + 700, seed=91)
+    stream.add(DelayStepBurst("I", nsym + 3, first, seed=92, step_symbol=5, steps=(1.5, -1.8, 0.4, -1.2)))
+    stream.build()
+    scenario.converge = False
+    scenario.verify = verify_clamp_step
+    start(scenario, "I")
+    scenario.wait_sample(first - 40)
+    scenario.frame(0x5C, nsym)
+    return scenario
+
+
+# The delay step must drive loop_corr past the clamp on some antennas and not on others. Records ahead of
+# the step and every record of an antenna that stays within the clamp are those of stepping A.
+def verify_clamp_step(scenario):
+    entry = scenario.frames[0]
+    nsym = entry["frame"].nsym
+    result_a, result_b = entry["results"]["A"], entry["results"]["B"]
+    burst = entry["stream"].bursts[0]
+    step_number = fixed.symbol_number(burst.step_start, result_a.ref)
+    if result_a.records == result_b.records:
+        raise SystemExit("clamp_step: stepping B's records equal stepping A's")
+    if len(result_a.records) != nsym or len(result_b.records) != nsym:
+        raise SystemExit("clamp_step: a symbol record is missing")
+
+    widest = logged_corrections(result_a, nsym)
+    clamped = [a for a, w in widest.items() if w > fixed.CORRECTION_CLAMP]
+    within = [a for a, w in widest.items() if w <= fixed.CORRECTION_CLAMP]
+    if not clamped or not within:
+        raise SystemExit(f"clamp_step: widest loop_corr by antenna {widest}, wanted some past the clamp, some not")
+    for record_a, record_b in zip(result_a.records, result_b.records):
+        entries_a, entries_b = record_entries(record_a), record_entries(record_b)
+        if record_number(record_a) < step_number and record_a != record_b:
+            raise SystemExit(f"clamp_step: symbol {record_number(record_a)} differs ahead of the delay step")
+        for a in within:
+            if entries_a[a] != entries_b[a]:
+                raise SystemExit(f"clamp_step: antenna {a} stays within the clamp but its entries differ")
+    if all(record_entries(ra)[a] == record_entries(rb)[a]
+           for a in clamped for ra, rb in zip(result_a.records, result_b.records)):
+        raise SystemExit("clamp_step: the clamped antennas' entries equal stepping A's")
+
+    for stepping, result in entry["results"].items():
+        for a, errors in convergence(result, [burst]).items():
+            if abs(errors[-1]) > TRACKING_LIMIT:
+                raise SystemExit(f"clamp_step: stepping {stepping} antenna {a} ends {errors[-1]:+.3f} sample off")
+
+
+def case_sticky_flag(taps):
+    scenario = Scenario("sticky_flag", taps, FLAG_RESET)
+    first = 96
+    lengths = (8, 7, 9, 7)
+    starts = [first]
+    for count in lengths[:-1]:
+        starts.append(starts[-1] + burst_length(count, "I") + 400)
+    stream = scenario.stream(starts[-1] + burst_length(lengths[-1], "I") + 700, seed=101)
+    bursts = [css_signal.Burst("I", count, begin, first_short=index % 2 == 0, seed=102 + index)
+              for index, (begin, count) in enumerate(zip(starts, lengths))]
+
+    # A strong symbol saturates the integrate-and-dump sums. No overload flag is set, so the entries' flags
+    # come from the accumulators alone.
+    bursts[0].fade(2, 3, 2.2)
+    bursts[2].fade(1, 3, 2.2)
+    for burst in bursts:
+        stream.add(burst)
+    stream.build(clip_flags=(False, False, False, False))
+    scenario.converge = False
+    scenario.verify = verify_sticky_flag
+
+    # Saturated symbol 1 then clean symbols, a clean frame, saturated symbol 1 of a frame that a core reset
+    # ends half a symbol after that symbol closes, and a clean frame again. Two thirds of the usual loop gain
+    # keep the corrections of a lock one sample off within the clamp.
+    gain = 128
+    start(scenario, "I", gain=gain)
+    scenario.wait_sample(starts[0] - 40)
+    scenario.frame(0x31, 4)
+    scenario.wait_trailer(1)
+    scenario.wait_sample(starts[1] - 40)
+    scenario.frame(0x32, 3)
+    scenario.wait_trailer(2)
+    scenario.wait_sample(starts[2] - 40)
+    scenario.frame(0x33, 5)
+    scenario.wait_sample(bursts[2].symbol_starts[2] + 192 * 4 + 96)
+    scenario.core_reset(9)
+    scenario.null()
+    scenario.config(sequence_config("I", taps, gain=gain))
+    scenario.wait_sample(starts[3] - 40)
+    scenario.frame(0x34, 3)
+    return scenario
+
+
+def verify_sticky_flag(scenario):
+    if any(stream.overload.any() for stream in scenario.streams):
+        raise SystemExit("sticky_flag: an overload flag is set")
+    flags = {}
+    for entry in scenario.frames:
+        seq = entry["frame"].seq
+        if not entry["trailer"]:
+            result = tsr_model.run_frame(entry["fe"], entry["frame"], scenario.taps, stepping="B")
+            taken = [r for r in result.records if result.closes[record_number(r)] < result.end_time - MARGIN_NS]
+            if not any((r[0][0] >> 32) & 0xF for r in taken):
+                raise SystemExit(f"sticky_flag: frame {seq:#04x} takes no saturated symbol before the core reset")
+            continue
+        if (entry["results"]["A"].trailer[0][0] >> 23) & 1:
+            raise SystemExit(f"sticky_flag: stepping A's trailer of frame {seq:#04x} has bit 23 set")
+        result = entry["results"]["B"]
+        flags[seq] = (result.trailer[0][0] >> 23) & 1
+        if flags[seq] and (result.records[-1][0][0] >> 32) & 0xF:
+            raise SystemExit(f"sticky_flag: frame {seq:#04x} saturates in its last symbol")
+    if flags != {0x31: 1, 0x32: 0, 0x34: 0}:
+        raise SystemExit(f"sticky_flag: trailer bit 23 by frame {flags}, wanted set, clear, clear")
+
+    # The corrections stay within the clamp, so the flag is the only difference from stepping A
+    changes = [a ^ b for (a, _), (b, _) in zip(scenario.expected["A"], scenario.expected["B"]) if a != b]
+    if changes != [1 << 23] or len(scenario.expected["A"]) != len(scenario.expected["B"]):
+        raise SystemExit("sticky_flag: stepping B's records differ from stepping A's beyond trailer bit 23")
+
+
 # Each BOOT_SUB value locks one acquisition run, and two of them start late by BOOT_ADV
 CASES = {
     "workload": case_workload,
@@ -631,6 +798,8 @@ CASES = {
     "overrun": case_overrun,
     "saturation": case_saturation,
     "stagger": case_stagger,
+    "clamp_step": case_clamp_step,
+    "sticky_flag": case_sticky_flag,
 }
 
 
@@ -650,6 +819,13 @@ def summary(scenario):
                 lines.append(f"    antenna {a}: {len(errors)} symbols, first error {errors[0]:+.3f}, "
                              f"from the fourth rms {np.sqrt(np.mean(settled ** 2)):.4f} "
                              f"max {np.max(np.abs(settled)):.3f} sample")
+        if "B" in entry["results"]:
+            result_b = entry["results"]["B"]
+            differ = [record_number(r) for r, rb in zip(result.records, result_b.records) if r != rb]
+            widest = logged_corrections(result, frame.nsym)
+            lines.append(f"    stepping B: symbols {differ or 'none'} differ, trailer "
+                         f"{'differs' if result.trailer != result_b.trailer else 'equal'}, bit 23 "
+                         f"{(result_b.trailer[0][0] >> 23) & 1}, widest loop_corr by antenna {widest}")
     return lines
 
 
@@ -658,12 +834,14 @@ def main():
         description="Write the test cases of the timestamp receiver into tests/cases.",
         formatter_class=argparse.RawDescriptionHelpFormatter,
         epilog="""Each case folder holds samples.hex (one 132-bit word per front-end cycle, bit 128 fe_valid),
-events.hex (64-bit stimulus events), expect.hex (65-bit record words, bit 64 tlast) and case.hex (bench
-flags). The records come from the bit-accurate model in model/tsr_model.py, which uses the arithmetic of
-model/fixed.py. The script stops with an error if an antenna locks on a side lobe, if tracking misses the
-true timestamps by more than a tenth of a sample after the third symbol, or if an event falls too close to
-a timing-dependent boundary. The summary gives, per frame and antenna, the timestamp error against the
-simulated delays. Self-test of the arithmetic: python3 -m model.selftest""")
+events.hex (64-bit stimulus events), expect.hex and expect_b.hex (65-bit record words of steppings A and B,
+bit 64 tlast) and case.hex (bench flags). The records come from the bit-accurate model in model/tsr_model.py,
+which uses the arithmetic of model/fixed.py. The script stops with an error if an antenna locks on a side
+lobe, if tracking misses the true timestamps by more than a tenth of a sample after the third symbol (the
+fourth in stepping B), if a stepping B frame ends otherwise than its stepping A frame, or if an event falls
+too close to a timing-dependent boundary. The summary gives, per frame and antenna, the timestamp error
+against the simulated delays, and per frame the symbols whose stepping B records differ. Self-test of the
+arithmetic: python3 -m model.selftest""")
     parser.add_argument("cases", nargs="*", help=f"cases to write (default all): {', '.join(CASES)}")
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"), help="output folder")
     parser.add_argument("--taps", type=int, default=None, help="bootstrap taps (default BOOT_TAPS of rtl/tsr_pkg.sv)")
@@ -678,7 +856,7 @@ simulated delays. Self-test of the arithmetic: python3 -m model.selftest""")
         scenario.finish()
         scenario.write(os.path.join(args.out, name))
         if not args.quiet:
-            print(f"{name}: {len(scenario.expected)} expected words, "
+            print(f"{name}: {len(scenario.expected['A'])} expected words, "
                   f"{sum(s.word_count for s in scenario.streams)} sample words")
             for line in summary(scenario):
                 print(line)

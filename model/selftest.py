@@ -68,6 +68,38 @@ for eps in range(-512, 512):
         check("loop update", -2 <= step <= 2 and -512 <= eps_new <= 511 and eps_new + 1024 * step == eps + corr)
 check("loop_corr saturation", fixed.loop_update((1 << 18, 0), (0, 0), 0, -4000, 255)[3])
 
+# STEPPING B CLAMP
+check("clamp bounds", [fixed.clamp_correction(c) for c in (-2048, -257, -256, 0, 256, 257, 2047)]
+      == [-256, -256, -256, 0, 256, 256, 256])
+for eps in range(-512, 512, 3):
+    for corr_target in range(-2048, 2048, 11):
+        plain = fixed.loop_update((0, 0), (0, 0), eps, corr_target, 64)
+        corr, step, eps_new, flag = fixed.loop_update((0, 0), (0, 0), eps, corr_target, 64, clamp=True)
+        moved = eps_new + 1024 * step - eps
+        check("clamp keeps loop_corr", (corr, flag) == (plain[0], plain[3]))
+        check("clamp moves a quarter sample", moved == max(-256, min(256, corr)) and -1 <= step <= 1,
+              f"eps={eps} corr={corr}")
+        if -256 <= corr <= 256:
+            check("clamp idle", (corr, step, eps_new, flag) == plain, f"eps={eps} corr={corr}")
+early, late = (1 << 18, 0), (0, 0)
+check("clamp keeps the flag", fixed.loop_update(early, late, 0, -4000, 255, clamp=True)[3])
+
+# STEPPING B TRAILER
+import numpy as np  # noqa: E402
+
+from model import tsr_model  # noqa: E402
+
+plain = tsr_model.trailer_words(0x5A, 12, 3, 0xB, 2, 7, 12345, 67890)
+sticky = tsr_model.trailer_words(0x5A, 12, 3, 0xB, 2, 7, 12345, 67890, sticky=True)
+check("trailer bit 23", sticky[0][0] == plain[0][0] | 1 << 23 and not (plain[0][0] >> 23) & 1)
+check("trailer beat 1", sticky[1] == plain[1])
+for stepping in ("C", "b"):
+    try:
+        tsr_model.run_frame(None, None, stepping=stepping)
+        check("stepping name", False, stepping)
+    except ValueError:
+        pass
+
 # VECTORING CORDIC AND CARRIER OFFSET
 worst_error = 0
 for _ in range(20000):
@@ -105,9 +137,6 @@ codes = [rng.randrange(4) for _ in range(19)]
 yi, yq = fixed.boot_correlate(line, codes)
 exact = sum(complex(*line[2 * m]) * (-1j) ** c for m, c in enumerate(codes))
 check("boot correlate", (yi, yq) == (exact.real, exact.imag))
-import numpy as np  # noqa: E402
-
-from model import tsr_model  # noqa: E402
 
 lanes_i = np.array([[rng.randrange(-2048, 2048) for _ in range(300)]])
 lanes_q = np.array([[rng.randrange(-2048, 2048) for _ in range(300)]])

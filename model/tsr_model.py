@@ -12,6 +12,7 @@ LOOP_LATENCY_NS = 12 * CORE_PERIOD_NS
 BOOT_LATENCY_NS = 12 * CORE_PERIOD_NS
 OVERRUN_DISTANCE = 240
 LIVE_LIMIT = 254
+STEPPINGS = ("A", "B")
 
 _ROTATED = None
 
@@ -260,7 +261,9 @@ class AntennaTrack:
     log_times: dict = field(default_factory=dict)
 
 
-def track(fe, antenna, cfg, lock, ref, nsym, start_time, end_time):
+def track(fe, antenna, cfg, lock, ref, nsym, start_time, end_time, stepping="A"):
+    if stepping not in STEPPINGS:
+        raise ValueError(f"unknown stepping {stepping}")
     out = AntennaTrack()
     freqs, rates, biases = cfg.freqs, cfg.rates, cfg.biases
     start = lock["start"]
@@ -302,8 +305,9 @@ def track(fe, antenna, cfg, lock, ref, nsym, start_time, end_time):
         late = (late_i, late_q)
 
         b = fixed.bias(c, biases[k])
-        corr, step, eps_new, loop_flag = fixed.loop_update(early, late, eps, b, cfg.loop_gain)
-        u = eps + corr
+        corr, step, eps_new, loop_flag = fixed.loop_update(early, late, eps, b, cfg.loop_gain,
+                                                           clamp=stepping == "B")
+        u = eps_new + 1024 * step
         integral, integral_flag = fixed.delay_integral(integral, step)
         psi = fixed.cordic_vector(*fixed.vector_input(early, late))
         if psi_previous is not None and k != 0:
@@ -366,7 +370,9 @@ class FrameResult:
     closes: dict
 
 
-def run_frame(fe, frame, taps=19, drops=0, margin_samples=16):
+def run_frame(fe, frame, taps=19, drops=0, margin_samples=16, stepping="A"):
+    if stepping not in STEPPINGS:
+        raise ValueError(f"unknown stepping {stepping}")
     cfg = frame.config
     warnings = []
     locks = {}
@@ -412,7 +418,7 @@ def run_frame(fe, frame, taps=19, drops=0, margin_samples=16):
     for antenna, lock in valid_locks.items():
         if lock["time"] >= end_time:
             continue
-        tracks[antenna] = track(fe, antenna, cfg, lock, ref, frame.nsym, lock["time"], end_time)
+        tracks[antenna] = track(fe, antenna, cfg, lock, ref, frame.nsym, lock["time"], end_time, stepping)
     overruns = [t.overrun_time for t in tracks.values() if t.overrun_time is not None]
     if overruns and min(overruns) < end_time:
         end_time = min(overruns)
@@ -429,6 +435,7 @@ def run_frame(fe, frame, taps=19, drops=0, margin_samples=16):
             warnings.append(f"symbol {n} closes within {margin_samples} samples of the frame end")
 
     records = []
+    saturated = False
     for n in range(frame.nsym):
         if closes[n] > end_time or (cause != 0 and closes[n] == end_time):
             break
@@ -437,11 +444,13 @@ def run_frame(fe, frame, taps=19, drops=0, margin_samples=16):
         if not mask:
             continue
         sat_mask = sum(1 << a for a in range(4) if (entries[a] >> 30) & 1)
+        saturated |= sat_mask != 0
         records.append(record_words(frame.seq, n, mask, sat_mask, entries))
     locked_mask = sum(1 << a for a, l in valid_locks.items() if l["time"] < end_time)
     consumed = sum(t.consumed for t in tracks.values())
     cycles = round((end_time - first_lock_time) / CORE_PERIOD_NS) if math.isfinite(end_time) else 0
-    trailer = trailer_words(frame.seq, len(records), 0, locked_mask, cause, drops, consumed, cycles)
+    trailer = trailer_words(frame.seq, len(records), 0, locked_mask, cause, drops, consumed, cycles,
+                            sticky=stepping == "B" and saturated)
     return FrameResult(records, trailer, cause, locked_mask, end_time, locks, ref, tracks, warnings, closes)
 
 
@@ -450,7 +459,7 @@ def record_words(seq, number, mask, sat_mask, entries):
     return [(beat0, False), (entries[1] << 32 | entries[0], False), (entries[3] << 32 | entries[2], True)]
 
 
-def trailer_words(seq, written, dropped, locked, cause, drops, consumed, cycles):
+def trailer_words(seq, written, dropped, locked, cause, drops, consumed, cycles, sticky=False):
     beat0 = (0x02 << 56 | (seq & 0xFF) << 48 | (written & 0xFF) << 40 | (dropped & 0xFF) << 32 | locked << 28
-             | (cause & 0xF) << 24 | (drops & 0xFF) << 8)
+             | (cause & 0xF) << 24 | int(sticky) << 23 | (drops & 0xFF) << 8)
     return [(beat0, False), ((consumed & 0xFFFFFFFF) << 32 | (cycles & 0xFFFFFFFF), True)]
