@@ -11,6 +11,22 @@ PLACED_DEF := $(FLOW_DIR)/placed.def
 GLOBAL_PLACED_DEF := $(FLOW_DIR)/results/ihp-sg13g2/tsr/base/3_3_place_gp.def
 EARLY_DEF ?= $(PLACED_DEF)
 
+# STEPPING B SOURCES
+# Stepping B's RTL and bench are the frozen ones with the patches of eco/ applied, in a copy.
+STEPPING_B_DIR := $(TSR_ROOT)/build/stepping_b
+STEPPING_B_SOURCES := $(STEPPING_B_DIR)/patched
+
+.PHONY: stepping-b-sources
+
+stepping-b-sources: $(STEPPING_B_SOURCES)
+
+$(STEPPING_B_SOURCES): $(wildcard $(TSR_ROOT)/rtl/*.sv) $(TSR_ROOT)/tb/tsr_tb.sv $(wildcard $(TSR_ROOT)/eco/*.patch)
+	rm -rf $(STEPPING_B_DIR)/rtl $(STEPPING_B_DIR)/tb
+	mkdir -p $(STEPPING_B_DIR)
+	cp -r $(TSR_ROOT)/rtl $(TSR_ROOT)/tb $(STEPPING_B_DIR)/
+	for patch in $(TSR_ROOT)/eco/*.patch; do patch -p1 -s -d $(STEPPING_B_DIR) < $$patch || exit 1; done
+	touch $@
+
 include $(TSR_ROOT)/tools/flow.mk
 include $(TSR_ROOT)/tools/equiv.mk
 
@@ -90,7 +106,96 @@ check-handoff-fault: $(HANDOFF_DIR)/tsr_top_slow.lib
 	cat $(HANDOFF_DIR)/slow_as_fast.txt
 	grep -q '^FAIL  corner order' $(HANDOFF_DIR)/slow_as_fast.txt
 
+# STEPPING B CHECKS
+# The routed-layout checks run on stepping B's final DEF too, with their output beside it.
+.PHONY: measure-b clock-report-b
+
+measure-b: $(B_FINAL_DEF)
+	$(MEASURE) --def $(B_FINAL_DEF)
+
+clock-report-b: $(B_FINAL_DEF)
+	for corner in slow fast; do \
+	    CLOCK_CORNER=$$corner CLOCK_DEF=$(B_FINAL_DEF) CLOCK_SDC=$(TSR_ROOT)/constraints/tsr_func.sdc \
+	    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) openroad -exit -no_init -threads $(THREADS) \
+	    $(TSR_ROOT)/scripts/clock_tree_report.tcl > $(B_FLOW_DIR)/clocks_$$corner.log 2>&1 \
+	    || { grep -v '^\[' $(B_FLOW_DIR)/clocks_$$corner.log | tail -30; exit 1; }; \
+	    sed -n '/^CLOCKS AT/,$$p' $(B_FLOW_DIR)/clocks_$$corner.log; \
+	done
+
 # SIGN-OFF
-# The whole sign-off, from the sources to the GDS, after the project's own layout checks.
-signoff: $(FINAL_GDS) measure clock-report scan-shift check-floorplan check-handoff check-handoff-fault
+# The whole sign-off of both steppings, each from the sources to the GDS and after the project's own checks.
+# Stepping A is signed off first, and stepping B's ECO then starts from its final database.
+.PHONY: signoff-a signoff-b
+
+signoff: signoff-a signoff-b
+
+signoff-a: $(FINAL_GDS) measure clock-report scan-shift check-floorplan check-handoff check-handoff-fault \
+    clamp-slack clamp-slack-fault
 	cd $(TSR_ROOT) && signoff run signoff/tsr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff-b: $(B_FINAL_GDS) $(B_SYNTH_DIR)/tsr_top.v measure-b clock-report-b scan-shift-b equiv-b equiv-b-fault \
+    clamp-slack-b xor-base xor-base-fault
+	cd $(TSR_ROOT) && signoff run signoff/tsr_b.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# In stepping B the clamp stands in the reserved time, so its path is reported and must only meet the clock.
+.PHONY: clamp-slack-b
+
+clamp-slack-b: $(B_FINAL_DEF)
+	$(MAKE) --no-print-directory clamp-slack CLAMP_DEF=$(B_FINAL_DEF) CLAMP_REQUIRED=0.0 CHECKS_DIR=$(STEPPING_B_DIR)/checks
+
+# CLAMP RESERVE AND BASE LAYERS
+# clamp-slack holds the paths from loop_corr to the delay integrator to the 3 ns reserve at the slow corner, once
+# on the layout extracted here and once with the flow's own SPEF. CLAMP_DEF can name the final DEF of another
+# build folder, whose results give the SPEF. xor-base compares two GDS files on every layer below Metal1.
+# Each fault target breaks a copy of an input and must see its check fail.
+CHECKS_DIR ?= $(TSR_ROOT)/build/checks
+CHECK_THREADS ?= 4
+PYTHON_EXE ?= python3
+
+CLAMP_DEF ?= $(FINAL_DEF)
+CLAMP_SPEF ?= $(dir $(CLAMP_DEF))results/ihp-sg13g2/tsr/base/6_final.spef
+CLAMP_SDC ?= $(TSR_ROOT)/constraints/tsr_func.sdc
+CLAMP_REQUIRED ?= 3.0
+CLAMP_SLACK = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) CLAMP_DEF=$(CLAMP_DEF) CLAMP_DIR=$(CHECKS_DIR) \
+    CLAMP_REQUIRED=$(CLAMP_REQUIRED) \
+    openroad -exit -no_init -threads $(CHECK_THREADS) $(TSR_ROOT)/scripts/clamp_slack.tcl
+
+XOR_A ?= $(FINAL_GDS)
+XOR_B ?= $(B_FINAL_GDS)
+XOR_BASE = $(PYTHON_EXE) $(TSR_ROOT)/scripts/xor_base_layers.py --top tsr_top --threads $(CHECK_THREADS)
+
+.PHONY: clamp-slack clamp-slack-fault xor-base xor-base-fault
+
+clamp-slack:
+	mkdir -p $(CHECKS_DIR)
+	CLAMP_SDC=$(CLAMP_SDC) CLAMP_SPEF= $(CLAMP_SLACK) > $(CHECKS_DIR)/clamp_extracted.log 2>&1 \
+	    || { grep -v '^\[' $(CHECKS_DIR)/clamp_extracted.log | tail -30; exit 1; }
+	sed -n '/^CLAMP PATHS/,$$p' $(CHECKS_DIR)/clamp_extracted.log
+	CLAMP_SDC=$(CLAMP_SDC) CLAMP_SPEF=$(CLAMP_SPEF) $(CLAMP_SLACK) > $(CHECKS_DIR)/clamp_spef.log 2>&1 \
+	    || { grep -v '^\[' $(CHECKS_DIR)/clamp_spef.log | tail -30; exit 1; }
+	sed -n '/^CLAMP PATHS/,$$p' $(CHECKS_DIR)/clamp_spef.log
+
+# The clk_core period of a copy of the constraints is cut by 2.27 ns, more than the reserve's margin.
+clamp-slack-fault:
+	mkdir -p $(CHECKS_DIR)
+	sed 's/^\(create_clock -name clk_core -period\) [0-9.]* /\1 5.0 /' $(CLAMP_SDC) > $(CHECKS_DIR)/short_period.sdc
+	grep -q '^create_clock -name clk_core -period 5.0 ' $(CHECKS_DIR)/short_period.sdc
+	! CLAMP_SDC=$(CHECKS_DIR)/short_period.sdc CLAMP_SPEF=$(CLAMP_SPEF) $(CLAMP_SLACK) \
+	    > $(CHECKS_DIR)/clamp_short_period.log 2>&1
+	grep -v '^\[' $(CHECKS_DIR)/clamp_short_period.log | sed -n '/^CLAMP PATHS/,$$p'
+	grep -q '^FAIL  clamp path slack .* ns (required ' $(CHECKS_DIR)/clamp_short_period.log
+
+xor-base:
+	mkdir -p $(CHECKS_DIR)
+	$(XOR_BASE) $(XOR_A) $(XOR_B) > $(CHECKS_DIR)/xor_base.log 2>&1; status=$$?; cat $(CHECKS_DIR)/xor_base.log; exit $$status
+
+# A copy of the first GDS has one NAND gate moved 3 um to the east, by its placement in the top cell alone.
+xor-base-fault:
+	mkdir -p $(CHECKS_DIR)
+	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	    gate = next(i for i in layout.cell("tsr_top").each_inst() if i.cell.name == "sg13g2_nand2_1"); \
+	    print("moved", gate.cell.name, "from", gate.dtrans); gate.transform(db.DTrans(db.DVector(3.0, 0))); \
+	    layout.write(sys.argv[2])' $(XOR_A) $(CHECKS_DIR)/moved_gate.gds
+	! $(XOR_BASE) $(XOR_A) $(CHECKS_DIR)/moved_gate.gds > $(CHECKS_DIR)/xor_moved_gate.log 2>&1
+	cat $(CHECKS_DIR)/xor_moved_gate.log
+	grep -q '^FAIL  base layers differ on .*1/0 shapes' $(CHECKS_DIR)/xor_moved_gate.log
