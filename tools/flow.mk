@@ -149,3 +149,97 @@ handoff: $(FINAL_GDS)
 	cp $(FLOW_RESULTS)/tsr_top.lef $(FINAL_GDS) $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/
 	cp $(TSR_ROOT)/constraints/tsr_func.sdc $(TSR_ROOT)/constraints/tsr_shift.sdc $(HANDOFF_DIR)/
 	ls -l $(HANDOFF_DIR)
+
+# STEPPING B
+# Synthesis of the patched RTL gives sign-off's reference netlist for stepping B. Its layout is stepping A's
+# final database with the ECO, in a flow folder of its own: the netlist edit, routing of the changed nets alone
+# in a scratch copy, the splice of their wiring, and the final report and GDS steps of the flow.
+B_RTL_FILES = $(shell cd $(TSR_ROOT) && python3 -c 'import json; print(" ".join(json.load(open("eco/design_b.json"))["files"]))')
+B_SYNTH_DIR := $(STEPPING_B_DIR)/synth
+B_FLOW_DIR := $(STEPPING_B_DIR)/flow
+B_ECO_DIR := $(B_FLOW_DIR)/eco
+B_RESULTS := $(B_FLOW_DIR)/results/ihp-sg13g2/tsr/base
+B_LOGS := $(B_FLOW_DIR)/logs/ihp-sg13g2/tsr/base
+B_FINAL_DEF := $(B_FLOW_DIR)/final.def
+B_FINAL_GDS := $(B_FLOW_DIR)/final.gds
+ORFS_B := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TSR_ROOT)/flow/config.mk \
+    WORK_HOME=$(B_FLOW_DIR) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
+ECO_ENV := TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    ADDITIONAL_LEFS="$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)" FLOW_SCRIPTS=$(TSR_ROOT)/flow/ \
+    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
+ECO_SCRIPTS := $(addprefix $(TSR_ROOT)/flow/,eco_stepping_b.tcl eco_route.tcl eco_assemble.tcl routing_layers.tcl) \
+    $(TSR_ROOT)/scripts/splice_def.py
+
+.PHONY: synth-b eco-b final-b gds-b
+
+synth-b: $(B_SYNTH_DIR)/tsr_top.v
+
+$(B_SYNTH_DIR)/tsr_top.v: $(STEPPING_B_SOURCES) $(TSR_ROOT)/eco/design_b.json $(TSR_ROOT)/tools/synth.tcl \
+    $(TSR_ROOT)/constraints/tsr_func.sdc
+	mkdir -p $(B_SYNTH_DIR)
+	cd $(TSR_ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) NUM_CORES=$(THREADS) \
+	    $(GATESYN) tools/synth.tcl $(B_SYNTH_DIR) constraints/tsr_func.sdc $(B_RTL_FILES) > $(B_SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(B_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E '^(logic_cells|registers|buffers|ties|std_cell_area_um2) ' $(B_SYNTH_DIR)/synth.log
+
+eco-b: $(B_RESULTS)/6_1_fill.odb
+
+# The edit starts from a copy of stepping A's final database, which stays as it is.
+$(B_ECO_DIR)/edit.def: $(FLOW_RESULTS)/6_final.odb $(ECO_SCRIPTS)
+	rm -rf $(B_ECO_DIR)
+	mkdir -p $(B_ECO_DIR)
+	cp $(FLOW_RESULTS)/6_final.odb $(B_ECO_DIR)/a_final.odb
+	cd $(B_ECO_DIR) && ECO_START_DB=a_final.odb ECO_NETS=changed_nets.txt ECO_EDIT_DB=edit.odb ECO_EDIT_DEF=edit.def \
+	    $(LAYPNR) -exit -no_init -threads $(THREADS) $(TSR_ROOT)/flow/eco_stepping_b.tcl > edit.log 2>&1 \
+	    || { tail -20 $(B_ECO_DIR)/edit.log; exit 1; }
+	grep -E '^(eco_|_[0-9]+_ |ECO)' $(B_ECO_DIR)/edit.log
+
+$(B_ECO_DIR)/routed.def: $(B_ECO_DIR)/edit.def
+	cd $(B_ECO_DIR) && $(ECO_ENV) ECO_EDIT_DEF=edit.def ECO_NETS=changed_nets.txt ECO_ROUTED_NETS=routed_nets.txt \
+	    ECO_ROUTED_DEF=routed.def ECO_DRC_REPORT=route_drc.rpt \
+	    $(LAYPNR) -exit -no_init -threads $(THREADS) $(TSR_ROOT)/flow/eco_route.tcl > route.log 2>&1 \
+	    || { tail -20 $(B_ECO_DIR)/route.log; exit 1; }
+	grep -E 'ECO route|Number of violations|ANT-000[12]' $(B_ECO_DIR)/route.log
+
+$(B_ECO_DIR)/spliced.def: $(B_ECO_DIR)/routed.def
+	python3 $(TSR_ROOT)/scripts/splice_def.py --edited $(B_ECO_DIR)/edit.def --routed $< \
+	    --nets $(B_ECO_DIR)/routed_nets.txt --out $@
+
+# Stepping B's constraints are stepping A's final ones without the layout's reserve on the clamp path, which the
+# clamp now takes up.
+$(B_RESULTS)/6_1_fill.odb: $(B_ECO_DIR)/spliced.def $(FLOW_RESULTS)/6_final.sdc
+	mkdir -p $(B_RESULTS) $(B_LOGS)
+	cd $(B_ECO_DIR) && $(ECO_ENV) ECO_SPLICED_DEF=spliced.def ECO_FILL_DB=$@ \
+	    $(LAYPNR) -exit -no_init -threads $(THREADS) $(TSR_ROOT)/flow/eco_assemble.tcl > assemble.log 2>&1 \
+	    || { tail -20 $(B_ECO_DIR)/assemble.log; exit 1; }
+	grep -E 'check_wiring|ANT-000[12]|ECO:' $(B_ECO_DIR)/assemble.log
+	awk '{ statement = statement $$0 "\n" } !/\\$$/ { if (!(statement ~ /^set_max_delay/ && statement ~ /loop_corr/)) \
+	    printf "%s", statement; statement = "" }' $(FLOW_RESULTS)/6_final.sdc > $(B_RESULTS)/6_1_fill.sdc
+	! grep -q loop_corr $(B_RESULTS)/6_1_fill.sdc
+	cp $(B_RESULTS)/6_1_fill.sdc $(B_RESULTS)/6_final.sdc
+
+final-b: $(B_FINAL_DEF)
+
+$(B_FINAL_DEF): $(B_RESULTS)/6_1_fill.odb
+	$(ORFS_B) do-6_report
+	cp $(B_RESULTS)/6_final.def $@
+
+gds-b: $(B_FINAL_GDS)
+
+$(B_FINAL_GDS): $(B_FINAL_DEF)
+	$(ORFS_B) do-gds
+	cp $(B_RESULTS)/6_final.gds $@
+
+# Stepping B's chains are stepping A's, with the flag's register in the chain that its spare flop held.
+B_SCAN_DIR := $(STEPPING_B_DIR)/scan
+
+.PHONY: scan-shift-b
+
+$(B_SCAN_DIR)/lengths.txt: $(B_FINAL_DEF)
+	mkdir -p $(B_SCAN_DIR)
+	$(SCAN_CHAINS) --def $(B_FINAL_DEF) > $@
+
+scan-shift-b: $(B_SCAN_DIR)/lengths.txt
+	$(SCAN_SHIFT) $(B_RESULTS)/6_final.v $$(cat $<) > $(B_SCAN_DIR)/shift.log 2>&1 || { tail -20 $(B_SCAN_DIR)/shift.log; exit 1; }
+	grep -E '^(chain|SCAN)' $(B_SCAN_DIR)/shift.log
+	grep -q '^SCAN SHIFT PASS' $(B_SCAN_DIR)/shift.log
