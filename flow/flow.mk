@@ -199,3 +199,34 @@ xor-base-fault:
 	! $(XOR_BASE) $(XOR_A) $(CHECKS_DIR)/moved_gate.gds > $(CHECKS_DIR)/xor_moved_gate.log 2>&1
 	cat $(CHECKS_DIR)/xor_moved_gate.log
 	grep -q '^FAIL  base layers differ on .*1/0 shapes' $(CHECKS_DIR)/xor_moved_gate.log
+
+# SPARE MAP
+# spare-map writes the map of the spare cells into the documents from the final DEFs of both steppings. The
+# script writes nothing and fails when a cell is in one layout and not the other, when a spare cell moved, or
+# when the cells that stepping B uses differ from the ECO table. spare-map-fault must see it refuse two broken
+# copies of stepping B's DEF: one with a general spare gate moved ten sites east, and one with the clamp's
+# constant-one inverter cut back to its tie.
+SPARE_MAP_DIR ?= $(TSR_ROOT)/build/spare_map
+SPARE_MAP := python3 $(TSR_ROOT)/scripts/spare_map.py $(addprefix --lef ,$(FLOORPLAN_LEFS)) \
+    --eco $(TSR_ROOT)/flow/eco_stepping_b.tcl --def-a $(FINAL_DEF)
+
+.PHONY: spare-map spare-map-fault
+
+spare-map: $(FINAL_DEF) $(B_FINAL_DEF)
+	$(SPARE_MAP) --def-b $(B_FINAL_DEF) --out $(TSR_ROOT)/doc/spare_map.rst
+
+spare-map-fault: $(FINAL_DEF) $(B_FINAL_DEF)
+	mkdir -p $(SPARE_MAP_DIR)
+	awk '$$2 == "spare_7_2" && $$5 == "FIXED" { sub(/FIXED \( [0-9]+/, "FIXED ( " $$7 + 4800) } { print }' \
+	    $(B_FINAL_DEF) > $(SPARE_MAP_DIR)/moved_spare.def
+	! cmp -s $(B_FINAL_DEF) $(SPARE_MAP_DIR)/moved_spare.def
+	! $(SPARE_MAP) --def-b $(SPARE_MAP_DIR)/moved_spare.def --out $(SPARE_MAP_DIR)/moved_spare.rst \
+	    > $(SPARE_MAP_DIR)/moved_spare.txt
+	cat $(SPARE_MAP_DIR)/moved_spare.txt
+	grep -q '^FAIL  spare moved  *spare_7_2 at ' $(SPARE_MAP_DIR)/moved_spare.txt
+	sed 's/ ( eco_clamp_27 Y )//' $(B_FINAL_DEF) > $(SPARE_MAP_DIR)/cut_spare.def
+	! cmp -s $(B_FINAL_DEF) $(SPARE_MAP_DIR)/cut_spare.def
+	! $(SPARE_MAP) --def-b $(SPARE_MAP_DIR)/cut_spare.def --out $(SPARE_MAP_DIR)/cut_spare.rst \
+	    > $(SPARE_MAP_DIR)/cut_spare.txt
+	cat $(SPARE_MAP_DIR)/cut_spare.txt
+	grep -q '^FAIL  ECO table  *eco_clamp_27 named but unused in stepping B' $(SPARE_MAP_DIR)/cut_spare.txt

@@ -1,0 +1,620 @@
+#!/usr/bin/env python3
+
+import argparse
+import math
+import os
+import re
+import sys
+import textwrap
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SPARE = re.compile(r"(spare_\d+|eco_clamp|eco_sticky)_(\w+)$")
+TIE_NET = re.compile(r"(spare_\d+|eco_clamp|eco_sticky)_low\d+$")
+GATES = [("mux2", "sg13g2_mux2_1"), ("nand2", "sg13g2_nand2_1"), ("nor2", "sg13g2_nor2_1"),
+         ("inv", "sg13g2_inv_1"), ("xor2", "sg13g2_xor2_1"), ("a21oi", "sg13g2_a21oi_1")]
+CLUSTERS = {"eco_clamp": "clamp cluster", "eco_sticky": "flag cluster"}
+ECO_TABLES = ("clamp_map", "sticky_map")
+THROUGH = r"sg13g2_(buf_|inv_|dlygate)"
+CHAINS = 8
+STEP_UM = 5.0
+
+# Every spare flop has these from stepping A on, so they never mark it as used.
+FLOP_SERVICE_PINS = {"CLK", "RESET_B", "SCE", "SCD"}
+
+
+class Failure(Exception):
+    def __init__(self, check, detail):
+        super().__init__(detail)
+        self.check = check
+
+
+def report(check, passed, detail):
+    print(f"{'PASS' if passed else 'FAIL'}  {check:<24} {detail}")
+    return passed
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+# LEF
+def read_lefs(paths):
+    masters = {}
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            name, body = match.group(1), match.group(2)
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            kind = re.search(r"CLASS\s+(\w+)", body)
+            if not size or not kind:
+                raise Failure("inputs", f"{path}: macro {name} has no SIZE or CLASS")
+            pins = {}
+            for pin in re.finditer(r"PIN (\S+)(.*?)END \1", body, re.S):
+                use = re.search(r"USE\s+(\w+)", pin.group(2))
+                if use and use.group(1) in ("POWER", "GROUND"):
+                    continue
+                direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
+                pins[pin.group(1)] = direction.group(1) if direction else "INPUT"
+            masters[name] = {"width": float(size.group(1)), "height": float(size.group(2)),
+                             "class": kind.group(1), "pins": pins}
+    return masters
+
+
+# DEF
+# Only the rows, the components and the nets' connections are read. Wiring lines are skipped unread.
+ROW = re.compile(r"ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0")
+COMPONENT = re.compile(r"    - (\S+) (\S+) (.*);\s*$")
+PLACEMENT = re.compile(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)")
+TERM = re.compile(r"\( (\S+) (\S+) \)")
+
+
+def read_def(path):
+    scale = None
+    rows = []
+    components = {}
+    nets = {}
+    section = None
+    terms = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if section is None:
+                if line.startswith("UNITS DISTANCE MICRONS"):
+                    scale = float(line.split()[3])
+                elif line.startswith("ROW "):
+                    match = ROW.match(line)
+                    if not match or scale is None:
+                        raise Failure("inputs", f"{path}:{number}: row not understood")
+                    x, y, count, step = (int(value) for value in match.groups())
+                    rows.append((x / scale, y / scale, (x + count * step) / scale))
+                elif line.startswith(("COMPONENTS ", "NETS ")):
+                    section = line.split()[0]
+                continue
+            if line.startswith("END "):
+                section = None
+                terms = None
+                continue
+            if section == "COMPONENTS":
+                match = COMPONENT.match(line)
+                if not match:
+                    raise Failure("inputs", f"{path}:{number}: component not understood")
+                placed = PLACEMENT.search(match.group(3))
+                components[unescape(match.group(1))] = {
+                    "master": match.group(2),
+                    "status": placed.group(1) if placed else "UNPLACED",
+                    "x": int(placed.group(2)) / scale if placed else None,
+                    "y": int(placed.group(3)) / scale if placed else None,
+                    "orient": placed.group(4) if placed else None,
+                }
+                continue
+            if line.startswith("    - "):
+                head = line[6:]
+                name, _, head = head.partition(" ")
+                terms = nets.setdefault(unescape(name), [])
+            elif terms is None or not line.startswith("      ("):
+                terms = None
+                continue
+            else:
+                head = line
+            connections, plus, _ = head.partition(" + ")
+            terms.extend((unescape(inst), pin) for inst, pin in TERM.findall(connections))
+            if plus or connections.rstrip().endswith(";"):
+                terms = None
+    if scale is None or not rows or not components or not nets:
+        raise Failure("inputs", f"{path} lacks units, rows, components or nets")
+    return {"rows": rows, "components": components, "nets": nets}
+
+
+class Netlist:
+    def __init__(self, design, masters):
+        self.components = design["components"]
+        self.rows = design["rows"]
+        self.masters = masters
+        self.terms = design["nets"]
+        self.net_of = {}
+        self.driver = {}
+        self.port_net = {}
+        unknown = sorted({c["master"] for c in self.components.values() if c["master"] not in masters})
+        if unknown:
+            raise Failure("inputs", f"no LEF for {', '.join(unknown[:3])}")
+        for net, terms in self.terms.items():
+            for inst, pin in terms:
+                self.net_of[(inst, pin)] = net
+                if inst == "PIN":
+                    self.port_net[pin] = net
+                    continue
+                if inst not in self.components:
+                    raise Failure("inputs", f"net {net} names a missing instance {inst}")
+                if self.direction(inst, pin) == "OUTPUT":
+                    self.driver[net] = (inst, pin)
+        self.port_of = {net: port for port, net in self.port_net.items()}
+
+    def master(self, inst):
+        return self.components[inst]["master"]
+
+    def direction(self, inst, pin):
+        return self.masters[self.master(inst)]["pins"].get(pin)
+
+    def box(self, inst):
+        component = self.components[inst]
+        master = self.masters[component["master"]]
+        width, height = master["width"], master["height"]
+        if component["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+    def area(self, inst):
+        master = self.masters[self.master(inst)]
+        return master["width"] * master["height"]
+
+    # Whether a net reaches scan data inputs alone, through buffers and inverters, antenna diodes left out.
+    def feeds_scan_only(self, net, depth=0):
+        if depth > 64:
+            return False
+        for inst, pin in self.terms.get(net, []):
+            if inst == "PIN":
+                return False
+            if self.direction(inst, pin) == "OUTPUT" or self.master(inst) == "sg13g2_antennanp":
+                continue
+            if pin == "SCD":
+                continue
+            if re.match(THROUGH, self.master(inst)) and pin == "A":
+                out = self.net_of.get((inst, "X")) or self.net_of.get((inst, "Y"))
+                if out is None or self.feeds_scan_only(out, depth + 1):
+                    continue
+            return False
+        return True
+
+    # The signal pins that put a spare cell to use, with their nets.
+    def used_pins(self, inst):
+        pins = self.masters[self.master(inst)]["pins"]
+        flop = "CLK" in pins and "SCD" in pins
+        found = []
+        for pin in pins:
+            net = self.net_of.get((inst, pin))
+            if net is None or TIE_NET.match(net):
+                continue
+            if flop and pin in FLOP_SERVICE_PINS:
+                continue
+            if flop and pin == "Q" and self.feeds_scan_only(net):
+                continue
+            found.append((pin, net))
+        return found
+
+    # Each flop's chain and position from scan_in, traced from the scan outputs as the chain-length script does.
+    def scan_positions(self):
+        def source_of(net):
+            for _ in range(64):
+                if net not in self.driver:
+                    if net in self.port_of:
+                        return ("PIN", self.port_of[net])
+                    raise Failure("scan chains", f"net {net} has no driver")
+                inst, pin = self.driver[net]
+                if not re.match(THROUGH, self.master(inst)):
+                    return (inst, pin)
+                net = self.net_of.get((inst, "A"))
+            raise Failure("scan chains", f"no source within 64 buffers of {net}")
+
+        positions = {}
+        for index in range(CHAINS):
+            if f"scan_out[{index}]" not in self.port_net:
+                raise Failure("scan chains", f"no net on scan_out[{index}]")
+            members = []
+            source = source_of(self.port_net[f"scan_out[{index}]"])
+            while source[0] != "PIN":
+                inst, pin = source
+                if pin != "Q" or (inst, "SCD") not in self.net_of or len(members) > len(self.components):
+                    raise Failure("scan chains", f"chain {index} passes {inst}/{pin}")
+                members.append(inst)
+                source = source_of(self.net_of[(inst, "SCD")])
+            if source[1] != f"scan_in[{index}]":
+                raise Failure("scan chains", f"chain {index} starts at {source[1]}")
+            members.reverse()
+            for position, inst in enumerate(members, 1):
+                positions[inst] = (index, position, len(members))
+        return positions
+
+
+# ECO TABLE
+ENTRY = re.compile(r'\s*(\S+)\s+"([^"]*)"\s+\[list (.*)\]\s*\\$')
+
+
+def read_eco_table(path):
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    table = {}
+    for name in ECO_TABLES:
+        starts = [index for index, line in enumerate(lines) if re.match(rf"set {name} \[list \\$", line)]
+        if len(starts) != 1:
+            raise Failure("ECO table", f"{path} sets {name} {len(starts)} times, not once")
+        count = 0
+        for line in lines[starts[0] + 1:]:
+            if line.strip() == "]":
+                break
+            match = ENTRY.match(line)
+            if not match:
+                raise Failure("ECO table", f"{name} line not understood: {line.strip()}")
+            inst, function, pins = match.groups()
+            words = pins.split()
+            if len(words) % 2 or inst in table:
+                raise Failure("ECO table", f"{name} entry of {inst} not understood or repeated")
+            table[inst] = {"function": function, "pins": words[0::2]}
+            count += 1
+        else:
+            raise Failure("ECO table", f"{name} is not closed")
+        if not count:
+            raise Failure("ECO table", f"{name} is empty")
+    return table
+
+
+# SPARES
+def group_key(group):
+    return (0, int(group.split("_")[1]), "") if group.startswith("spare_") else (1, 0, group)
+
+
+def cell_key(inst):
+    suffix = SPARE.match(inst).group(2)
+    kind = 0 if suffix == "flop" else 2 if suffix.startswith("tie") else 1
+    number = re.search(r"(\d+)$", suffix)
+    return (kind, int(number.group(1)) if number else 0)
+
+
+def spares_of(netlist):
+    groups = {}
+    for inst in netlist.components:
+        match = SPARE.match(inst)
+        if match and not match.group(2).startswith("flop_"):
+            groups.setdefault(match.group(1), []).append(inst)
+    for cells in groups.values():
+        cells.sort(key=cell_key)
+    return dict(sorted(groups.items(), key=lambda item: group_key(item[0])))
+
+
+def is_tie(inst):
+    return SPARE.match(inst).group(2).startswith("tie")
+
+
+def is_flop(netlist, inst):
+    return "SCD" in netlist.masters[netlist.master(inst)]["pins"]
+
+
+# A tie cell stays useful while its net still ties an input of a free cell.
+def free_cells(netlist, groups):
+    free = set()
+    for cells in groups.values():
+        free.update(inst for inst in cells if not is_tie(inst) and not netlist.used_pins(inst))
+    for cells in groups.values():
+        for inst in cells:
+            if is_tie(inst):
+                net = netlist.net_of.get((inst, "L_LO"))
+                if net and any(load in free for load, _ in netlist.terms[net]):
+                    free.add(inst)
+    return free
+
+
+# REACH
+# Row points every 5 um on every row at its lower edge, each measured to the nearest edge of a cell, as the
+# layout measurement takes the spare reach. Candidates are taken in order of their vertical gap, starting from
+# the previous point's nearest one, so that a point stops looking once no nearer candidate can follow.
+def gap(box, x, y):
+    dx = box[0] - x if box[0] > x else x - box[2] if x > box[2] else 0.0
+    dy = box[1] - y if box[1] > y else y - box[3] if y > box[3] else 0.0
+    return math.hypot(dx, dy)
+
+
+def farthest(rows, candidates):
+    outlines = []
+    for label, boxes in candidates:
+        outline = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes),
+                   max(b[3] for b in boxes))
+        outlines.append((outline, label, boxes))
+    worst = (-1.0, None, None, None)
+    for x0, y, x1 in rows:
+        order = sorted(((max(0.0, outline[1] - y, y - outline[3]), outline, label, boxes)
+                        for outline, label, boxes in outlines), key=lambda item: item[0])
+        previous = None
+        for step in range(int(math.floor((x1 - x0) / STEP_UM + 1e-6)) + 1):
+            x = x0 + step * STEP_UM
+            best, nearest = math.inf, None
+            if previous:
+                best, nearest = min(gap(b, x, y) for b in previous[1]), previous
+            for dy, outline, label, boxes in order:
+                if dy >= best:
+                    break
+                if gap(outline, x, y) >= best:
+                    continue
+                distance = min(gap(b, x, y) for b in boxes)
+                if distance < best:
+                    best, nearest = distance, (label, boxes)
+            previous = nearest
+            if best > worst[0]:
+                worst = (best, x, y, nearest[0])
+    return worst
+
+
+def reach_figures(netlist, groups, free, rows):
+    figures = []
+    flop_groups = [(group, [netlist.box(inst) for inst in cells]) for group, cells in groups.items()
+                   if any(is_flop(netlist, inst) and inst in free for inst in cells)]
+    figures.append(("scan flop", "group with a free flop", farthest(rows, flop_groups) if flop_groups else None))
+    for kind, master in GATES:
+        cells = [(inst, [netlist.box(inst)]) for members in groups.values() for inst in members
+                 if inst in free and netlist.master(inst) == master]
+        figures.append((kind, f"free {kind}", farthest(rows, cells) if cells else None))
+    return figures
+
+
+# DOCUMENT
+def literal(name):
+    return f"``{name}``"
+
+
+def simple_table(headers, rows):
+    rows = [[str(cell) for cell in row] + [""] * (len(headers) - len(row)) for row in rows]
+    widths = [max(len(cell) for cell in column) for column in zip(headers, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(h.ljust(w) for h, w in zip(headers, widths)).rstrip(), rule]
+    lines += ["  ".join(c.ljust(w) for c, w in zip(row, widths)).rstrip() for row in rows]
+    return lines + [rule, ""]
+
+
+# Prose is wrapped as the other documents are. The escaped space before a superscript must not end a line.
+def wrap(text, bullet=False):
+    text = textwrap.fill(text.replace("\\ :sup:", "\\\0:sup:"), width=110, break_long_words=False,
+                         break_on_hyphens=False, initial_indent="* " if bullet else "",
+                         subsequent_indent="  " if bullet else "")
+    return text.replace("\0", " ")
+
+
+def um(value):
+    return f"{value:.2f}"
+
+
+def group_name(group):
+    return CLUSTERS.get(group, group)
+
+
+def write_document(path, netlist, groups, positions, table, used, free, figures_a, figures_b, cell_area):
+    spares = [inst for cells in groups.values() for inst in cells]
+    general = [group for group in groups if group.startswith("spare_")]
+    gates = sum(1 for inst in spares if not is_tie(inst))
+    flops = sum(1 for inst in spares if is_flop(netlist, inst))
+
+    def area_of(cells):
+        return sum(netlist.area(inst) for inst in cells)
+
+    def share(cells):
+        return f"{100 * area_of(cells) / cell_area:.2f}"
+
+    lines = [".. Generated by scripts/spare_map.py from the final DEFs of both steppings. Do not edit.", "",
+             "Spare cells", "===========", ""]
+    lines += [wrap(
+        f"Stepping A carries {len(general)} general spare groups spread over the core, and the clamp and flag "
+        f"clusters that stepping B's ECO wires up, {gates:,} spare cells besides their ties. We keep this map so "
+        "that a later metal-only change can pick its cells by place, clock leaf and scan position. It is read "
+        "from the final layouts of both steppings. Its script refuses to write it when a cell is in one layout and "
+        "not the other, when a spare cell moved between them, or when the cells that stepping B uses differ from "
+        "those that the ECO table names."), ""]
+    lines += [wrap(item, bullet=True) for item in [
+        "A cell counts as used in stepping B when one of its signal pins is on a net other than a spare tie net. "
+        "The clock, reset, scan enable and scan data pins of a spare flop do not count, and neither does its "
+        "output while it drives scan data inputs alone.",
+        "Tie cells are summarized per group. A tie cell counts as left while its net still ties an input of a "
+        "free cell.",
+        "Locations are the lower-left corners of the cells, in um. Scan chains are numbered as the scan ports, "
+        f"and position 1 is the flop next to {literal('scan_in')}.",
+        "Cell area is that of all standard cells except fill and decap, buffers included, as the layout "
+        "measurement counts it.",
+    ]] + [""]
+
+    # AREA AND REACH
+    left = [inst for inst in spares if inst in free]
+    lines += ["Area and reach", "--------------", ""]
+    lines += [wrap(f"The spare cells take {area_of(spares):,.0f} um\\ :sup:`2` of the {cell_area:,.0f} "
+                   f"um\\ :sup:`2` of cell area, and {area_of(left):,.0f} um\\ :sup:`2` of them is left free "
+                   "after stepping B."), ""]
+    general_cells = [inst for group in general for inst in groups[group]]
+    rows = [["general groups", "A", f"{len(general)} groups", f"{area_of(general_cells):,.0f}", share(general_cells)]]
+    for group, title in CLUSTERS.items():
+        if group in groups:
+            rows.append([title, "A", literal(group + "_*"), f"{area_of(groups[group]):,.0f}", share(groups[group])])
+    rows.append(["all spares", "A", f"{len(spares):,} cells", f"{area_of(spares):,.0f}", share(spares)])
+    rows.append(["used", "B", f"{len(used):,} cells", f"{area_of(used):,.0f}", share(used)])
+    rows.append(["left", "B", f"{len(left):,} cells", f"{area_of(left):,.0f}", share(left)])
+    lines += simple_table(["Spares", "Stepping", "Where", "Area (um\\ :sup:`2`)", "Share (%)"], rows)
+
+    lines += [wrap(
+        "The reach of each kind of free spare is the farthest row point from it. Row points are sampled every "
+        "5 um along each row and measured to the nearest edge of a cell, as the specification's spare reach is, and "
+        "a scan flop is reached through the cells of its group. The last column names the free spare nearest to "
+        "stepping B's farthest point."), ""]
+    rows = []
+    for (kind, _, a), (_, _, b) in zip(figures_a, figures_b):
+        row = [kind]
+        for figure in (a, b):
+            row += [f"{figure[0]:.1f}", f"{um(figure[1])}, {um(figure[2])}"] if figure else ["none free", ""]
+        rows.append(row + [literal(b[3]) if b else ""])
+    lines += simple_table(["Free spare", "A (um)", "A at (x, y)", "B (um)", "B at (x, y)", "Nearest in B"], rows)
+
+    # STEPPING B
+    lines += ["Stepping B", "----------", ""]
+    in_clusters = {group: sum(1 for inst in used if inst.startswith(group + "_")) for group in CLUSTERS}
+    used_general = {SPARE.match(inst).group(1) for inst in used} & set(general)
+    text = (f"Stepping B uses {len(used)} spare cells, {in_clusters['eco_clamp']} of the clamp cluster and "
+            f"{in_clusters['eco_sticky']} of the flag cluster")
+    text += f", and cells of {len(used_general)} general groups." if used_general else ", and no general spare."
+    lines += [wrap(text + " The functions are those of the ECO table, and the pins listed are those on nets other "
+                   "than spare ties."), ""]
+    rows = []
+    for inst in sorted(used, key=lambda name: (group_key(SPARE.match(name).group(1)), cell_key(name))):
+        pins = sorted((pin for pin, _ in used[inst]), key=lambda pin: (netlist.direction(inst, pin) == "OUTPUT", pin))
+        rows.append([literal(inst), netlist.master(inst), group_name(SPARE.match(inst).group(1)),
+                     table[inst]["function"], " ".join(pins)])
+    lines += simple_table(["Instance", "Cell", "Group", "Function", "Pins wired"], rows)
+
+    whole = [group for group in general if all(inst in free for inst in groups[group])]
+    text = f"All {len(general)} general groups" if len(whole) == len(general) else \
+        f"{len(whole)} of the {len(general)} general groups"
+    lines += [wrap(text + " are left whole. What is left of the other groups follows."), ""]
+    rows = []
+    for group in groups:
+        if group in whole:
+            continue
+        cells = [inst for inst in groups[group] if inst in free and not is_tie(inst)]
+        kinds = {}
+        for inst in cells:
+            kinds.setdefault(netlist.master(inst), []).append(SPARE.match(inst).group(2))
+        ties = sum(1 for inst in groups[group] if inst in free and is_tie(inst))
+        names = ", ".join(f"{master} ({' '.join(numbers)})" for master, numbers in sorted(kinds.items()))
+        rows.append([group_name(group), len(cells), ties, names or "none"])
+    lines += simple_table(["Group", "Cells left", "Ties left", "Cells (instance numbers)"], rows)
+
+    # STEPPING A
+    lines += ["Spare cells of stepping A", "-------------------------", ""]
+    lines += [wrap(f"Each group lists its scan flop first, and its tie cells share one line at the place of the "
+                   f"first. All {flops} spare flops are on {literal('clk_core')} leaves."), ""]
+    rows = []
+    for group, cells in groups.items():
+        for inst in cells:
+            if is_tie(inst):
+                continue
+            component = netlist.components[inst]
+            row = [literal(inst), netlist.master(inst), group_name(group), um(component["x"]), um(component["y"])]
+            if is_flop(netlist, inst):
+                chain, position, length = positions[inst]
+                row += [netlist.net_of.get((inst, "CLK"), "none"), chain, f"{position} of {length}"]
+            rows.append(row)
+        ties = [inst for inst in cells if is_tie(inst)]
+        if ties:
+            first = netlist.components[ties[0]]
+            rows.append([literal(f"{group}_tie*"), f"{len(ties)} x sg13g2_tielo", group_name(group),
+                         um(first["x"]), um(first["y"])])
+    lines += simple_table(["Instance", "Cell", "Group", "x", "y", "Clock leaf", "Chain", "Position"], rows)
+
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines).rstrip() + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Maps the spare cells of both steppings and writes the map.")
+    parser.add_argument("--def-a", required=True, help="stepping A's final DEF")
+    parser.add_argument("--def-b", required=True, help="stepping B's final DEF")
+    parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEFs")
+    parser.add_argument("--eco", default=os.path.join(ROOT, "flow", "eco_stepping_b.tcl"), help="stepping B's ECO script")
+    parser.add_argument("--out", default=os.path.join(ROOT, "doc", "spare_map.rst"), help="document to write")
+    arguments = parser.parse_args()
+    started = time.monotonic()
+
+    try:
+        missing = [path for path in [arguments.def_a, arguments.def_b, arguments.eco] + arguments.lef
+                   if not os.path.isfile(path)]
+        if missing:
+            raise Failure("inputs", f"missing {', '.join(missing)}")
+        masters = read_lefs(arguments.lef)
+        stepping_a = Netlist(read_def(arguments.def_a), masters)
+        stepping_b = Netlist(read_def(arguments.def_b), masters)
+        table = read_eco_table(arguments.eco)
+    except Failure as error:
+        report(error.check, False, str(error))
+        return 1
+    except (OSError, ValueError, KeyError) as error:
+        report("inputs", False, f"could not be read: {error}")
+        return 1
+    passed = True
+
+    # SAME CELLS
+    cells_a, cells_b = stepping_a.components, stepping_b.components
+    only_a = sorted(set(cells_a) - set(cells_b))
+    only_b = sorted(set(cells_b) - set(cells_a))
+    retyped = sorted(name for name in set(cells_a) & set(cells_b)
+                     if cells_a[name]["master"] != cells_b[name]["master"])
+    faults = [f"{len(only_a)} only in stepping A, such as {only_a[0]}"] if only_a else []
+    faults += [f"{len(only_b)} only in stepping B, such as {only_b[0]}"] if only_b else []
+    faults += [f"{len(retyped)} of another type in stepping B, such as {retyped[0]}"] if retyped else []
+    passed &= report("same cells", not faults, "; ".join(faults) or f"{len(cells_a)} cells in both steppings")
+
+    groups = spares_of(stepping_a)
+    spares = [inst for cells in groups.values() for inst in cells]
+    moved = []
+    for inst in spares:
+        if inst not in cells_b:
+            continue
+        place_a = tuple(cells_a[inst][key] for key in ("x", "y", "orient"))
+        place_b = tuple(cells_b[inst][key] for key in ("x", "y", "orient"))
+        if place_a != place_b:
+            moved.append(f"{inst} at {um(place_a[0])} {um(place_a[1])} {place_a[2]} in stepping A, "
+                         f"{um(place_b[0])} {um(place_b[1])} {place_b[2]} in stepping B")
+    more = f" and {len(moved) - 3} more" if len(moved) > 3 else ""
+    passed &= report("spare moved", not moved, "; ".join(moved[:3]) + more or
+                     f"none of {len(spares)} spare cells in {len(groups)} groups")
+    if not passed:
+        return 1
+
+    # USE IN BOTH STEPPINGS
+    used_a = [inst for inst in spares if not is_tie(inst) and stepping_a.used_pins(inst)]
+    passed &= report("spares free in A", not used_a, f"{len(used_a)} used, such as {used_a[0]} on "
+                     f"{stepping_a.used_pins(used_a[0])[0][1]}" if used_a else "every spare cell is tied")
+    used = {inst: stepping_b.used_pins(inst) for inst in spares if not is_tie(inst)}
+    used = {inst: pins for inst, pins in used.items() if pins}
+    unknown = sorted(inst for inst in table if inst not in set(spares))
+    idle = sorted(inst for inst in table if inst not in used and inst not in unknown)
+    extra = sorted(inst for inst in used if inst not in table)
+    tied = sorted(f"{inst}/{pin}" for inst in table if inst in used for pin in table[inst]["pins"]
+                  if pin not in dict(used[inst]))
+    faults = [f"{', '.join(unknown[:3])} not a spare cell of stepping A"] if unknown else []
+    faults += [f"{', '.join(idle[:3])} named but unused in stepping B"] if idle else []
+    faults += [f"{', '.join(extra[:3])} used in stepping B but not named"] if extra else []
+    faults += [f"{', '.join(tied[:3])} named but still tied or open in stepping B"] if tied else []
+    passed &= report("ECO table", not faults, "; ".join(faults) or
+                     f"{len(table)} cells named in {' and '.join(ECO_TABLES)}, each used in stepping B and no other")
+
+    try:
+        positions = stepping_a.scan_positions()
+    except Failure as error:
+        report(error.check, False, str(error))
+        return 1
+    unchained = [inst for inst in spares if is_flop(stepping_a, inst) and inst not in positions]
+    passed &= report("spare flops in chains", not unchained,
+                     f"{', '.join(unchained[:3])} in no chain" if unchained else
+                     f"{sum(1 for inst in spares if is_flop(stepping_a, inst))} spare flops")
+    if not passed:
+        return 1
+
+    # FIGURES
+    cell_area = sum(stepping_a.area(name) for name, c in cells_a.items()
+                    if masters[c["master"]]["class"] != "BLOCK" and not re.match(r"sg13g2_(fill|decap)", c["master"]))
+    free_a = free_cells(stepping_a, groups)
+    free_b = free_cells(stepping_b, groups)
+    figures_a = reach_figures(stepping_a, groups, free_a, stepping_a.rows)
+    figures_b = reach_figures(stepping_b, groups, free_b, stepping_b.rows)
+    write_document(arguments.out, stepping_a, groups, positions, table, used, free_b, figures_a, figures_b, cell_area)
+    for kind, title, figure in figures_b:
+        print(f"farthest from a {title} in stepping B: " + (f"{figure[0]:.1f} um at {um(figure[1])} {um(figure[2])}"
+              if figure else "none free"))
+    print(f"wrote {arguments.out} in {time.monotonic() - started:.0f} s")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
