@@ -584,6 +584,19 @@ Known limits
   renames others after the wires that copy them and costs 267 cells, so it is not used. The check proves the
   netlist equal to the RTL with these bits unpaired, and every register that the stepping B patch reads keeps
   its RTL name.
+* Stepping B settles more slowly after a lock, because the clamp takes up to four subchirps to remove a
+  large initial error. On ``acq_i_odd`` antenna 1 is still 0.154 sample off at the fourth symbol, against
+  0.062 in stepping A, so the case generator allows stepping B four symbols to settle instead of three.
+* In stepping B no case sets the sticky flag from a dropped symbol, since the back-pressure run, the only
+  one that drops symbols, has no saturation. The flag's clear logic was tested against wrong expectations
+  only, as sign-off drew no mutant in the patch.
+* The model counts consumed samples exactly only when a frame ends between subchirps. The cases end their
+  frames there.
+* Stepping A's bench can print its pass line after a failure when run with ``+keep_going`` or when an end
+  check fails. Sign-off fails such a run on the failure line, and stepping B's bench does not do this.
+* Equivalence proves stepping B's final netlist against the patched RTL, and its fault case is the capture
+  path's. Faults inside the patch (an inverted clamp select, an inverted trailer selection) end undecided
+  in the proof's budget, because only long runs bring them to a port, so the bench stands for them.
 * Four of sign-off's mutants survive the bench (27 of 30 and 19 of 20 are caught). Sign-off's proof leaves each
   undecided, and three of them change no output under any input:
 
@@ -768,3 +781,21 @@ other nets keep stepping A's wires exactly.
 
 Stepping B is proved equivalent to stepping A's RTL plus the patch, signed off with the same limits and a
 [frozen] table, and its GDS is unchanged below Metal1.
+
+Verification
+~~~~~~~~~~~~
+
+The model's stepping switch gives every case a second expectation, ``expect_b.hex``, and stepping B's bench is
+stepping A's with a patch that reads it and checks trailer bit 23. Eight of the twelve runs expect other
+records in stepping B, mostly because corrections at lock reach up to 618 on sequence I. Two directed cases
+cover the change:
+
+* ``clamp_step``. At symbol 3 of an eight-symbol frame the delay steps by +1.5, -1.8, +0.4 and -1.2 samples on
+  antennas 0 to 3. The unclamped corrections reach +308, -480, 126 and -277, so B clamps two, two, none and one
+  subchirps, and its records differ from A's from symbol 3 on antennas 0, 1 and 3 by up to a quarter sample.
+* ``sticky_flag``. A frame with one saturated symbol sets bit 23, the next frame's trailer has it clear, a
+  saturated frame cut by a core reset writes no trailer, and the frame after the reset has it clear.
+
+Sign-off runs at most twelve bench runs, so stepping B's bench takes a list of cases in one run, each from a
+fresh reset of both domains, and the two new cases run behind ``reset_fe`` and ``stagger``. On stepping A's
+RTL, B's bench fails ten of its twelve runs, the two new cases among them.
