@@ -90,21 +90,75 @@ clock-report-fault: $(PLACED_DEF)
 	grep -q '^FAIL  clk_core registers .* apart' $(FLOW_DIR)/clocks_placed.log
 
 # HAND-OFF VIEW CHECK
-# check-handoff holds the abstract and the timing views to the final layout and netlist, and check-handoff-fault
-# shows that it fails when the slow view stands in for the fast one, as it does when both corners are loaded
-# in the session that writes the views.
-CHECK_HANDOFF := python3 $(TSR_ROOT)/scripts/check_handoff.py --def $(FINAL_DEF) --lef $(HANDOFF_DIR)/tsr_top.lef \
-    --netlist $(HANDOFF_DIR)/6_final.v --slow-lib $(HANDOFF_DIR)/tsr_top_slow.lib
+# check-handoff holds each stepping's views to its final layout and netlist, and times the handed netlist, SPEF
+# and constraints port by port, in both modes at both corners, against the committed constraints on the same
+# netlist and SPEF. check-handoff-fault shows that it rejects the slow view in place of the fast one, as when both
+# corners are loaded in the session that writes the views. It then gives the check, in one run, a LEF without
+# its Metal3 obstruction, the slow SPEF in place of the fast one, a supply netlist with one cell's VSS pin on VDD,
+# the committed constraints as a handed file, handed constraints in which one input's setup budget is 10 ps
+# larger, and a pin placed S with shapes drawn for N, each of which must fail its own part. The same pin placed
+# S with its shapes drawn for S must pass.
+HANDOFF_TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+FAULT_PORT := cap_in[0]
+FAULT_PIN := cmd_tready
 
-.PHONY: check-handoff check-handoff-fault
+# $(call check_handoff,final DEF,views folder,name of the handed port timing logs). Options that follow it
+# replace the ones it gives.
+check_handoff = python3 $(TSR_ROOT)/scripts/check_handoff.py --def $(1) --tech-lef $(HANDOFF_TECH_LEF) \
+    --lef $(2)/tsr_top.lef --netlist $(2)/tsr_top.v --pg-netlist $(2)/tsr_top_pg.v \
+    --slow-lib $(2)/tsr_top_slow.lib --fast-lib $(2)/tsr_top_fast.lib --slow-spef $(2)/tsr_top_slow.spef \
+    --fast-spef $(2)/tsr_top_fast.spef --nominal-spef $(2)/logs/tsr_top_nominal.spef \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),--sdc $(2)/tsr_$(mode)_$(corner).sdc \
+    --port-timing $(mode)-$(corner) $(2)/logs/reference_$(mode)_$(corner).log $(2)/logs/$(3)_$(mode)_$(corner).log))
 
-check-handoff: handoff
-	$(CHECK_HANDOFF) --fast-lib $(HANDOFF_DIR)/tsr_top_fast.lib
+# $(call handoff_faults,final DEF,views folder)
+define handoff_faults
+! $(call check_handoff,$(1),$(2),handed) --fast-lib $(2)/tsr_top_slow.lib > $(2)/logs/slow_as_fast.txt
+grep '^FAIL' $(2)/logs/slow_as_fast.txt
+grep -q '^FAIL  corner order' $(2)/logs/slow_as_fast.txt
+awk '/^ *OBS/ { inside = 1 } inside && /^ *LAYER/ { skip = ($$2 == "Metal3") } inside && /^ *END/ { skip = 0 } !skip' \
+    $(2)/tsr_top.lef > $(2)/logs/no_metal3.lef
+sed '0,/\.VSS(VSS)/s//.VSS(VDD)/' $(2)/tsr_top_pg.v > $(2)/logs/vss_on_vdd.v
+awk '$$1 == "set_input_delay" && index($$0, "-max [get_ports {$(FAULT_PORT)}]") { $$2 = sprintf("%.6f", $$2 + 0.010) } 1' \
+    $(2)/tsr_func_slow.sdc > $(2)/logs/raised_func_slow.sdc
+! cmp -s $(2)/tsr_func_slow.sdc $(2)/logs/raised_func_slow.sdc
+PORT_CORNER=slow PORT_NETLIST=$(2)/tsr_top.v PORT_SPEF=$(2)/tsr_top_slow.spef PORT_SDC=$(2)/logs/raised_func_slow.sdc \
+    $(HANDOFF_OPENROAD) -threads $(HANDOFF_THREADS) $(TSR_ROOT)/scripts/port_timing.tcl > $(2)/logs/raised_func_slow.log 2>&1
+for name in func_fast shift_slow shift_fast; do cp $(2)/logs/handed_$$name.log $(2)/logs/raised_$$name.log; done
+python3 $(TSR_ROOT)/scripts/turn_pin.py $(1) $(2)/logs/mislabelled.def --pin $(FAULT_PIN) --orientation N --offset 0 200 --label S
+! $(call check_handoff,$(2)/logs/mislabelled.def,$(2),raised) --lef $(2)/logs/no_metal3.lef \
+    --fast-spef $(2)/tsr_top_slow.spef --pg-netlist $(2)/logs/vss_on_vdd.v --sdc $(TSR_ROOT)/constraints/tsr_func.sdc \
+    > $(2)/logs/broken.txt
+grep -A1 '^FAIL' $(2)/logs/broken.txt
+grep -q '^FAIL  routed shapes' $(2)/logs/broken.txt
+grep -q '^      fast: .* nominal' $(2)/logs/broken.txt
+grep -q '^      supply netlist: .* misses VDD or VSS' $(2)/logs/broken.txt
+grep -q '^FAIL  constraints tsr_func.sdc' $(2)/logs/broken.txt
+grep -qF '      $(FAULT_PORT): setup slack' $(2)/logs/broken.txt
+grep -q '^      $(FAULT_PIN): LEF shapes' $(2)/logs/broken.txt
+test $$(grep -c '^FAIL' $(2)/logs/broken.txt) -eq 7
+python3 $(TSR_ROOT)/scripts/turn_pin.py $(1) $(2)/logs/turned.def --pin $(FAULT_PIN) --orientation S --offset 0 200
+$(call check_handoff,$(2)/logs/turned.def,$(2),handed) > $(2)/logs/turned.txt
+grep '^PASS  pins' $(2)/logs/turned.txt
+endef
 
-check-handoff-fault: $(HANDOFF_DIR)/tsr_top_slow.lib
-	! $(CHECK_HANDOFF) --fast-lib $(HANDOFF_DIR)/tsr_top_slow.lib > $(HANDOFF_DIR)/slow_as_fast.txt
-	cat $(HANDOFF_DIR)/slow_as_fast.txt
-	grep -q '^FAIL  corner order' $(HANDOFF_DIR)/slow_as_fast.txt
+.PHONY: check-handoff check-handoff-fault check-handoff-b check-handoff-fault-b
+
+%/logs/handed.done: %/logs/handoff.done
+	$(call port_sessions,$*,handed)
+	touch $@
+
+check-handoff: $(HANDOFF_DIR)/logs/handed.done
+	$(call check_handoff,$(FINAL_DEF),$(HANDOFF_DIR),handed)
+
+check-handoff-fault: $(HANDOFF_DIR)/logs/handed.done
+	$(call handoff_faults,$(FINAL_DEF),$(HANDOFF_DIR))
+
+check-handoff-b: $(B_HANDOFF_DIR)/logs/handed.done
+	$(call check_handoff,$(B_FINAL_DEF),$(B_HANDOFF_DIR),handed)
+
+check-handoff-fault-b: $(B_HANDOFF_DIR)/logs/handed.done
+	$(call handoff_faults,$(B_FINAL_DEF),$(B_HANDOFF_DIR))
 
 # STEPPING B CHECKS
 # The routed-layout checks run on stepping B's final DEF too, with their output beside it.

@@ -1,0 +1,185 @@
+set platform $::env(PLATFORM_DIR)
+set sram_dir $::env(SRAM_DIR)
+set corner $::env(PORT_CORNER)
+set netlist $::env(PORT_NETLIST)
+set sdc $::env(PORT_SDC)
+set resolved [expr {[info exists ::env(PORT_RESOLVED_SDC)] ? $::env(PORT_RESOLVED_SDC) : ""}]
+set macros {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set corners {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
+
+proc fail {message} {
+    puts "FAIL  $message"
+    exit 1
+}
+
+# DESIGN
+if {![dict exists $corners $corner]} {
+    fail "no corner $corner"
+}
+lassign [dict get $corners $corner] cell_corner sram_corner
+set spef $::env(PORT_SPEF)
+if {[catch {
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $platform/lef/sg13g2_stdcell.lef
+    foreach macro $macros {
+        read_lef $sram_dir/lef/$macro.lef
+    }
+    read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
+    foreach macro $macros {
+        read_liberty $sram_dir/lib/${macro}_$sram_corner.lib
+    }
+    read_verilog $netlist
+    link_design tsr_top
+    read_spef $spef
+} message]} {
+    fail "cannot read the design: $message"
+}
+
+# Spare gates and unused SRAM outputs drive nets without loads, which carry no parasitics. Every other driver
+# must have them.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set bare {}
+set listed 0
+set found 0
+foreach line [split $annotation "\n"] {
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line -> count]} {
+        incr found $count
+    }
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
+        continue
+    }
+    incr listed
+    set driver [sta::find_pin $name]
+    if {$driver eq "NULL"} {
+        lappend bare $name
+        continue
+    }
+    set net [$driver net]
+    if {$net ne "NULL" && [llength [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+            [get_ports -quiet -of_objects $net -filter "direction == output"]]]} {
+        lappend bare $name
+    }
+}
+if {$listed != $found} {
+    fail "the annotation report lists $listed of the $found drivers it counts"
+}
+if {[llength $bare]} {
+    fail "[llength $bare] loaded nets have no parasitics in $spef: [lrange $bare 0 4]"
+}
+
+# CONSTRAINTS
+# The clocks are propagated before the constraints are read, so that budgets counted from the mean register
+# arrival see the built tree.
+set ::clock_tree_built 1
+if {[catch {
+    source $sdc
+    set_propagated_clock [all_clocks]
+} message]} {
+    fail "cannot read $sdc: $message"
+}
+suppress_message STA 1010
+
+# RESOLVED CONSTRAINTS
+# Each port delay that counts from a reference pin is written as a plain number against the clock at the
+# port: an input's budget plus the pin's clock arrival, an output's budget less it.
+proc resolve_delay {command delay before pin after} {
+    set words "$before $after"
+    set edge [expr {[regexp {(^| )-clock_fall( |$)} $words] ? "fall" : "rise"}]
+    regsub -all {(^| )-(min|max)(?= |$)} $before {} before
+    regsub -all {(^| )-(min|max)(?= |$)} $after {} after
+    set sides [regexp -all -inline {(?:^| )-(?:min|max)(?= |$)} $words]
+    set sides [expr {[llength $sides] ? [string map {- {}} [string trim [join $sides]]] : {min max}}]
+    set lines {}
+    foreach side $sides {
+        set arrival [get_property [get_pins $pin] arrival_${side}_$edge]
+        if {![string is double -strict $arrival]} {
+            fail "no clock arrival at reference pin $pin"
+        }
+        if {[regexp {\[get_clocks \{([^\}]+)\}\]} $words -> clock]} {
+            dict set ::arrivals "$clock $side $edge" [list $pin $arrival]
+        }
+        set value [expr {$command eq "set_input_delay" ? $delay + $arrival : $delay - $arrival}]
+        lappend lines [format "%s %.6f %s -%s %s" $command $value [string trim $before] $side [string trim $after]]
+    }
+    return $lines
+}
+
+proc resolve {path source corner} {
+    set raw $path.raw
+    write_sdc -no_timestamp -digits 6 $raw
+    set in [open $raw]
+    set text [read $in]
+    close $in
+    file delete $raw
+    set ::arrivals {}
+    set lines {}
+    set counted 0
+    foreach line [split [string map {"\\\n" " "} $text] "\n"] {
+        if {[regexp {^set_driving_cell } $line]} {
+            regsub { -library \S+} $line {} line
+        }
+        if {[regexp {^(set_(?:input|output)_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} $line \
+                -> command delay before pin after]} {
+            set line [join [resolve_delay $command $delay $before $pin $after] "\n"]
+            incr counted
+        } elseif {[regexp {reference_pin|^source } $line]} {
+            fail "unresolved line in the written constraints: $line"
+        }
+        lappend lines $line
+    }
+    set out [open $path w]
+    puts $out "# $source at the $corner corner, with every port delay counted from the clock at the port. The budgets"
+    puts $out "# count from the layout's mean register arrival, taken at these registers:"
+    foreach key [lsort [dict keys $::arrivals]] {
+        lassign [dict get $::arrivals $key] pin arrival
+        puts $out [format "#   %-16s %.6f ns at %s" $key $arrival $pin]
+    }
+    puts $out [join $lines "\n"]
+    close $out
+    return $counted
+}
+
+if {$resolved ne ""} {
+    set count [resolve $resolved [file tail $sdc] $corner]
+    puts "RESOLVED $count port delays into $resolved"
+}
+
+# PORT SLACK
+# Worst setup and hold slack of the paths that start at each input or end at each output. Clocks and the
+# pins held by case analysis are left out.
+proc worst {port side} {
+    set option [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    set found ""
+    foreach path [find_timing_paths $option $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        if {$found eq "" || $slack < $found} {
+            set found $slack
+        }
+    }
+    return $found
+}
+
+set skipped {scan_en test_mode}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend skipped [get_full_name $source]
+    }
+}
+puts "PORT SLACK $corner"
+foreach name [lsort -dictionary [lmap port [concat [all_inputs] [all_outputs]] { get_full_name $port }]] {
+    if {$name in $skipped} {
+        continue
+    }
+    set port [get_ports $name]
+    set slacks {}
+    foreach side {max min} {
+        set slack [worst $port $side]
+        if {$slack eq ""} {
+            lappend slacks untimed
+        } else {
+            lappend slacks [format %.6f $slack]
+        }
+    }
+    puts [format "port %-16s %-6s %12s %12s" $name [get_property $port direction] {*}$slacks]
+}
+puts "PORT SLACK END"
