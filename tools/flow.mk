@@ -128,27 +128,66 @@ scan-shift-fault: $(SCAN_DIR)/lengths.txt
 	grep -q 'SCAN SHIFT FAIL' $(SCAN_DIR)/cut_chain.log
 
 # HAND-OFF VIEWS
+# Each stepping's views go to a folder of their own. The netlists and both corners' SPEF come from the final DEF,
+# extracted as sign-off extracts it. The constraints of each mode and corner are the committed ones with every
+# port budget resolved to a number, in a timing session on that netlist and SPEF whose port slacks the check
+# compares with the handed views.
+HANDOFF_ROOT ?= $(TSR_ROOT)/build/handoff
+HANDOFF_DIR ?= $(HANDOFF_ROOT)/a
+HANDOFF_THREADS ?= 4
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow fast
+HANDOFF_INPUTS := $(addprefix $(TSR_ROOT)/scripts/,handoff_layout.tcl port_timing.tcl) \
+    $(TSR_ROOT)/constraints/tsr_func.sdc $(TSR_ROOT)/constraints/tsr_shift.sdc
+HANDOFF_OPENROAD = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) openroad -exit -no_init
+
+# $(call port_sessions,folder,reference or handed): the four mode and corner sessions side by side, one thread
+# each. The reference sessions read the committed constraints and write the resolved ones, the handed sessions
+# read those.
+define port_sessions
+pids=; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+    PORT_CORNER=$$corner PORT_NETLIST=$(1)/tsr_top.v PORT_SPEF=$(1)/tsr_top_$$corner.spef \
+    $(if $(filter reference,$(2)),PORT_SDC=$(TSR_ROOT)/constraints/tsr_$$mode.sdc PORT_RESOLVED_SDC=$(1)/tsr_$${mode}_$$corner.sdc,\
+    PORT_SDC=$(1)/tsr_$${mode}_$$corner.sdc) \
+    $(HANDOFF_OPENROAD) -threads 1 $(TSR_ROOT)/scripts/port_timing.tcl > $(1)/logs/$(2)_$${mode}_$$corner.log 2>&1 & \
+    pids="$$pids $$!"; \
+done; done; \
+failed=; for pid in $$pids; do wait $$pid || failed=1; done; \
+grep -h '^FAIL\|^RESOLVED' $(1)/logs/$(2)_*.log; \
+test -z "$$failed" || { echo "a port timing session failed: $(1)/logs/$(2)_*.log"; exit 1; }
+endef
+
+# $(call handoff_views,flow command,results folder,final DEF,final GDS,views folder)
+# The timing views come from a copy of the final database with each corner's SPEF in turn, and with constraints
+# that lack the driving cells, because those name the slow library, which a fast-corner session does not load.
 # Each corner's timing view is written in a session of its own, since a session with several corners loaded
 # gives the fast view the slow corner's clock-to-output.
-HANDOFF_DIR := $(TSR_ROOT)/build/handoff
+define handoff_views
+mkdir -p $(5)/logs
+HANDOFF_DEF=$(3) HANDOFF_DIR=$(5) $(HANDOFF_OPENROAD) -threads $(HANDOFF_THREADS) $(TSR_ROOT)/scripts/handoff_layout.tcl \
+    > $(5)/logs/layout.log 2>&1 || { grep -v '^\[INFO' $(5)/logs/layout.log | tail -20; exit 1; }
+grep '^SPEF' $(5)/logs/layout.log
+$(call port_sessions,$(5),reference)
+cp $(2)/6_final.odb $(2)/6_views.odb
+sed '/set_driving_cell/d' $(2)/6_final.sdc > $(2)/6_views.sdc
+for corner in $(HANDOFF_CORNERS); do \
+    cp $(5)/tsr_top_$$corner.spef $(2)/6_views.spef; \
+    $(1) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_views NUM_CORES=$(HANDOFF_THREADS) > $(5)/logs/abstract_$$corner.log 2>&1 \
+        || { tail -20 $(5)/logs/abstract_$$corner.log; exit 1; }; \
+    cp $(2)/tsr_top_$$corner.lib $(5)/tsr_top_$$corner.lib; \
+done
+cp $(2)/tsr_top.lef $(5)/tsr_top.lef
+cp $(4) $(5)/tsr_top.gds
+ls -l $(5)
+touch $(5)/logs/handoff.done
+endef
 
 .PHONY: handoff
 
-# The views come from a copy of the final database whose constraints lack the driving cells, because those
-# name the slow library, which a fast-corner session does not load.
-handoff: $(FINAL_GDS)
-	mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_views.odb
-	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_views.spef
-	sed '/set_driving_cell/d' $(FLOW_RESULTS)/6_final.sdc > $(FLOW_RESULTS)/6_views.sdc
-	for corner in slow fast; do \
-	    $(ORFS) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_views > $(HANDOFF_DIR)/abstract_$$corner.log 2>&1 \
-	        || { tail -20 $(HANDOFF_DIR)/abstract_$$corner.log; exit 1; }; \
-	    cp $(FLOW_RESULTS)/tsr_top_$$corner.lib $(HANDOFF_DIR)/tsr_top_$$corner.lib; \
-	done
-	cp $(FLOW_RESULTS)/tsr_top.lef $(FINAL_GDS) $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/
-	cp $(TSR_ROOT)/constraints/tsr_func.sdc $(TSR_ROOT)/constraints/tsr_shift.sdc $(HANDOFF_DIR)/
-	ls -l $(HANDOFF_DIR)
+handoff: $(HANDOFF_DIR)/logs/handoff.done
+
+$(HANDOFF_DIR)/logs/handoff.done: $(FINAL_GDS) $(HANDOFF_INPUTS)
+	$(call handoff_views,$(ORFS),$(FLOW_RESULTS),$(FINAL_DEF),$(FINAL_GDS),$(HANDOFF_DIR))
 
 # STEPPING B
 # Synthesis of the patched RTL gives sign-off's reference netlist for stepping B. Its layout is stepping A's
@@ -243,3 +282,14 @@ scan-shift-b: $(B_SCAN_DIR)/lengths.txt
 	$(SCAN_SHIFT) $(B_RESULTS)/6_final.v $$(cat $<) > $(B_SCAN_DIR)/shift.log 2>&1 || { tail -20 $(B_SCAN_DIR)/shift.log; exit 1; }
 	grep -E '^(chain|SCAN)' $(B_SCAN_DIR)/shift.log
 	grep -q '^SCAN SHIFT PASS' $(B_SCAN_DIR)/shift.log
+
+# STEPPING B HAND-OFF VIEWS
+# The same views of stepping B, from its own final layout and database.
+B_HANDOFF_DIR ?= $(HANDOFF_ROOT)/b
+
+.PHONY: handoff-b
+
+handoff-b: $(B_HANDOFF_DIR)/logs/handoff.done
+
+$(B_HANDOFF_DIR)/logs/handoff.done: $(B_FINAL_GDS) $(HANDOFF_INPUTS)
+	$(call handoff_views,$(ORFS_B),$(B_RESULTS),$(B_FINAL_DEF),$(B_FINAL_GDS),$(B_HANDOFF_DIR))
