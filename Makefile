@@ -46,6 +46,7 @@ unit:
 	$(MAKE) -C tests/unit/ingboot all
 	$(MAKE) -C tests/unit/trk all
 	tests/unit/reccmd/run.sh
+	$(MAKE) -C tests/unit/mutants all
 
 # FOUR-STATE RESET CHECK
 xcheck:
