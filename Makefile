@@ -77,3 +77,8 @@ picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=build/picture/layout.png \
 	    openroad -exit -no_init scripts/layout_picture.tcl > build/picture/picture.log 2>&1
 	convert build/picture/layout.png -resize 800x -colors 64 PNG8:doc/layout.png
+
+# SURVIVING MUTANTS
+# mutant-proofs proves the frozen RTL equal, from reset, to the mutated copies of tests/mutants that change no
+# port or SRAM pin, and mutant-proofs-fault shows that it finds the one that moves an SRAM read.
+include $(TSR_ROOT)/tools/mutant_proofs.mk
