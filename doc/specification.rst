@@ -597,20 +597,30 @@ Known limits
 * Equivalence proves stepping B's final netlist against the patched RTL, and its fault case is the capture
   path's. Faults inside the patch (an inverted clamp select, an inverted trailer selection) end undecided
   in the proof's budget, because only long runs bring them to a port, so the bench stands for them.
-* Four of sign-off's mutants survive the bench (27 of 30 and 19 of 20 are caught). Sign-off's proof leaves each
-  undecided, and three of them change no output under any input:
+* Four of sign-off's mutants survive the top bench in stepping A (27 of 30 and 19 of 20 are caught), and three
+  in stepping B (28 of 30 and 19 of 20). Each is kept as a patch in ``tests/mutants``, and ``make unit`` shows
+  that a unit bench catches it. Sign-off's bench rules keep these benches out of its mutant count.
 
-  - ``sat_d`` of the divider's last stage never reset. The reset synchronizer holds the reset for at least two
-    edges, which clear the stage before it, and the stale flag travels with a valid bit that is reset.
-  - Antenna 0's clock gate stuck open. Every register behind the gate loads only with a valid item or an
-    initialization of antenna 0, so the extra edges find them holding.
-  - The drain condition inverted. The gates then stay open while idle, except at the one edge after a frame
-    ends with an antenna tracking, and the write that this edge loses belongs to the ended frame. The next
-    lock loads every bank register before it is read. The RTL's ``bank_clock_open`` assertion fires on that
-    edge, but sign-off runs its mutants without assertions.
+  - ``sat_d`` of the divider's last stage never reset. The flag then stays set from the moment the reset
+    falls until the next ``clk_core`` edge. The loop error unit's reset bench drops the reset between edges
+    and catches this. The top cannot show it, because the reset synchronizer holds the reset for at least two
+    edges, which clear the stage before it, and the flag travels with a valid bit that is reset.
+  - A constant in ``ing_reader`` that moves antenna 3's live read from the slot's last phase to its second.
+    The mutant changes antenna 3's SRAM pins, and equivalence from reset finds that within 32 frames. The
+    ingress unit bench catches it through ``replay_outside_live_phase`` and through its replay data check. It
+    reaches the records only through the ``count_ok`` case above.
+  - Antenna 0's clock gate stuck open. Antenna 0's banks then get every ``clk_core`` edge. Every register
+    behind the gate loads only with a valid item or an initialization of antenna 0, so no register, port or
+    SRAM pin should change. The top-level gating bench catches the mutant by hierarchical reference, as
+    antenna 0's clock passes all 3000 edges of an idle period.
+  - The drain condition inverted. The antenna gates then stay open while idle. They close only at the one
+    edge after a frame ends with an antenna tracking, and that edge loses a bank write of the ended frame.
+    The tracking core's unit bench catches this through ``bank_clock_open`` and through its check of the
+    clock enables after the frame, and the gating bench through the enables and clocks of an idle period.
 
-  The fourth, a constant in ``ing_reader`` that moves antenna 3's live read from the slot's last phase to its
-  second, reaches the records only through the ``count_ok`` case above, which the frozen RTL already gets wrong.
+  Equivalence of the mutated RTL with the frozen RTL from reset (``make mutant-proofs``) ended undecided after
+  about 11 minutes for the unreset flag and for the open clock gate, so their claim that no port or SRAM pin
+  changes still rests on the argument above. The target fails and is a listed miss.
 
 Floorplan
 ---------
