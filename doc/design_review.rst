@@ -64,9 +64,11 @@ First review
      - high
      - Stepping A places an ECO cluster within about 20 um of ``loop_corr`` and keeps 3 ns of setup slack on the
        path to the delay integrator. B is routed with all repair off.
-     - the floorplan check (clamp cluster beside every ``loop_corr`` flop, drive-2 select buffer) and the flow's
-       3 ns reserve (3.69 ns of slack on the first routed design); open: the trial ECO on stepping A's routed
-       database
+     - the floorplan check (clamp cluster beside every ``loop_corr`` flop, drive-2 select buffer); closed by
+       r06: on stepping A's extracted layout the clamp path has 3.682 ns of setup slack at the slow corner
+       (``make clamp-slack``), and the ECO on A's routed database fits the clamp in 26 of the cluster's 30
+       gates, leaves 1.579 ns with the clamp in, changes no cell and no base layer, and signs off as
+       stepping B
    * - DR-8
      - Two words per symbol give under 128 symbols per buffer, and a 170-symbol frame swapped per frame loses
        its trailer.

@@ -70,3 +70,21 @@ writes it), and sign-off's record check compares each later run with it.
      - 0
      - 0
      - 897,589
+   * - r06 both steppings from one clean checkout, stepping A
+     - 8ac5cfc
+     - GDS, SIGNOFF PASS
+     - +0.217
+     - 0.00
+     - +0.057 (fast)
+     - 0
+     - 0
+     - 897,589
+   * - r06 stepping B, metal-only ECO on A's database
+     - 8ac5cfc
+     - GDS, SIGNOFF PASS
+     - +0.216
+     - 0.00
+     - +0.057 (fast)
+     - 0 (88 nets rerouted)
+     - 0
+     - 897,589

@@ -13,3 +13,17 @@ tsr,setup_slack_ns,0.216639
 tsr,synth_cells,44937
 tsr,timed_endpoints,35959
 tsr,wire_length_um,4.30077e+06
+tsr_b,bench_samples_per_symbol,768
+tsr_b,cell_area_um2,897589
+tsr_b,core_area_um2,3.13734e+06
+tsr_b,die_area_um2,3.21988e+06
+tsr_b,excepted_endpoints,8354
+tsr_b,exceptions,12
+tsr_b,hold_slack_ns,0.057059
+tsr_b,max_delays_ns,27.2727
+tsr_b,period_ns,7.2727
+tsr_b,power_mw,69.86
+tsr_b,setup_slack_ns,0.215679
+tsr_b,synth_cells,45087
+tsr_b,timed_endpoints,35961
+tsr_b,wire_length_um,4.30563e+06

@@ -10,54 +10,63 @@ and sends one timestamp per symbol and antenna to the MAC. The block is one flat
 
 ## Targets and results
 
-Stepping A, at the frozen outline. Figures come from the runs in [runs/](runs/index.rst), on the commit given.
+Stepping A is the frozen design at the frozen outline. Stepping B is the metal-only ECO on stepping A's routed
+database that adds the correction clamp and the sticky saturation flag. Figures come from the runs in
+[runs/](runs/index.rst), on the commit given; r06 is one clean `make signoff` of both steppings.
 
-| Target | Required | Measured | Run | Commit |
-|---|---|---|---|---|
-| throughput | 768 samples per 825 cycles | 768 (`FIGURE samples_per_symbol`) | bench, r04 | aa6c928 |
-| size | about 33,000 cells, `BOOT_TAPS` 15 to 19 | 43,391 logic cells at 15 taps | r01 | b8765a3 |
-| placed setup, slow corner | WNS no worse than -0.36 ns | 0.00 ns (worst slack +0.33 ns) | r02 | 0f1e3af |
-| setup, every mode and corner | no negative slack | +0.217 ns (func, slow corner) | r04 | aa6c928 |
-| hold, every mode and corner | no negative slack | +0.057 ns (fast corner) | r04 | aa6c928 |
-| utilization | 53% | 53.1% | r04 | aa6c928 |
-| outline | 1.6 to 1 | 2,269.76 x 1,418.60 um, 1.600 | r04 | aa6c928 |
-| static IR drop | 3% per rail | 0.165% (ideal supplies at the block's straps) | r04 | aa6c928 |
-| spare cells | 2 to 3% of cell area, 100 um | 2.41%, 96.7 um | r04 | aa6c928 |
-| SRAM clock lead | 1.1 ns at the slow corner | 1.38 ns | r04 | aa6c928 |
-| capture pass-through | exactly two `clk_core` stages | 146 of 146 bits | r04 | aa6c928 |
-| DRC, LVS, antennas | clean | 0 DRC, LVS clean, no antenna violation | r04 | aa6c928 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed) | r04 | aa6c928 |
-| rebuild from a clean clone | SIGNOFF PASS, same figures | SIGNOFF PASS, record check 16 of 16 | r05 | 912fcd4 |
-| hand-off views | LEF and Liberty agree with the layout | 8 of 8 checks pass | r05 | layout of 912fcd4 |
-| mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | 27 of 30, 19 of 20; 100% and 99.56% | r04 | aa6c928 |
+| Target | Required | Stepping A | Stepping B | Run | Commit |
+|---|---|---|---|---|---|
+| throughput | 768 samples per 825 cycles | 768 (`FIGURE samples_per_symbol`) | 768 | r06 | 8ac5cfc |
+| size | about 33,000 cells, `BOOT_TAPS` 15 to 19 | 43,391 logic cells at 15 taps (planned size corrected) | 43,667 in the patched RTL's synthesis | r01, r06 | b8765a3, 8ac5cfc |
+| setup, every mode and corner | no negative slack | +0.217 ns (func, slow corner) | +0.216 ns | r06 | 8ac5cfc |
+| hold, every mode and corner | no negative slack | +0.057 ns (fast corner) | +0.057 ns | r06 | 8ac5cfc |
+| clamp reserve (DR-7) | 3 ns from `loop_corr` to the delay integrator on A | 3.682 ns (3.659 ns with the flow's SPEF) | 1.579 ns with the clamp in | r06 | 8ac5cfc |
+| utilization | 53% | 53.1% | 53.1% | r06 | 8ac5cfc |
+| outline | 1.6 to 1, fixed at freeze | 2,269.76 x 1,418.60 um, 1.600 | the same | r06 | 8ac5cfc |
+| static IR drop | 3% per rail | 0.165% (ideal supplies at the block's straps) | 0.165% | r06 | 8ac5cfc |
+| spare cells | 2 to 3% of cell area, 100 um | 2.41%, 96.7 um | 2.42% of cell area left, 96.7 um | r06 | 8ac5cfc |
+| SRAM clock lead | 1.1 ns at the slow corner | 1.38 ns | 1.38 ns | r06 | 8ac5cfc |
+| capture pass-through | exactly two `clk_core` stages | 146 of 146 bits | 146 of 146 bits | r06 | 8ac5cfc |
+| metal-only change | no cell added, removed, moved or resized; clock tree kept | | 0, 0, 0, 0; clock tree, placement, base layers, pins and outline unchanged; 88 nets rerouted | r06 | 8ac5cfc |
+| base layers | XOR below Metal1 empty | | empty on 10 layers | r06 | 8ac5cfc |
+| equivalence to A's RTL plus the patch | complete proof | | proved, certificate checked | r06 | 8ac5cfc |
+| DRC, LVS, antennas | clean | 0 DRC, LVS clean, no antenna violation | 0 DRC, LVS clean, no antenna violation | r06 | 8ac5cfc |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | 27 of 30, 19 of 20; 100% and 99.56% | 28 of 30, 19 of 20; 100% and 99.57% | r06 | 8ac5cfc |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) | r06 | 8ac5cfc |
 
 ## State
 
-Closed: the specification, the RTL (frozen), the reference model, the testbench (twelve runs, mutants and
-coverage), constraints for both modes, and stepping A's layout from synthesis to GDS with scan, spares and the
-stepping B clusters, signed off as the table shows. Open: stepping B (the metal-only ECO and its trial run on
-stepping A's database), a comparison of the hand-off views' timing with sign-off's port slacks, and the items
-in `signoff/pending`. The specification's known limits list the four mutants that survive the bench, the
-out-of-range front-end clock that the replay does not handle, and the other weaknesses found so far.
+Closed: the specification, the RTL (frozen), the reference model, the testbench, constraints for both modes,
+stepping A's layout from synthesis to GDS, and stepping B as a patch in `eco/`, its cases and bench, the ECO
+on stepping A's database, its proof and its sign-off, all from one clean `make signoff` (r06). Nothing is
+pending in `signoff/pending`. The hand-off views of both steppings, their standalone constraints and their
+check, and the spare map (`doc/spare_map.rst`) were added after r06 and checked on builds of the same layout.
+Open: release 1.0 (a release sign-off of both steppings and its tag), and the proofs that two of the mutants
+surviving the top bench change no port, which ended undecided (`make mutant-proofs` fails and is a listed
+miss; unit benches catch all four mutants). The specification's known limits list these and the other
+weaknesses found so far.
 
 ## Use
 
 The landing check is `make ci`. It runs the model's self-test, checks the committed test cases against their
-generator, runs sign-off's lock, design, bench and mutant checks, the bench in the second simulator, the unit
-benches and the four-state reset check, then the flow through detailed placement with its floorplan check,
-equivalence of the placed netlist with the RTL, and sign-off's early checks on the globally placed layout.
-Every project check there has a fault target that must fail.
+generator, runs sign-off's lock, design, bench and mutant checks, stepping B's bench on the patched copy, the
+bench in the second simulator, the unit benches and the four-state reset check, then the flow through detailed
+placement with its floorplan check, equivalence of the placed netlist with the RTL, and sign-off's early
+checks on the globally placed layout. Every project check there has a fault target that must fail.
 
 | Target | What it does |
 |---|---|
-| `make bench`, `make mutants` | the twelve bench runs under sign-off, and its mutants |
+| `make bench`, `make mutants`, `make bench-b` | the twelve bench runs under sign-off, its mutants, and stepping B's runs |
 | `make sim`, `make xcheck` | the bench in the second simulator, and the four-state reset check |
-| `make cases` | regenerates `tests/cases` from the model |
-| `make synth`, `make place`, `make gds` | synthesis and the layout stages, each rerun only when its inputs change |
-| `make check-floorplan`, `make measure`, `make clock-report`, `make scan-shift` | the project's own layout, clock and scan checks |
-| `make check-handoff` | writes the hand-off views and holds them to the layout and the netlist |
-| `make signoff` | rebuilds to GDS, runs the project's checks and then the whole sign-off |
-| `make handoff` | gathers GDS, LEF, Liberty, netlist, SPEF and constraints in `build/handoff` |
+| `make cases` | regenerates `tests/cases` (both steppings' expectations) from the model |
+| `make synth`, `make place`, `make gds` | synthesis and stepping A's layout stages, each rerun only when its inputs change |
+| `make synth-b`, `make eco-b`, `make gds-b` | stepping B: synthesis of the patched RTL, the ECO on A's final database, its GDS |
+| `make check-floorplan`, `make measure`, `make clock-report`, `make scan-shift` | the project's own layout, clock and scan checks (`-b` twins for stepping B) |
+| `make clamp-slack`, `make xor-base`, `make equiv-b` | the clamp reserve, the base-layer XOR of B against A, and B's equivalence proof |
+| `make handoff`, `make handoff-b` | the hand-off views of each stepping in `build/handoff/a` and `build/handoff/b` |
+| `make check-handoff`, `make check-handoff-b` | hold the hand-off views to the layout, the netlist and the port timing |
+| `make spare-map` | writes `doc/spare_map.rst` from both final layouts |
+| `make signoff` | rebuilds both steppings to GDS, runs the project's checks and then the whole sign-off of each |
 
 The project needs the `signoff` command (the sign-off), the IHP SG13G2 kit in `$PDK_ROOT`, and
 OpenROAD-flow-scripts in `$FLOW_HOME`. The synthesis, layout, simulation and equivalence tools and the step
@@ -69,4 +78,5 @@ each one runs are described in [tools/README.rst](tools/README.rst).
 - [doc/interface.rst](doc/interface.rst): ports, commands, registers and records
 - [doc/integration.rst](doc/integration.rst): notes for the chip team
 - [doc/design_review.rst](doc/design_review.rst): review findings and the runs that cover them
+- [doc/spare_map.rst](doc/spare_map.rst): the spare cells of both steppings (generated)
 - [runs/index.rst](runs/index.rst): the run records
