@@ -188,7 +188,7 @@ signoff-a: $(FINAL_GDS) measure clock-report scan-shift check-floorplan check-ha
 	cd $(TSR_ROOT) && signoff run signoff/tsr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-b: $(B_FINAL_GDS) $(B_SYNTH_DIR)/tsr_top.v measure-b clock-report-b scan-shift-b equiv-b equiv-b-fault \
-    clamp-slack-b xor-base xor-base-fault
+    clamp-slack-b xor-base xor-base-fault check-handoff-b check-handoff-fault-b check-spare-map spare-map-fault
 	cd $(TSR_ROOT) && signoff run signoff/tsr_b.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # In stepping B the clamp stands in the reserved time, so its path is reported and must only meet the clock.
@@ -264,10 +264,16 @@ SPARE_MAP_DIR ?= $(TSR_ROOT)/build/spare_map
 SPARE_MAP := python3 $(TSR_ROOT)/scripts/spare_map.py $(addprefix --lef ,$(FLOORPLAN_LEFS)) \
     --eco $(TSR_ROOT)/flow/eco_stepping_b.tcl --def-a $(FINAL_DEF)
 
-.PHONY: spare-map spare-map-fault
+.PHONY: spare-map spare-map-fault check-spare-map
 
 spare-map: $(FINAL_DEF) $(B_FINAL_DEF)
 	$(SPARE_MAP) --def-b $(B_FINAL_DEF) --out $(TSR_ROOT)/doc/spare_map.rst
+
+# The committed map must be the one that the layouts give now.
+check-spare-map: $(FINAL_DEF) $(B_FINAL_DEF)
+	mkdir -p $(SPARE_MAP_DIR)
+	$(SPARE_MAP) --def-b $(B_FINAL_DEF) --out $(SPARE_MAP_DIR)/spare_map.rst
+	diff $(TSR_ROOT)/doc/spare_map.rst $(SPARE_MAP_DIR)/spare_map.rst
 
 spare-map-fault: $(FINAL_DEF) $(B_FINAL_DEF)
 	mkdir -p $(SPARE_MAP_DIR)
