@@ -88,3 +88,12 @@ writes it), and sign-off's record check compares each later run with it.
      - 0 (88 nets rerouted)
      - 0
      - 897,589
+   * - r07 release 1.0, both steppings with ``--release``
+     - 2ffd230 (v1.0)
+     - GDS, SIGNOFF PASS (release)
+     - +0.217 (A), +0.216 (B)
+     - 0.00
+     - +0.057 (fast)
+     - 0
+     - 0
+     - 897,589

@@ -12,7 +12,8 @@ and sends one timestamp per symbol and antenna to the MAC. The block is one flat
 
 Stepping A is the frozen design at the frozen outline. Stepping B is the metal-only ECO on stepping A's routed
 database that adds the correction clamp and the sticky saturation flag. Figures come from the runs in
-[runs/](runs/index.rst), on the commit given; r06 is one clean `make signoff` of both steppings.
+[runs/](runs/index.rst), on the commit given; r06 is one clean `make signoff` of both steppings, and r07 the
+release sign-off of release 1.0, which is commit 2ffd230, tagged `v1.0`.
 
 | Target | Required | Stepping A | Stepping B | Run | Commit |
 |---|---|---|---|---|---|
@@ -33,18 +34,23 @@ database that adds the correction clamp and the sticky saturation flag. Figures 
 | DRC, LVS, antennas | clean | 0 DRC, LVS clean, no antenna violation | 0 DRC, LVS clean, no antenna violation | r06 | 8ac5cfc |
 | mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | 27 of 30, 19 of 20; 100% and 99.56% | 28 of 30, 19 of 20; 100% and 99.57% | r06 | 8ac5cfc |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) | r06 | 8ac5cfc |
+| release sign-off | SIGNOFF PASS with `--release`, nothing open | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) | r07 | 2ffd230 |
+| hand-off views | every view of both steppings, checked | check passes; port timing within 0.003 to 0.008 ps of the committed constraints | the same | r07 | 2ffd230 |
 
 ## State
 
+Release 1.0 is commit 2ffd230 (tag `v1.0`). From one clean checkout of it, `make signoff SIGNOFF_ARGS=--release`
+gave SIGNOFF PASS for stepping A and stepping B with the project's checks on both (r07), and the hand-off
+folders `build/handoff/a` and `build/handoff/b` hold every view, checked. Nothing is pending in
+`signoff/pending`.
+
 Closed: the specification, the RTL (frozen), the reference model, the testbench, constraints for both modes,
-stepping A's layout from synthesis to GDS, and stepping B as a patch in `eco/`, its cases and bench, the ECO
-on stepping A's database, its proof and its sign-off, all from one clean `make signoff` (r06). Nothing is
-pending in `signoff/pending`. The hand-off views of both steppings, their standalone constraints and their
-check, and the spare map (`doc/spare_map.rst`) were added after r06 and checked on builds of the same layout.
-Open: release 1.0 (a release sign-off of both steppings and its tag), and the proofs that two of the mutants
-surviving the top bench change no port, which ended undecided (`make mutant-proofs` fails and is a listed
-miss; unit benches catch all four mutants). The specification's known limits list these and the other
-weaknesses found so far.
+stepping A's layout from synthesis to GDS, stepping B as a patch in `eco/` with its cases, bench, ECO, proof
+and sign-off, the hand-off views of both steppings with standalone constraints, and the spare map
+(`doc/spare_map.rst`). Open and listed as misses: the proofs that two of the mutants surviving the top bench
+change no port ended undecided (`make mutant-proofs` fails; unit benches catch all four mutants), and the
+Liberty views are up to 54 ps optimistic in hold at the command and scan inputs, so the chip should time the
+block flat there. The specification's known limits list these and the other weaknesses found so far.
 
 ## Use
 
