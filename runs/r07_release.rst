@@ -29,6 +29,23 @@ The project's checks in the same run, on both steppings:
    SCAN SHIFT PASS                                           both steppings, eight chains each
    equiv: EQUIVALENT (exit 0)                                stepping B's final netlist against the patched RTL
 
+The five worst setup paths (func, slow corner) and hold paths (fast corner) from sign-off's timing reports
+are r06's, the same paths in both steppings within a picosecond::
+
+   setup, A      setup, B
+   0.217  0.216  u_trk.u_seq.sub[7]      -> u_trk.u_seq.pointer[43]
+   0.341  0.340  u_trk.u_seq.sub[7]      -> u_trk.u_seq.pointer[27]
+   0.393  0.392  u_trk.u_seq.sub[7]      -> u_trk.u_seq.pointer[62]
+   0.400  0.401  u_ing_cnt.count_q[1]    -> u_rec.u_frame.gap_q[17]
+   0.412  0.411  u_trk.u_seq.sub[7]      -> u_trk.u_seq.pointer[63]
+
+   hold, A and B
+   0.057  cmd_tdata[4]               -> u_cmd.beat_data_q[4]
+   0.065  u_ing_wr.sram_din[108]     -> u_ing_sram3.u_macro
+   0.066  u_ing_wr.sram_din[123]     -> u_ing_sram3.u_macro
+   0.076  u_ing_wr.sram_din[53]      -> u_ing_sram1.u_macro
+   0.079  u_ing_wr.sram_din[104]     -> u_ing_sram3.u_macro
+
 The committed spare map equals the one the release layouts give. The hand-off folders ``build/handoff/a``
 and ``build/handoff/b`` hold the GDS, LEF, slow and fast Liberty, the netlist with and without supplies, SPEF
 at both RC corners and the constraints of both modes at both corners, each checked by ``check-handoff`` or
