@@ -768,19 +768,21 @@ reconnects pins, so no cell is added, removed, moved or resized, and fill, taps 
 script holds the mapping as a table of spare instance, function and pins.
 
 * Clamp, 26 of the cluster's 30 gates. ``over`` is ``!(b10 & b9 & b8)`` for a negative value and
-  ``b10 | b9 | b8 & (b7 | ... | b0)`` for a positive one, chosen by the sign in one mux2. The buf_2 drives
-  ``over`` to the 11 output mux2, which give bits 10 and 9 the sign, bit 8 a one and bits 7 to 0 a zero. Bit 11
-  passes unchanged.
+  ``b10 | b9 | b8 & (b7 | ... | b0)`` for a positive one, chosen by the sign in one mux2. Where ``over`` is set, the 11 output mux2 give bits 10 and 9 the sign, bit 8
+  a one and bits 7 to 0 a zero. Bit 11 passes unchanged.
 * The adder's inputs move from each ``loop_corr`` bit to the clamp output. Where a scan data input hangs
   behind a repair buffer or inverter pair of the bit, that buffer stays on the register and only the adder
   inputs behind it move, so every scan chain keeps its order and length.
-* Flag, 7 gates and the flop. Synthesis left the builder's decisions on nets of their own: a closed symbol
+* Flag, 9 gates and the flop. Synthesis left the builder's decisions on nets of their own: a closed symbol
   with an entry in its decision cycle, the trailer write, and the trailer's first and second words selected.
   The entries' saturation mask is bits 35 to 32 of the write data in the decision cycle. The flop's next
   state is ``!write & (flag | decide & any_saturated)``.
 * Bit 23 of the write data is one and-or gate in stepping A, tracked cycles bit 23 while the second trailer
-  word is selected. Its and-term is widened to both trailer words, and a mux2 gives it the flag in place of
-  the count during the first word, where stepping A gives zero.
+  word is selected. Both inputs of its and-term take one new signal from a nand2, an xor2 and a mux2 of the
+  flag cluster: the flag during the first trailer word, tracked cycles bit 23 during the second, and zero
+  elsewhere. The beats' path into the gate stays as it is.
+* The clamp's select buf_2 drives the output muxes of bits 7 to 0, and ``over`` itself those of bits 10 to 8,
+  to keep the kit's fanout limit of 8.
 
 The routing step (``flow/eco_route.tcl``) runs on a scratch copy read from DEF. Every routed net that the edit
 left alone becomes a special net with fixed shapes, so the router keeps clear of it and moves no neighbour or
