@@ -72,7 +72,7 @@ signoff-c: xcheck-final-c bench-b
 
 # LANDING CHECK
 ci: selftest check-cases mutants bench-b sim unit xcheck xcheck-fault place check-floorplan check-floorplan-fault equiv equiv-fault \
-    design-c check-floorplan-c check-floorplan-fault-c
+    design-c synthesis-sdc-fault-c check-floorplan-c check-floorplan-fault-c
 	$(MAKE) early EARLY_DEF=$(GLOBAL_PLACED_DEF)
 	$(MAKE) early-c
 

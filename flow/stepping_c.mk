@@ -3,6 +3,26 @@
 # flow/stepping_c. Its stages come from the tool include.
 STEPPING_C_DIR := $(TSR_ROOT)/build/stepping_c
 
+# SYNTHESIS CONSTRAINTS
+# Stepping C's synthesis reads a copy of the functional-mode constraints in which the registers' clears count as
+# timed, so that their load enables can become clock gates (see scripts/synthesis_sdc.py). The copy is written
+# in the build folder; the fault target gives the script constraints without the reset ports' exception, which
+# it must refuse.
+C_SYNTH_SDC := $(STEPPING_C_DIR)/synthesis.sdc
+
+$(C_SYNTH_SDC): $(TSR_ROOT)/constraints/tsr_func.sdc $(TSR_ROOT)/scripts/synthesis_sdc.py
+	mkdir -p $(STEPPING_C_DIR)
+	python3 $(TSR_ROOT)/scripts/synthesis_sdc.py $< $@
+
+.PHONY: synthesis-sdc-fault-c
+synthesis-sdc-fault-c:
+	mkdir -p $(STEPPING_C_DIR)/checks
+	grep -v '^set_max_delay .*rst_core_n' $(TSR_ROOT)/constraints/tsr_func.sdc > $(STEPPING_C_DIR)/checks/no_reset_bound.sdc
+	! python3 $(TSR_ROOT)/scripts/synthesis_sdc.py $(STEPPING_C_DIR)/checks/no_reset_bound.sdc \
+	    $(STEPPING_C_DIR)/checks/no_reset_bound_synthesis.sdc 2> $(STEPPING_C_DIR)/checks/synthesis_sdc_fault.txt
+	grep '^FAIL' $(STEPPING_C_DIR)/checks/synthesis_sdc_fault.txt
+	test ! -e $(STEPPING_C_DIR)/checks/no_reset_bound_synthesis.sdc
+
 include $(TSR_ROOT)/tools/stepping_c.mk
 
 # OPEN MISSES
@@ -126,7 +146,8 @@ spare-map-fault-c: $(FINAL_DEF) $(B_FINAL_DEF) $(C_FINAL_DEF)
 
 signoff: signoff-c
 
-signoff-c: $(C_FINAL_GDS) $(C_SYNTH_DIR)/tsr_top.v check-floorplan-c check-floorplan-fault-c measure-c clock-report-c clock-report-c-fault \
+signoff-c: $(C_FINAL_GDS) $(C_SYNTH_DIR)/tsr_top.v synthesis-sdc-fault-c check-floorplan-c check-floorplan-fault-c measure-c \
+    clock-report-c clock-report-c-fault \
     scan-shift-c equiv-c equiv-c-fault check-handoff-c check-handoff-fault-c check-spare-map-c spare-map-fault-c
 	cd $(TSR_ROOT) && signoff run signoff/tsr_c.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
