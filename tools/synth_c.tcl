@@ -37,7 +37,10 @@ set_design_rules -same_polarity
 
 # CLOCK GATES
 # Each register enable that the RTL already has becomes a clock gate with a test enable, whose test pin the
-# layout ties to scan_en so that shift clocks every register.
+# layout ties to scan_en so that shift clocks every register. gatesyn gates a register only where its clear is
+# timed to its clock; the constraints that the make file passes (scripts/synthesis_sdc.py) time the reset ports
+# and test_mode, which select the clears behind the reset synchronizers' bypass. Without that, 245 bits were
+# gated and the rest kept their multiplexers (SEQ-011).
 set_clock_gating -cells sg13g2_slgcp_1
 
 # DESIGN
