@@ -12,16 +12,21 @@ export POST_GLOBAL_PLACE_TCL = $(STEPPING_C_SCRIPTS)after_global_place.tcl
 
 # CLOCK TREE
 # The sink clusters are driven by a small buffer, since a cluster of eight flops close together needs no more,
-# and the larger buffers that the tree builder picks by load spend most of the tree's internal power.
+# and the larger buffers that the tree builder picks by load spend most of the tree's internal power. The tree
+# is built of buffers only, as stepping A's is: the tree builder's inverter trunks ran late at the fast corner
+# relative to the slow one. The same settings build the clk_fe tree.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.15 \
-    -sink_clustering_buffer sg13g2_buf_2
+    -sink_clustering_buffer sg13g2_buf_2 -no_inverters
 export POST_CTS_TCL = $(STEPPING_C_SCRIPTS)after_cts.tcl
-# The chip's clock tree is balanced to stepping A, so the root of each register tree is delayed until the
-# registers' mean arrival at this stage and the slow corner reaches a target, and the fast corner follows.
-# Against stepping A's final figures (sign-off's clock arrival: clk_core 2.3787 and 1.0035 ns, clk_fe 0.7920
-# and 0.3438 ns), stepping C's trees end 27 to 48 ps later at the fast corner, relative to the slow one, than
-# stepping A's tree did, whatever their sink buffers. The targets therefore centre the two corners, about 27 ps
-# early at the slow corner and as much late at the fast one for clk_core, from what routing and extraction added
-# to these trees' figures in the last run (clk_core +0.023 ns, clk_fe -0.022 ns at the slow corner).
-export TSR_ARRIVAL_CLK_CORE = 2.3290 1.0035
-export TSR_ARRIVAL_CLK_FE = 0.8000 0.3438
+# The chip's clock tree is balanced to stepping A (sign-off's clock arrival on A's final layout: clk_core
+# 2.3787 and 1.0035 ns, clk_fe 0.7920 and 0.3438 ns at the slow and fast corners). The tree hook moves each
+# root midway to its loads and then sets each clock's root delay until the registers' mean arrival at this
+# stage, from the placement estimate, comes nearest these targets at both corners. The estimate reads the
+# tree differently from sign-off's extraction, so each target is stepping A's figure less what routing and
+# extraction changed in the figures of earlier builds at eight threads: clk_core +0.029 ns slow and -0.067 ns
+# fast (the mean of two builds), clk_fe -0.045 and -0.059 ns. From one build to the next, with nothing changed
+# but another tree's root, routing moved a tree's mean arrival by up to 20 ps at the slow corner, so these
+# targets hold only for the build that they were set for, and the routed layout's arrival is what the clock
+# report checks.
+export TSR_ARRIVAL_CLK_CORE = 2.3500 1.0705
+export TSR_ARRIVAL_CLK_FE = 0.8370 0.4030
