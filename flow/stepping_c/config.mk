@@ -19,14 +19,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
     -sink_clustering_buffer sg13g2_buf_2 -no_inverters
 export POST_CTS_TCL = $(STEPPING_C_SCRIPTS)after_cts.tcl
 # The chip's clock tree is balanced to stepping A (sign-off's clock arrival on A's final layout: clk_core
-# 2.3787 and 1.0035 ns, clk_fe 0.7920 and 0.3438 ns at the slow and fast corners). The tree hook moves each
-# root midway to its loads and then sets each clock's root delay until the registers' mean arrival at this
+# 2.3787 and 1.0035 ns, clk_fe 0.7920 and 0.3438 ns at the slow and fast corners). The tree hook moves the
+# clk_core root midway to its loads, and sets each clock's root delay until the registers' mean arrival at this
 # stage, from the placement estimate, comes nearest these targets at both corners. The estimate reads the
-# tree differently from sign-off's extraction, so each target is stepping A's figure less what routing and
-# extraction changed in the figures of earlier builds at eight threads: clk_core +0.029 ns slow and -0.067 ns
-# fast (the mean of two builds), clk_fe -0.045 and -0.059 ns. From one build to the next, with nothing changed
-# but another tree's root, routing moved a tree's mean arrival by up to 20 ps at the slow corner, so these
-# targets hold only for the build that they were set for, and the routed layout's arrival is what the clock
-# report checks.
-export TSR_ARRIVAL_CLK_CORE = 2.3500 1.0705
-export TSR_ARRIVAL_CLK_FE = 0.8370 0.4030
+# trees differently from sign-off's extraction, so each target is stepping A's figure less what routing and
+# extraction changed in earlier builds of this flow at eight threads, the mean of three: clk_core +0.013 ns
+# slow and -0.068 ns fast, clk_fe +0.002 and -0.035 ns. That change varied by up to 60 ps at the slow corner
+# from one build to the next with nothing changed but the other tree, so these targets hold only for the build
+# that they were set for, and the routed layout's arrival is what the clock report checks (run record r12).
+export TSR_ARRIVAL_CLK_CORE = 2.3660 1.0715
+export TSR_ARRIVAL_CLK_FE = 0.7900 0.3790
