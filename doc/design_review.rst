@@ -171,17 +171,18 @@ Stepping C review
      - The drop-in includes the registers' mean clock arrival of both clocks, within 20 ps of stepping A's at
        both corners. Savings in the tree come below its root, and delay chains at the root keep the arrival.
      - ``make clock-report-c`` against stepping A's final layout at both corners, and sign-off's clock arrival
-       figures of both steppings (r10, r11). Open: stepping C misses the window by up to 11.5 ps, since its
-       trees run later at the fast corner relative to the slow one than stepping A's, and it stands in the
-       pending list.
+       figures of both steppings (r10, r12). Stepping C's ``clk_core`` root now stands midway between its port
+       and its load, as stepping A's does, which removed the long root net that made r10's trees run late at
+       the fast corner: ``clk_core`` -5.4 and +18.2 ps, ``clk_fe`` -7.2 and -13.5 ps (r12). The margin at the
+       fast corner is 1.8 ps, and builds moved by up to 60 ps with small changes, so each build is checked.
    * - DR-14
      - New enables in stepping C's RTL change register next states, so equivalence cannot prove them register
        by register, and they add mutants that the locked bench cannot answer.
      - high
      - Stepping C changes no RTL. Clock gates come from synthesis, on the registers' existing load enables
        only, and are proved as enables against stepping B's RTL.
-     - ``make equiv-c`` (a complete proof of stepping C's final netlist against stepping B's RTL) and sign-off's
-       mutants on ``tsr_c`` (r10, r11)
+     - ``make equiv-c`` (a complete proof of stepping C's final netlist against stepping B's RTL, with 687
+       gates from synthesis on 3,231 bits in r12) and sign-off's mutants on ``tsr_c`` (r10, r12)
    * - DR-15
      - Stepping C's tree, margin, sizing and spare settings in the flow configuration and hooks that stepping A
        reads would move stepping A's power outside its record, fail the release runs of ``tsr`` and ``tsr_b``,
@@ -197,4 +198,5 @@ Stepping C review
      - The outline stays stepping A's, fixed at RTL freeze. Stepping C's utilization is measured and listed as
        a miss with its figure, since nothing is added to reach a size. Its floorplan check takes the frozen
        outline.
-     - ``make measure-c`` (r10): the routed utilization came to 53.1%, so no row was needed in the pending list
+     - ``make measure-c``: the routed utilization came to 53.1% in r10, and to 52.6% in r12 once the clock
+       gates replaced the enable multiplexers; the pending list holds that figure and its reason

@@ -186,16 +186,16 @@ ports: the die, pins, pin shapes, layers, pin order, clocks, modes and constrain
 records are stepping B's. What differs for the chip:
 
 * Clock arrival. The chip's tree is balanced to stepping A. Stepping C's registers' mean clock arrival, from
-  which the port budgets count, was to stay within 20 ps of stepping A's, and misses it: ``clk_core`` arrives
-  17.6 ps early at the slow corner and 31.9 ps late at the fast one, ``clk_fe`` 24.8 ps early at the slow
-  corner and 11.2 ps late at the fast one (``make clock-report-c``, run r10). At the fast corner this takes 31.9 ps from
-  the 57 ps of hold margin that ``cmd_tdata`` has against stepping A's arrival, and at the slow corner 17.6 ps
-  of setup from the chip's paths into the block. The chip should time stepping C with its own views, or with
-  its netlist and SPEF, before it is placed in stepping A's tree.
-* Power. Stepping C draws 65.79 mW on the workload against stepping B's 69.86 mW (r10), with the same
-  activity at the ports, and its static drop is 0.154% against 0.165%, so the chip's share of the IR limit is
-  unchanged. It does not reach the 10% cut that was asked for, because synthesis could gate only the
-  configuration registers' enables.
+  which the port budgets count, stays within 20 ps of stepping A's: ``clk_core`` 5.4 ps early at the slow
+  corner and 18.2 ps late at the fast one, ``clk_fe`` 7.2 ps and 13.5 ps early (``make clock-report-c``, run
+  r12). Sign-off's hold slack at the fast corner is 32 ps at ``cmd_tdata[24]``, counted from stepping C's own
+  mean arrival; in a tree balanced to stepping A, which reaches the block 18.2 ps earlier than that at the fast
+  corner, about 14 ps remain, against 57 ps with stepping A. The margins to the window are small, and a later
+  build of stepping C is held to it again by the clock report.
+* Power. Stepping C draws 58.29 mW on the workload against stepping B's 69.86 mW (-16.6%, r12), with the same
+  activity at the ports, and its static drop is 0.152% against 0.165%, so the chip's share of the IR limit is
+  unchanged. Most of the saving is in the registers' clock pins, behind 687 clock gates that synthesis put on
+  the load enables.
 * Timing views. Stepping C's views are written and checked as stepping A's, and their arcs differ from
   stepping A's where the logic behind the ports was built anew. Budgets and checks are the same.
 * Spares. Stepping C has its own spare groups at stepping A's places (``doc/spare_map_c.rst``). Their flops run

@@ -621,15 +621,17 @@ Known limits
   Equivalence of the mutated RTL with the frozen RTL from reset (``make mutant-proofs``) ended undecided after
   about 11 minutes for the unreset flag and for the open clock gate, so their claim that no port or SRAM pin
   changes still rests on the argument above. The target fails and is a listed miss.
-* Stepping C draws 65.79 mW on the workload, 5.8% under stepping B, against the 10% cut that was asked for.
-  The test-mode bypass of ``reset_sync`` above makes every core register's asynchronous clear a computed one,
-  and synthesis inserts no clock gate on the enables of such registers, so only the configuration registers
-  got gates. The goal stays in the pending list.
-* Stepping C's registers' mean clock arrival lies up to 31.9 ps from stepping A's (``clk_core`` at the fast
-  corner), against the drop-in's 20 ps. Its trees run later at the fast corner, relative to the slow one, than
-  stepping A's, and no chain at the root changes that ratio. It stays in the pending list.
-* Stepping C meets setup by 10 ps on the replay pointer's paths from the front-end count, which power recovery
-  sized down before routing.
+* Stepping C's registers' mean clock arrival meets stepping A's within 20 ps, but by 1.8 ps for ``clk_core``
+  at the fast corner (run record r12). The tree hook aims each chain from the placement estimate, and routing
+  moved the result by up to 60 ps between builds that differed only in the other tree, so a later change to
+  stepping C's flow may miss the window; the clock report checks each build.
+* Stepping C's synthesis reads a generated copy of the functional-mode constraints in which the reset ports
+  carry no maximum-delay exception and ``test_mode`` has an input delay, since synthesis gates a register's
+  enable only where its clear is timed. The copy is for synthesis alone; the layout's repair and sign-off read
+  the committed constraints.
+* Stepping C's utilization is 52.6%, under the 53% that the frozen outline was set for, since the clock gates
+  replaced the enable multiplexers. Nothing was added to reach a size, and the figure stands in the pending
+  list.
 
 Floorplan
 ---------
@@ -840,15 +842,19 @@ The die, the ports, their pin shapes, layers and order, the clocks, modes and co
 Sign-off's [frozen] table holds ports, pins, pin order and outline to stepping A's final database. The chip's
 clock tree is balanced to stepping A, so the registers' mean clock arrival, from which the port budgets count,
 must stay within 20 ps of stepping A's for both clocks at both corners: ``clk_core`` 2.38 ns slow and 1.00 ns
-fast, ``clk_fe`` 0.79 ns slow and 0.34 ns fast. A cheaper tree is faster, so a chain of buffers at the root of each
-register tree brings the slow corner to a target and the fast corner follows. Every stepping C tree that was
-built ends 27 to 48 ps later at the fast corner, relative to the slow one, than stepping A's tree, and every
-buffer or delay cell that a chain can hold grows between the corners about as the tree does. The targets
-therefore centre the two corners, and the arrival is a listed miss with its figures (run record r10).
+fast, ``clk_fe`` 0.79 ns slow and 0.34 ns fast. The trees are built of buffers, as stepping A's is. Wire delay
+grows between the corners by about twice the share that cell delay does, since extraction scales capacitance
+and not resistance, so the long nets at a tree's root set how late it runs at the fast corner relative to the
+slow one. The ``clk_core`` root therefore stands midway between the port and its load, as stepping A's does,
+and a chain of buffers at the port, its kinds chosen for both corners, brings the registers to their targets.
+The ``clk_fe`` tree needs no chain: its root stays by the port, so that the hand-off view's clock pin carries
+no long net, and the size of the root and of the buffer that it drives, and that buffer's place, set its
+arrival. The targets come from the placement estimate corrected by earlier builds, so the routed layout's
+arrival is what the clock report holds to the window (run record r12).
 
-The outline was fixed at RTL freeze for 53% utilization. Stepping C's cells were expected to take less area,
-and nothing is added to reach a size. Its routed utilization came to 53.1% (run record r10), because
-synthesis kept the multiplexers of the enables that it gated, so the cell area moved by under 1%.
+The outline was fixed at RTL freeze for 53% utilization. Stepping C's cells take less area, since the clock
+gates replaced the multiplexers of the load enables, and nothing is added to reach a size. Its routed
+utilization is 52.6% (run record r12), listed in the pending list with that reason.
 
 Power
 ~~~~~
@@ -857,19 +863,24 @@ Stepping B draws 69.86 mW on the workload. The goal is at most 62.87 mW, 10% les
 from a breakdown of stepping B's power by group and unit (``make power-breakdown``):
 
 * Clock gates with a test enable (``sg13g2_slgcp_1``) on the registers' existing load enables, inserted by
-  synthesis and proved as enables by equivalence against stepping B's RTL. The layout moves each gate's test
-  enable from its tie to ``scan_en``, so that shift clocks every flop as in stepping A.
+  synthesis and proved as enables by equivalence against stepping B's RTL. Synthesis gates an enable only where
+  the registers' asynchronous clear is timed to their clock, and every core register is cleared through the
+  test-mode bypass of its reset synchronizer (``rst_out_n = test_mode ? rst_in_n : stage2_q``). Stepping C's
+  synthesis therefore reads a copy of the functional-mode constraints, generated by
+  ``scripts/synthesis_sdc.py``, in which the reset ports carry no maximum-delay exception and the static
+  ``test_mode`` pin has an input delay on ``clk_core``. It gates 3,231 register bits under 687 gates, and keeps
+  no enable multiplexer. The layout moves each gate's test enable from its tie to ``scan_en``, so that shift
+  clocks every flop as in stepping A.
 * Sink clusters of the clock tree driven by a small buffer.
 * The spare flops on the bootstrap detector's gated clock, which runs only while a frame is acquired and in
   shift. A later change that uses one of them moves it to a ``clk_core`` leaf.
 * Power recovery after the clock tree, on paths with more than 0.5 ns of setup slack.
 
-Synthesis gates only those enables whose registers have a plain asynchronous reset. Every core register is
-reset through the test-mode bypass of its reset synchronizer (``rst_out_n = test_mode ? rst_in_n :
-stage2_q``), which synthesis sees as a computed clear, so it keeps the multiplexers of most enables. A trial
-synthesis of a copy without the bypass gated 3,231 register bits, against 245 with it. Removing the bypass
-would change the RTL and the scan reset, which stepping C must not do, so the goal is not reached. The run
-records give each attempt with its figures.
+A gate's enable comes from its register bank's enable logic, and the gates of one bank share it, so one enable
+net may span 600 um to gates that are clocked early at the tree's leaves. The layout's repair reads 0.4 ns more
+setup uncertainty at the gates' clock pins than the committed constraints give, for that reason. The run
+records give each attempt with its figures. Stepping C draws 58.29 mW on the workload, 16.6% under stepping
+B, and meets the goal (run record r12).
 
 Spare cells
 ~~~~~~~~~~~

@@ -160,3 +160,30 @@ writes it), and sign-off's record check compares each later run with it.
      - 0 after routing
      - 0
      - 897,589, 897,589, 896,272
+   * - r12 stepping C, build 11 (gates on every load enable)
+     - 5cce635 with the synthesis constraints, not committed
+     - sign-off of slack, clocks, power
+     - +0.025
+     - not recorded
+     - +0.029
+     - not recorded
+     - not run
+     - not recorded
+   * - r12 stepping C, build 16 (roots moved, before repair at the gates)
+     - 42dcfda's parent with the tree settings, not committed
+     - sign-off of slack, clocks, power
+     - -0.112
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not recorded
+   * - r12 stepping C as signed off (build 26)
+     - 967e4c1
+     - SIGNOFF PASS
+     - +0.124
+     - 0
+     - +0.032
+     - 0 after routing
+     - 0
+     - 880,064

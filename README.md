@@ -15,60 +15,62 @@ database that adds the correction clamp and the sticky saturation flag. Stepping
 with stepping B's function, laid out anew by its own flow variant to draw less power, which drops in for
 either. Figures come from the runs in [runs/](runs/index.rst), on the commit given: r06 is one clean `make
 signoff` of steppings A and B, r07 the release sign-off of release 1.0 (commit 2ffd230, tagged `v1.0`), r10
-stepping C's layout and sign-off, and r11 the release sign-off of release 1.1.
+stepping C's first layout and sign-off, r11 the release sign-off of release 1.1, and r12 stepping C with clock
+gates on every load enable and its clock arrival met.
 
 | Target | Required | Stepping A | Stepping B | Stepping C | Run | Commit |
 |---|---|---|---|---|---|---|
-| throughput | 768 samples per 825 cycles | 768 (`FIGURE samples_per_symbol`) | 768 | 768 | r06, r10 | 8ac5cfc, dfdcdaf |
-| size | about 33,000 cells, `BOOT_TAPS` 15 to 19 | 43,391 logic cells at 15 taps (planned size corrected) | 43,667 in the patched RTL's synthesis | 43,277 with 61 clock gates | r01, r06, r10 | b8765a3, 8ac5cfc, dfdcdaf |
-| setup, every mode and corner | no negative slack | +0.217 ns (func, slow corner) | +0.216 ns | +0.010 ns | r06, r10 | 8ac5cfc, dfdcdaf |
-| hold, every mode and corner | no negative slack | +0.057 ns (fast corner) | +0.057 ns | +0.061 ns | r06, r10 | 8ac5cfc, dfdcdaf |
-| power on the workload | stepping C at most 62.87 mW (10% under B) | 69.83 mW | 69.86 mW | 65.79 mW (-5.8%), missed | r06, r10 | 8ac5cfc, dfdcdaf |
-| clock arrival against stepping A | within 20 ps, both clocks and corners | 2.379 and 1.003 ns (`clk_core`), 0.792 and 0.344 ns (`clk_fe`) | the same tree | `clk_core` -17.6 and +31.9 ps, `clk_fe` -24.8 and +11.2 ps, missed | r06, r10 | 8ac5cfc, dfdcdaf |
+| throughput | 768 samples per 825 cycles | 768 (`FIGURE samples_per_symbol`) | 768 | 768 | r06, r12 | 8ac5cfc, 967e4c1 |
+| size | about 33,000 cells, `BOOT_TAPS` 15 to 19 | 43,391 logic cells at 15 taps (planned size corrected) | 43,667 in the patched RTL's synthesis | 38,509 with 692 clock gates | r01, r06, r12 | b8765a3, 8ac5cfc, 967e4c1 |
+| setup, every mode and corner | no negative slack | +0.217 ns (func, slow corner) | +0.216 ns | +0.124 ns | r06, r12 | 8ac5cfc, 967e4c1 |
+| hold, every mode and corner | no negative slack | +0.057 ns (fast corner) | +0.057 ns | +0.032 ns | r06, r12 | 8ac5cfc, 967e4c1 |
+| power on the workload | stepping C at most 62.87 mW (10% under B) | 69.83 mW | 69.86 mW | 58.29 mW (-16.6%) | r06, r12 | 8ac5cfc, 967e4c1 |
+| clock arrival against stepping A | within 20 ps, both clocks and corners | 2.379 and 1.003 ns (`clk_core`), 0.792 and 0.344 ns (`clk_fe`) | the same tree | `clk_core` -5.4 and +18.2 ps, `clk_fe` -7.2 and -13.5 ps | r06, r12 | 8ac5cfc, 967e4c1 |
 | clamp reserve (DR-7) | 3 ns from `loop_corr` to the delay integrator on A | 3.682 ns (3.659 ns with the flow's SPEF) | 1.579 ns with the clamp in | clamp in the RTL | r06 | 8ac5cfc |
-| utilization | 53% | 53.1% | 53.1% | 53.1% | r06, r10 | 8ac5cfc, dfdcdaf |
-| outline | 1.6 to 1, fixed at freeze | 2,269.76 x 1,418.60 um, 1.600 | the same | the same, held by [frozen] | r06, r10 | 8ac5cfc, dfdcdaf |
-| static IR drop | 3% per rail | 0.165% (ideal supplies at the block's straps) | 0.165% | 0.154% | r06, r10 | 8ac5cfc, dfdcdaf |
-| spare cells | 2 to 3% of cell area, 100 um | 2.41%, 96.7 um | 2.42% of cell area left, 96.7 um | 2.42%, 96.7 um | r06, r10 | 8ac5cfc, dfdcdaf |
-| SRAM clock lead | 1.1 ns at the slow corner | 1.38 ns | 1.38 ns | 1.49 ns | r06, r10 | 8ac5cfc, dfdcdaf |
-| capture pass-through | exactly two `clk_core` stages | 146 of 146 bits | 146 of 146 bits | 146 of 146 bits | r06, r10 | 8ac5cfc, dfdcdaf |
+| utilization | 53% | 53.1% | 53.1% | 52.6%, listed (nothing added to reach a size) | r06, r12 | 8ac5cfc, 967e4c1 |
+| outline | 1.6 to 1, fixed at freeze | 2,269.76 x 1,418.60 um, 1.600 | the same | the same, held by [frozen] | r06, r12 | 8ac5cfc, 967e4c1 |
+| static IR drop | 3% per rail | 0.165% (ideal supplies at the block's straps) | 0.165% | 0.152% | r06, r12 | 8ac5cfc, 967e4c1 |
+| spare cells | 2 to 3% of cell area, 100 um | 2.41%, 96.7 um | 2.42% of cell area left, 96.7 um | 2.46%, 96.7 um | r06, r12 | 8ac5cfc, 967e4c1 |
+| SRAM clock lead | 1.1 ns at the slow corner | 1.38 ns | 1.38 ns | 1.56 ns | r06, r12 | 8ac5cfc, 967e4c1 |
+| capture pass-through | exactly two `clk_core` stages | 146 of 146 bits | 146 of 146 bits | 146 of 146 bits | r06, r12 | 8ac5cfc, 967e4c1 |
 | metal-only change | no cell added, removed, moved or resized; clock tree kept | | 0, 0, 0, 0; clock tree, placement, base layers, pins and outline unchanged; 88 nets rerouted | | r06 | 8ac5cfc |
 | base layers | XOR below Metal1 empty | | empty on 10 layers | | r06 | 8ac5cfc |
-| equivalence | complete proof | | proved against A's RTL plus the patch, certificate checked | proved against stepping B's RTL, clock gates read as enables | r06, r10 | 8ac5cfc, dfdcdaf |
-| scan | shift through every chain | 8 chains | 8 chains | 8 chains, gates' test enables on `scan_en` | r06, r10 | 8ac5cfc, dfdcdaf |
-| DRC, LVS, antennas | clean | 0 DRC, LVS clean, no antenna violation | 0 DRC, LVS clean, no antenna violation | 0 DRC, LVS clean, no antenna violation | r06, r10 | 8ac5cfc, dfdcdaf |
-| mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | 27 of 30, 19 of 20; 100% and 99.56% | 28 of 30, 19 of 20; 100% and 99.57% | 28 of 30, 19 of 20; 100% and 99.57% | r06, r10 | 8ac5cfc, dfdcdaf |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) | SIGNOFF OPEN (29 passed; the power goal open) | r06, r10 | 8ac5cfc, dfdcdaf |
+| equivalence | complete proof | | proved against A's RTL plus the patch, certificate checked | proved against stepping B's RTL, clock gates read as enables | r06, r12 | 8ac5cfc, 967e4c1 |
+| scan | shift through every chain | 8 chains | 8 chains | 8 chains, gates' test enables on `scan_en` | r06, r12 | 8ac5cfc, 967e4c1 |
+| DRC, LVS, antennas | clean | 0 DRC, LVS clean, no antenna violation | 0 DRC, LVS clean, no antenna violation | 0 DRC, LVS clean, no antenna violation | r06, r12 | 8ac5cfc, 967e4c1 |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | 27 of 30, 19 of 20; 100% and 99.56% | 28 of 30, 19 of 20; 100% and 99.57% | 28 of 30, 19 of 20; 100% and 99.57% | r06, r12 | 8ac5cfc, 967e4c1 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed) | r06, r12 | 8ac5cfc, 967e4c1 |
 | release sign-off | SIGNOFF PASS with `--release`, nothing open | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) | | r07 | 2ffd230 |
 | release 1.1 sign-off | SIGNOFF PASS with `--release` for all three | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) | SIGNOFF FAIL (30 passed; the open power goal fails the release bar) | r11 | dfdcdaf |
-| hand-off views | every view of each stepping, checked | check passes; port timing within 0.003 to 0.008 ps of the committed constraints | the same | the same | r07, r10 | 2ffd230, dfdcdaf |
-| Liberty views against flat timing | no port more than 5 ps optimistic, both modes and corners | +2.6 ps at most; up to 59 ps pessimistic in setup, 51 ps in hold | +2.8 ps at most; the same pessimism | +3.2 ps at most | r09, r10 | 57084ff, dfdcdaf |
+| hand-off views | every view of each stepping, checked | check passes; port timing within 0.003 to 0.008 ps of the committed constraints | the same | the same | r07, r12 | 2ffd230, 967e4c1 |
+| Liberty views against flat timing | no port more than 5 ps optimistic, both modes and corners | +2.6 ps at most; up to 59 ps pessimistic in setup, 51 ps in hold | +2.8 ps at most; the same pessimism | +4.2 ps at most | r09, r12 | 57084ff, 967e4c1 |
 
 ## State
 
 Release 1.1 is commit dfdcdaf (tag `v1.1`). From one clean checkout of it, `make signoff SIGNOFF_ARGS=--release`
-gave SIGNOFF PASS for stepping A (30 passed) and stepping B (31 passed), and for stepping C `SIGNOFF FAIL tsr_c
-(not signed off): 30 passed; failed: goals`, the open power goal below, with the project's checks on all three
-and every hand-off view built and checked (r11). Release 1.0 is commit 2ffd230 (tag `v1.0`), signed off for
-steppings A and B in r07.
+gave SIGNOFF PASS for stepping A (30 passed) and stepping B (31 passed), and SIGNOFF FAIL for stepping C, whose
+power goal was then open (r11). Release 1.0 is commit 2ffd230 (tag `v1.0`), signed off for steppings A and B in
+r07. Since release 1.1, stepping C signs off at its own level: `SIGNOFF PASS tsr_c: 30 passed` (r12).
 
-Stepping C is not signed off. It carries stepping B's function in its RTL, drops in for either stepping with
-stepping A's die, pins and constraints, and passes every check of sign-off but its power goal: 65.79 mW on the
-workload, 5.8% under stepping B, against the 10% cut that was asked for (62.87 mW). Synthesis gates only the
-enables of registers with a plain asynchronous clear, and every core register is cleared through the reset
-synchronizer's test-mode bypass, so it gated 245 register bits, and stepping C may not change the RTL. Its
-clock arrival misses the 20 ps window against stepping A by up to 11.9 ps (`clk_core` 31.9 ps late at the
-fast corner), since its trees run later at the fast corner, relative to the slow one, than stepping A's. Both
-stand in `signoff/pending` with their figures and causes, and run record r10 gives the three power attempts.
+Stepping C carries stepping B's function in its RTL, drops in for either stepping with stepping A's die, pins
+and constraints, and draws 58.29 mW on the workload, 16.6% under stepping B (r12). Synthesis puts clock gates on
+the registers' existing load enables: it gates a register only where its clear is timed, and every core register
+is cleared through the reset synchronizer's test-mode bypass, so stepping C's synthesis reads a generated copy
+of the functional-mode constraints in which the reset ports and `test_mode` are timed (`scripts/synthesis_sdc.py`),
+and gates 3,231 register bits under 687 gates. Its registers' mean clock arrival is within 20 ps of stepping A's
+for both clocks at both corners, with 1.8 ps to spare for `clk_core` at the fast corner. Its utilization is
+52.6%, under the outline's 53%, listed in `signoff/pending` since nothing is added to reach a size.
 
 Closed: the specification, the RTL (frozen), the reference model, the testbench (locked), constraints for both
 modes, stepping A's layout from synthesis to GDS, stepping B as a patch in `eco/` with its cases, bench, ECO,
 proof and sign-off, stepping C's flow variant with its proof, checks and sign-off at its own level, the
 hand-off views of all three steppings with standalone constraints and Liberty views held to flat timing at
-every port (r09), and the spare maps (`doc/spare_map.rst`, `doc/spare_map_c.rst`). Open and listed as misses:
-stepping C's power and clock arrival (above), and the proofs that two of the mutants surviving the top bench
-change no port, which ended undecided (`make mutant-proofs` fails; unit benches catch all four mutants). The
-specification's known limits list these and the other weaknesses found so far.
+every port (r09, r12), and the spare maps (`doc/spare_map.rst`, `doc/spare_map_c.rst`). Open and listed: the
+proofs that two of the mutants surviving the top bench change no port, which ended undecided (`make
+mutant-proofs` fails; unit benches catch all four mutants), and stepping C's utilization above. Stepping C's
+clock arrival depends on the build: routing moved it by up to 60 ps between builds with small changes, so a
+later change to its flow needs the clock report again. The specification's known limits list these and the
+other weaknesses found so far.
 
 ## Use
 
