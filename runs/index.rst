@@ -187,3 +187,12 @@ writes it), and sign-off's record check compares each later run with it.
      - 0 after routing
      - 0
      - 880,064
+   * - r13 release 1.2, all three steppings from one clean checkout
+     - f540ac7
+     - A, B and C SIGNOFF PASS with --release
+     - +0.217, +0.216, +0.124
+     - 0
+     - +0.057, +0.057, +0.032
+     - 0 after routing
+     - 0
+     - 897,589, 897,589, 880,064

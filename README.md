@@ -15,8 +15,8 @@ database that adds the correction clamp and the sticky saturation flag. Stepping
 with stepping B's function, laid out anew by its own flow variant to draw less power, which drops in for
 either. Figures come from the runs in [runs/](runs/index.rst), on the commit given: r06 is one clean `make
 signoff` of steppings A and B, r07 the release sign-off of release 1.0 (commit 2ffd230, tagged `v1.0`), r10
-stepping C's first layout and sign-off, r11 the release sign-off of release 1.1, and r12 stepping C with clock
-gates on every load enable and its clock arrival met.
+stepping C's first layout and sign-off, r11 the release sign-off of release 1.1, r12 stepping C with clock
+gates on every load enable and its clock arrival met, and r13 the release sign-off of release 1.2.
 
 | Target | Required | Stepping A | Stepping B | Stepping C | Run | Commit |
 |---|---|---|---|---|---|---|
@@ -42,15 +42,17 @@ gates on every load enable and its clock arrival met.
 | sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed) | r06, r12 | 8ac5cfc, 967e4c1 |
 | release sign-off | SIGNOFF PASS with `--release`, nothing open | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) | | r07 | 2ffd230 |
 | release 1.1 sign-off | SIGNOFF PASS with `--release` for all three | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) | SIGNOFF FAIL (30 passed; the open power goal fails the release bar) | r11 | dfdcdaf |
+| release 1.2 sign-off | SIGNOFF PASS with `--release` for all three | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (31 passed) | r13 | f540ac7 |
 | hand-off views | every view of each stepping, checked | check passes; port timing within 0.003 to 0.008 ps of the committed constraints | the same | the same | r07, r12 | 2ffd230, 967e4c1 |
 | Liberty views against flat timing | no port more than 5 ps optimistic, both modes and corners | +2.6 ps at most; up to 59 ps pessimistic in setup, 51 ps in hold | +2.8 ps at most; the same pessimism | +4.2 ps at most | r09, r12 | 57084ff, 967e4c1 |
 
 ## State
 
-Release 1.1 is commit dfdcdaf (tag `v1.1`). From one clean checkout of it, `make signoff SIGNOFF_ARGS=--release`
-gave SIGNOFF PASS for stepping A (30 passed) and stepping B (31 passed), and SIGNOFF FAIL for stepping C, whose
-power goal was then open (r11). Release 1.0 is commit 2ffd230 (tag `v1.0`), signed off for steppings A and B in
-r07. Since release 1.1, stepping C signs off at its own level: `SIGNOFF PASS tsr_c: 30 passed` (r12).
+Release 1.2 is commit f540ac7 (tag `v1.2`). From one clean checkout of it, `make signoff SIGNOFF_ARGS=--release`
+gave SIGNOFF PASS for stepping A (30 passed), stepping B (31 passed) and stepping C (31 passed), with the
+project's checks on all three and every hand-off view built and checked (r13). Release 1.1 (commit dfdcdaf,
+tag `v1.1`) signed off steppings A and B but not stepping C, whose power goal was then open (r11); release 1.0
+is commit 2ffd230 (tag `v1.0`), signed off for steppings A and B in r07.
 
 Stepping C carries stepping B's function in its RTL, drops in for either stepping with stepping A's die, pins
 and constraints, and draws 58.29 mW on the workload, 16.6% under stepping B (r12). Synthesis puts clock gates on
