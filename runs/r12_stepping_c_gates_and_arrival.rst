@@ -16,8 +16,8 @@ Attempt 4: clock gates on every load enable
 -------------------------------------------
 
 Run record r10 put the miss down to synthesis, which gated 245 register bits: every core register is cleared
-through the reset synchronizer's test-mode bypass, and synthesis gates no enable behind a clear that is neither
-timed nor a reset. Reading its rules again showed that the bypass's clear counts as timed once both of its
+through the reset synchronizer's test-mode bypass, and synthesis puts no gate on the enable of a register whose
+clear it does not see as timed. Its documentation shows that the bypass's clear counts as timed once both of its
 inputs are: the reset port, which the functional-mode constraints give a maximum-delay exception, and
 ``test_mode``, which they hold by case analysis only and give no input delay. Synthesis of stepping B's RTL,
 with stepping C's script and four sets of constraints:
