@@ -68,7 +68,7 @@ The rest comes from the flow's power, five times the workload's and spread diffe
 lie near the west and east edges, where the Metal1 rails run on beyond the outermost straps.
 
 The 3% limit holds for each rail from the chip's supply pads to the cells, so the block and the chip share it.
-We estimated the block's part with sources only where TopMetal2 straps would cross its TopMetal1 straps (run
+The block's part was estimated with sources only where TopMetal2 straps would cross its TopMetal1 straps (run
 r09). These figures rest on the typical-only workload power, or on the flow's default activity, and are
 estimates.
 
@@ -112,8 +112,8 @@ estimates.
      - 3.62%
 
 The chip's TopMetal2 straps of each rail must therefore cross every TopMetal1 strap of that rail no more than
-200 um apart, with a via array at each crossing. The block then takes 0.22% of VDD at the workload. We keep 1%
-of each rail for the block, about four times that figure, to cover the fast corner's higher supply and activity
+200 um apart, with a via array at each crossing. The block then takes 0.22% of VDD at the workload. The block is
+given 1% of each rail, about four times that figure, to cover the fast corner's higher supply and activity
 above the workload. That leaves 2% per rail to the chip's grid, measured from its pads to the crossings over the
 block. Should the chip run the block near the flow's default activity, the block takes 1.8% and the chip's share
 falls to 1.2%.

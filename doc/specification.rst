@@ -120,9 +120,9 @@ Subchirp timing
 ---------------
 
 A symbol is four 38-sample subchirps back to back (152 samples) followed by a gap. The gap alternates between
-consecutive symbols, 40 - 2n and 40 + 2n samples with n = 15, 10, 5 and 0 for sequences I to IV. We take these
-figures from the CSS PHY's subchirp and time-gap definitions in IEEE 802.15.4-2011. The standard's text was not
-available while this document was written, so the figures are the working figures of the plan and are
+consecutive symbols, 40 - 2n and 40 + 2n samples with n = 15, 10, 5 and 0 for sequences I to IV. These figures
+are taken from the CSS PHY's subchirp and time-gap definitions in IEEE 802.15.4-2011. The standard's text was
+not available while this document was written, so the figures are the working figures of the plan and are
 marked for confirmation against clause 13 of the standard. Nothing in the hardware depends on them, because
 subchirp frequencies, chirp rates and both gaps are configuration registers.
 

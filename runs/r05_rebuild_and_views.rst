@@ -1,8 +1,8 @@
 Rebuild on a new machine and the hand-off views
 ===============================================
 
-The build machine was replaced, so we cloned main afresh at commit 912fcd4 and ran ``make signoff`` at
-8 threads without ``--record``, to see that the committed files alone rebuild the signed-off layout. The run
+The build machine was replaced, so main was cloned afresh at commit 912fcd4 and ``make signoff`` ran at
+8 threads without ``--record``, to check that the committed files alone rebuild the signed-off layout. The run
 took 49.6 minutes and gave the same result as r04. Sign-off's record check compared
 every recorded figure with ``signoff.csv`` and passed.
 
@@ -27,7 +27,7 @@ specification's known limits give why each survives, and three of them change no
 Hand-off views
 --------------
 
-In the same build we then ran ``make check-handoff check-handoff-fault``. The first writes the abstract LEF and
+The same build then ran ``make check-handoff check-handoff-fault``. The first writes the abstract LEF and
 the slow and fast Liberty views from the final database, each corner in a session of its own, and holds them to
 the final DEF and netlist. The second gives the check the slow view in place of the fast one, which it must
 reject. Since then ``make signoff`` runs both before the sign-off command.

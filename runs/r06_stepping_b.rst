@@ -1,7 +1,7 @@
 Stepping B: the metal-only ECO and one clean sign-off of both steppings
 =======================================================================
 
-We cloned main at commit 8ac5cfc into an empty folder and ran ``make signoff SIGNOFF_ARGS=--record`` at 8
+Main was cloned at commit 8ac5cfc into an empty folder, where ``make signoff SIGNOFF_ARGS=--record`` ran at 8
 threads. It rebuilt stepping A from the RTL to GDS, ran the project's checks and sign-off on it, then built
 stepping B from A's final database by the ECO and signed it off the same way. The run took 109.6 minutes, of
 which the two DRC decks took 48 and 42. Both steppings give SIGNOFF PASS, and both records went into

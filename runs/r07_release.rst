@@ -1,8 +1,8 @@
 Release 1.0: the release sign-off of both steppings
 ===================================================
 
-We cloned main at commit 2ffd230 into an empty folder beside the locked limits and ran ``make signoff
-SIGNOFF_ARGS=--release`` at 8 threads. Since r06 the hand-off views of both steppings, their standalone
+Main was cloned at commit 2ffd230 into an empty folder beside the locked limits, where ``make signoff
+SIGNOFF_ARGS=--release`` ran at 8 threads. Since r06 the hand-off views of both steppings, their standalone
 constraints and check, the spare map and its check had joined ``make signoff``, so this run builds and checks
 every hand-off view as well. The run took 62.2 minutes on a lightly loaded machine.
 

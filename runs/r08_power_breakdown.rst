@@ -2,10 +2,10 @@ Power by group and by unit, from r06's sign-off of both steppings
 =================================================================
 
 Stepping B drew 69.86 mW on the workload (``+test=workload``) in r06, at commit 8ac5cfc, and stepping C must draw
-at most 62.87 mW, so 6.99 mW must go. We split r06's power by group and by unit to choose where. No new sign-off
-was run. Every figure below comes from r06's two sign-off runs, which computed power on the final netlist with
-extracted parasitics, and from the final DEF that each run read. Like sign-off's own power, all figures are
-estimates at the typical corner only.
+at most 62.87 mW, so 6.99 mW must go. This record splits r06's power by group and by unit to choose where.
+No new sign-off was run. Every figure below comes from r06's two sign-off runs, which computed power on the final
+netlist with extracted parasitics, and from the final DEF that each run read. Like sign-off's own power, all
+figures are estimates at the typical corner only.
 
 ``scripts/power_breakdown.py`` reads sign-off's power of each instance, the workload's toggle rate and duty of
 every pin, and the DEF's netlist. The tables of stepping B below are its output, pasted unchanged, from::
@@ -20,8 +20,8 @@ Reconciliation
 --------------
 
 The script adds up the instances of each group and holds the sums to sign-off's own figures in the run's
-``report.json``. It fails when one of them differs by more than 1%. Sign-off's clock figure is our clock gates
-and clock network together, and its sequential, combinational and macro figures are the groups of the same
+``report.json``. It fails when one of them differs by more than 1%. Sign-off's clock figure is the block's clock
+gates and clock network together, and its sequential, combinational and macro figures are the groups of the same
 names. Its pad figure is zero. The internal, switching and leakage totals are held too, nine figures in all.
 Both runs agree to the last digit printed::
 
@@ -785,8 +785,8 @@ in which its output changes, so the figure for gating is a bound.
   5.15 mW on their nets) and the upper tree 4.30 mW. About 3.0 mW of the leaf nets is the registers' own clock
   pins, which no tree removes (estimate: 5,160 registers clocked in most cycles, 2.94 fF each in the typical
   Liberty, 1.2 V, 275 million transitions per second). A leaf buffer drives 7.6 registers on average (6,634
-  over 872), so a tree with a larger leaf fanout has room. How much it saves needs a trial clock tree, and we
-  give no figure beyond the bound of about 10.9 mW.
+  over 872), so a tree with a larger leaf fanout has room. How much it saves needs a trial clock tree, and this
+  record gives no figure beyond the bound of about 10.9 mW.
 * The 155 spare flops are clocked in every cycle with their data tied, and draw 0.96 mW, or 1.22 mW with their
   share of the leaf buffers. Tying their clocks off saves that, at the cost of a clock connection in any later
   metal-only change that uses one.

@@ -33,7 +33,7 @@ On the views of release 1.0 the check failed in all four mode and corner pairs. 
 Cause
 -----
 
-We first looked for the derates. In a flat session with ideal transitions at ``clk_core`` (0.0966 ns) and
+The derates were checked first. In a flat session with ideal transitions at ``clk_core`` (0.0966 ns) and
 ``cmd_tdata[0]`` (0.174 ns), the falling hold relation at the port register is 1.60413 ns with the 5% derates
 and 1.45941 ns without. The slow view's table holds 1.60402 ns at that point, and its setup value of
 -1.20745 ns matches the derated -1.20753 ns. The check arcs therefore carry the block's derates, and the delay
@@ -151,7 +151,7 @@ The two IR-drop figures
 -----------------------
 
 The flow's final report gives 4.86e-02 V on VDD (4.05% of 1.2 V) and 2.21e-02 V on VSS (1.84%) at 0.35 W,
-and sign-off gives 0.165% and 0.106% at 69.8 mW. We ran the flow's grid analysis again on stepping A's final
+and sign-off gives 0.165% and 0.106% at 69.8 mW. The flow's grid analysis was run again on stepping A's final
 DEF in scratch sessions of the layout tool, nothing of which is committed. With the flow's power and the
 platform's wire RC, which the flow's session sets for its timing estimates, it gave 4.04% and 1.70%. The
 workload runs set each of the 182,576 instances of r06's sign-off power report to its power there, and every

@@ -1,8 +1,8 @@
 Release 1.1: the release sign-off of all three steppings
 ========================================================
 
-We cloned main at commit dfdcdaf into an empty folder beside the locked limits and ran ``make signoff
-SIGNOFF_ARGS=--release`` at 8 threads. The run rebuilt stepping A from its sources to GDS, stepping B by its
+Main was cloned at commit dfdcdaf into an empty folder beside the locked limits, where ``make signoff
+SIGNOFF_ARGS=--release`` ran at 8 threads. The run rebuilt stepping A from its sources to GDS, stepping B by its
 ECO on stepping A's final database, and stepping C by its own flow variant, ran the project's checks on each,
 built and checked every hand-off view, and ran the whole sign-off of each with the release bars. Stepping C's
 final DEF came out byte for byte as the one that r10 signed off (md5 93bf1f2c).

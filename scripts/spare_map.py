@@ -496,7 +496,7 @@ def write_document(path, path_c, netlist, groups, positions, table, used, free, 
              "Spare cells", "===========", ""]
     lines += [wrap(
         f"Stepping A carries {len(general)} general spare groups spread over the core, and the clamp and flag "
-        f"clusters that stepping B's ECO wires up, {gates:,} spare cells besides their ties. We keep this map so "
+        f"clusters that stepping B's ECO wires up, {gates:,} spare cells besides their ties. This map is kept so "
         "that a later metal-only change can pick its cells by place, clock leaf and scan position. It is read "
         "from the final layouts of both steppings. Its script refuses to write it when a cell is in one layout and "
         "not the other, when a spare cell moved between them, or when the cells that stepping B uses differ from "
