@@ -145,11 +145,8 @@ test $$(grep -c '^FAIL' $(2)/logs/broken.txt) -eq 7
 python3 $(TSR_ROOT)/scripts/turn_pin.py $(1) $(2)/logs/turned.def --pin $(FAULT_PIN) --orientation S --offset 0 200
 $(call check_handoff,$(2)/logs/turned.def,$(2),handed) > $(2)/logs/turned.txt
 grep '^PASS  pins' $(2)/logs/turned.txt
-awk -v pin='pin("$(FAULT_PORT)")' '/^ *pin\(/ { inside = index($$0, pin) > 0 } inside && /timing\(\)/ { hold = 0 } \
-    inside && /timing_type :/ { hold = /hold_/ } inside && hold && /^ *(values\()?"/ { line = $$0; $$0 = ""; \
-    while (match(line, /-?[0-9]+(\.[0-9]+)?(e-?[0-9]+)?/)) { \
-    $$0 = $$0 substr(line, 1, RSTART - 1) sprintf("%.5f", substr(line, RSTART, RLENGTH) - 0.020); \
-    line = substr(line, RSTART + RLENGTH) } $$0 = $$0 line } 1' $(2)/tsr_top_fast.lib > $(2)/logs/eased_fast.lib
+python3 $(TSR_ROOT)/scripts/ease_hold_arcs.py $(2)/tsr_top_fast.lib $(2)/logs/eased_fast.lib \
+    --port '$(FAULT_PORT)' --amount 0.020
 ! cmp -s $(2)/tsr_top_fast.lib $(2)/logs/eased_fast.lib
 for mode in $(HANDOFF_MODES); do \
     PORT_CORNER=fast PORT_SDC=$(2)/tsr_$${mode}_fast.sdc PORT_VIEW=$(2)/logs/eased_fast.lib PORT_VIEW_LEF=$(2)/tsr_top.lef \
