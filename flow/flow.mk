@@ -12,19 +12,20 @@ GLOBAL_PLACED_DEF := $(FLOW_DIR)/results/ihp-sg13g2/tsr/base/3_3_place_gp.def
 EARLY_DEF ?= $(PLACED_DEF)
 
 # STEPPING B SOURCES
-# Stepping B's RTL and bench are the frozen ones with the patches of eco/ applied, in a copy.
+# Stepping B's RTL and bench are the frozen ones with stepping B's own two patches of eco/ applied, in a copy.
 STEPPING_B_DIR := $(TSR_ROOT)/build/stepping_b
 STEPPING_B_SOURCES := $(STEPPING_B_DIR)/patched
+STEPPING_B_PATCHES := $(TSR_ROOT)/eco/stepping_b_rtl.patch $(TSR_ROOT)/eco/stepping_b_bench.patch
 
 .PHONY: stepping-b-sources
 
 stepping-b-sources: $(STEPPING_B_SOURCES)
 
-$(STEPPING_B_SOURCES): $(wildcard $(TSR_ROOT)/rtl/*.sv) $(TSR_ROOT)/tb/tsr_tb.sv $(wildcard $(TSR_ROOT)/eco/*.patch)
+$(STEPPING_B_SOURCES): $(wildcard $(TSR_ROOT)/rtl/*.sv) $(TSR_ROOT)/tb/tsr_tb.sv $(STEPPING_B_PATCHES)
 	rm -rf $(STEPPING_B_DIR)/rtl $(STEPPING_B_DIR)/tb
 	mkdir -p $(STEPPING_B_DIR)
 	cp -r $(TSR_ROOT)/rtl $(TSR_ROOT)/tb $(STEPPING_B_DIR)/
-	for patch in $(TSR_ROOT)/eco/*.patch; do patch -p1 -s -d $(STEPPING_B_DIR) < $$patch || exit 1; done
+	for patch in $(STEPPING_B_PATCHES); do patch -p1 -s -d $(STEPPING_B_DIR) < $$patch || exit 1; done
 	touch $@
 
 include $(TSR_ROOT)/tools/flow.mk
