@@ -7,6 +7,7 @@ all: bench place
 
 include flow/flow.mk
 include flow/stepping_c.mk
+include flow/stepping_c1.mk
 
 SIGNOFF := signoff run signoff/tsr.toml
 JOBS ?= 8
