@@ -19,13 +19,13 @@ cases:
 selftest:
 	python3 -m model.selftest
 
-# The committed cases must be what the generator writes now, with the expectations of both steppings
+# The committed cases must be what the generator writes now, with the expectations of every stepping
 check-cases:
 	rm -rf build/cases
 	python3 model/gen_cases.py --quiet --out build/cases
 	diff -r -q tests/cases build/cases
 	for case in tests/cases/*/; do \
-	  for file in expect.hex expect_b.hex; do \
+	  for file in expect.hex expect_b.hex expect_c1.hex; do \
 	    test -s $$case$$file || { echo "$$case has no $$file"; exit 1; }; \
 	  done; \
 	done

@@ -32,7 +32,7 @@ EVENT_FE_PERIOD = 0x07
 EVENT_WAIT_TRAILER = 0x08
 EVENT_END = 0xFF
 
-EXPECT_FILES = {"A": "expect.hex", "B": "expect_b.hex"}
+EXPECT_FILES = {"A": "expect.hex", "B": "expect_b.hex", "C1": "expect_c1.hex"}
 
 FLAG_FIGURE = 1
 FLAG_BACKPRESSURE = 2
@@ -44,7 +44,8 @@ TRACKING_LIMIT = 0.1
 
 # Symbols that tracking may take to settle after a lock. Stepping B's clamp moves a subchirp by a quarter
 # sample at most, so a lock that starts a sample off settles about one symbol later than in stepping A.
-SETTLE_SYMBOLS = {"A": 3, "B": 4}
+# Stepping C1 tracks as stepping B does.
+SETTLE_SYMBOLS = {"A": 3, "B": 4, "C1": 4}
 
 
 def boot_taps():
@@ -265,10 +266,12 @@ class Scenario:
         expected = {stepping: [] for stepping in tsr_model.STEPPINGS}
         trailers = 0
         drop_times = sorted(self.drop_times)
+        previous_limited = []
         for entry in self.frames:
             result = self.result(entry)
             frame = entry["frame"]
             if not entry["trailer"]:
+                previous_limited = []
                 continue
             drops = [t for t in drop_times if t < result.end_time]
             drop_times = [t for t in drop_times if t >= result.end_time]
@@ -291,6 +294,14 @@ class Scenario:
             stepping_b = entry["results"]["B"]
             if (stepping_b.end_time, stepping_b.cause) != (entry["result"].end_time, entry["result"].cause):
                 raise SystemExit(f"{self.name}: frame {frame.seq} ends otherwise in stepping B")
+            check_clamp_count(self.name, frame, stepping_b, entry["results"]["C1"])
+
+            # A limited correction that the frame before leaves in the loop's pipeline must land ahead of this
+            # frame's start, which clears the count
+            if any(t > frame.start_time - tsr_model.MARGIN_SAMPLES * self.period for t in previous_limited):
+                raise SystemExit(f"{self.name}: frame {frame.seq} starts within {tsr_model.MARGIN_SAMPLES} samples "
+                                 "of a limited correction of the frame before")
+            previous_limited = limited_times(entry["results"]["C1"])
             trailers += 1
         position = 1 if self.events[0][0] == EVENT_FE_PERIOD else 0
         self.events[position:position] = [(EVENT_EXPECT_TRAILERS, 0, trailers), (EVENT_REC_READY, 0, 0xFFFFFFFF)]
@@ -333,6 +344,17 @@ class Scenario:
                     out.write(f"{int(last):01x}{data:016x}\n")
         with open(os.path.join(folder, "case.hex"), "w") as out:
             out.write(HEADER + "\n" + f"{self.flags:016x}\n")
+
+
+# Stepping C1's records are stepping B's but for the clamp count in trailer bits [22:16]
+def check_clamp_count(name, frame, result_b, result_c1):
+    beat_b, beat_c1 = result_b.trailer[0][0], result_c1.trailer[0][0]
+    count = (beat_c1 >> 16) & 0x7F
+    if ((result_c1.records, result_c1.trailer[1]) != (result_b.records, result_b.trailer[1])
+            or beat_c1 & ~(0x7F << 16) != beat_b):
+        raise SystemExit(f"{name}: frame {frame.seq}, stepping C1 differs from stepping B beyond the clamp count")
+    if count != min(result_c1.limited, tsr_model.CLAMP_COUNT_MAX):
+        raise SystemExit(f"{name}: frame {frame.seq}, clamp count {count} for {result_c1.limited} limited corrections")
 
 
 def burst_length(symbols, sequence):
@@ -784,6 +806,112 @@ def verify_sticky_flag(scenario):
         raise SystemExit("sticky_flag: stepping B's records differ from stepping A's beyond trailer bit 23")
 
 
+# STEPPING C1 CASES
+
+def limited_times(result):
+    return sorted(s["time"] for t in result.tracks.values() for s in t.subchirps + t.late
+                  if abs(s["corr"]) > fixed.CORRECTION_CLAMP)
+
+
+def trailer_count(result):
+    return (result.trailer[0][0] >> 16) & 0x7F
+
+
+def case_clamp_count_saturate(taps):
+    scenario = Scenario("clamp_count_saturate", taps)
+    first = 96
+    nsym = 10
+    stream = scenario.stream(first + burst_length(nsym + 3, "I") + 700, seed=131)
+
+    # A sample clock 0.7% off moves the delay by 0.27 sample per subchirp, more than the clamp's quarter
+    # sample, so stepping B's loop falls behind and limits most corrections on every antenna.
+    stream.add(css_signal.Burst("I", nsym + 3, first, seed=132, drift_ppm=7000.0))
+    stream.build()
+    scenario.converge = False
+    scenario.verify = verify_clamp_count_saturate
+    start(scenario, "I")
+    scenario.wait_sample(first - 40)
+    scenario.frame(0x7F, nsym)
+    return scenario
+
+
+def verify_clamp_count_saturate(scenario):
+    result = scenario.frames[0]["results"]["C1"]
+    if result.cause != 0 or trailer_count(result) != tsr_model.CLAMP_COUNT_MAX:
+        raise SystemExit(f"clamp_count_saturate: cause {result.cause}, clamp count {trailer_count(result)}, "
+                         "wanted a complete frame that reports 127")
+    if result.limited <= tsr_model.CLAMP_COUNT_MAX:
+        raise SystemExit(f"clamp_count_saturate: {result.limited} limited corrections, wanted more than 127")
+
+
+def bias_config(taps, gain, bias):
+    values = dict(sequence_config("I", taps, gain=gain))
+    _, rates, _, _ = css_signal.sequence_table("I")
+    for k in range(4):
+        values[0x10 + k] = (bias if rates[k] > 0 else -bias) & 0xFF
+    return sorted(values.items())
+
+
+def case_clamp_count_abort(taps):
+    scenario = Scenario("clamp_count_abort", taps)
+    first = 96
+    second = first + burst_length(14, "I") + 600
+    nsym = 3
+    stream = scenario.stream(second + burst_length(nsym + 4, "I") + 700, seed=121)
+    bursts = [css_signal.Burst("I", 14, first, seed=122, cfo_hz=60e3),
+              css_signal.Burst("I", nsym + 4, second, first_short=False, seed=123, cfo_hz=5e3,
+                               delays=(0.1, -0.2, 0.05, 0.15))]
+    for burst in bursts:
+        stream.add(burst)
+    stream.build()
+    scenario.converge = False
+    scenario.verify = verify_clamp_count_abort
+
+    # Bias gains of 127 turn a 60 kHz carrier offset into corrections far past the clamp, so the first frame
+    # saturates its count long before the abort. The abort comes 8 samples after the last sample of
+    # subchirp 2 of symbol 11, while that subchirp's limited corrections are still in the loop's pipeline.
+    start(scenario, "I")
+    scenario.config(bias_config(taps, LOOP_GAIN, 0x7F))
+    scenario.wait_sample(first - 40)
+    scenario.frame(0xA1, 20)
+    scenario.wait_sample(bursts[0].symbol_starts[11] + 3 * fixed.SUBCHIRP_LEN + 8)
+    scenario.send([(0x03 << 24, True)])
+    scenario.wait_trailer(1)
+
+    # The bias gains of the first frame hold the correction register past the clamp through the idle gap.
+    # The second frame runs with the usual bias gains and two thirds of the usual loop gain, and its burst
+    # outlasts it, so that none of its corrections reaches the clamp.
+    scenario.config(sequence_config("I", taps, gain=128))
+    scenario.wait_sample(second - 40)
+    scenario.frame(0xA2, nsym)
+    return scenario
+
+
+# The model does not time an abort to the cycle, so the first frame's count is settled by saturation, and the
+# case asks for limited corrections within the count's margin of the abort
+def verify_clamp_count_abort(scenario):
+    aborted, clean = [entry["results"]["C1"] for entry in scenario.frames]
+    margin = tsr_model.MARGIN_SAMPLES * scenario.period
+    if aborted.cause != 2 or clean.cause != 0:
+        raise SystemExit(f"clamp_count_abort: causes {aborted.cause} and {clean.cause}, wanted abort and complete")
+    times = limited_times(aborted)
+    if sum(1 for t in times if t < aborted.end_time - margin) <= tsr_model.CLAMP_COUNT_MAX:
+        raise SystemExit("clamp_count_abort: the aborted frame's count does not saturate ahead of the abort")
+    if not any(abs(t - aborted.end_time) < margin for t in times):
+        raise SystemExit("clamp_count_abort: no limited correction is in flight at the abort")
+
+    config = scenario.frames[0]["frame"].config
+    for a, track in aborted.tracks.items():
+        offset = (track.subchirps + track.late)[-1]["c"]
+        if min(abs(fixed.bias(offset, gain)) for gain in config.biases) <= fixed.CORRECTION_CLAMP:
+            raise SystemExit(f"clamp_count_abort: antenna {a} leaves a bias within the clamp for the idle gap")
+
+    widest = max(abs(s["corr"]) for t in clean.tracks.values() for s in t.subchirps + t.late)
+    if trailer_count(clean) != 0 or widest > fixed.CORRECTION_CLAMP:
+        raise SystemExit(f"clamp_count_abort: the second frame reports {trailer_count(clean)} and its widest "
+                         f"loop_corr is {widest}, wanted 0 and within the clamp")
+
+
 # Each BOOT_SUB value locks one acquisition run, and two of them start late by BOOT_ADV
 CASES = {
     "workload": case_workload,
@@ -800,6 +928,8 @@ CASES = {
     "stagger": case_stagger,
     "clamp_step": case_clamp_step,
     "sticky_flag": case_sticky_flag,
+    "clamp_count_saturate": case_clamp_count_saturate,
+    "clamp_count_abort": case_clamp_count_abort,
 }
 
 
@@ -826,6 +956,10 @@ def summary(scenario):
             lines.append(f"    stepping B: symbols {differ or 'none'} differ, trailer "
                          f"{'differs' if result.trailer != result_b.trailer else 'equal'}, bit 23 "
                          f"{(result_b.trailer[0][0] >> 23) & 1}, widest loop_corr by antenna {widest}")
+        if "C1" in entry["results"]:
+            result_c1 = entry["results"]["C1"]
+            lines.append(f"    stepping C1: clamp count {trailer_count(result_c1)}, {result_c1.limited} limited "
+                         "corrections in the frame")
     return lines
 
 
@@ -834,14 +968,16 @@ def main():
         description="Write the test cases of the timestamp receiver into tests/cases.",
         formatter_class=argparse.RawDescriptionHelpFormatter,
         epilog="""Each case folder holds samples.hex (one 132-bit word per front-end cycle, bit 128 fe_valid),
-events.hex (64-bit stimulus events), expect.hex and expect_b.hex (65-bit record words of steppings A and B,
-bit 64 tlast) and case.hex (bench flags). The records come from the bit-accurate model in model/tsr_model.py,
-which uses the arithmetic of model/fixed.py. The script stops with an error if an antenna locks on a side
-lobe, if tracking misses the true timestamps by more than a tenth of a sample after the third symbol (the
-fourth in stepping B), if a stepping B frame ends otherwise than its stepping A frame, or if an event falls
-too close to a timing-dependent boundary. The summary gives, per frame and antenna, the timestamp error
-against the simulated delays, and per frame the symbols whose stepping B records differ. Self-test of the
-arithmetic: python3 -m model.selftest""")
+events.hex (64-bit stimulus events), expect.hex, expect_b.hex and expect_c1.hex (65-bit record words of
+steppings A, B and C1, bit 64 tlast) and case.hex (bench flags). Stepping C1's records are stepping B's with
+the clamp count in trailer beat 0 bits [22:16]. The records come from the bit-accurate model in
+model/tsr_model.py, which uses the arithmetic of model/fixed.py. The script stops with an error if an antenna
+locks on a side lobe, if tracking misses the true timestamps by more than a tenth of a sample after the third
+symbol (the fourth in steppings B and C1), if a stepping B frame ends otherwise than its stepping A frame, if
+a correction that the clamp limits lands within 16 samples of a frame's end and could change the frame's clamp
+count, or if an event falls too close to another timing-dependent boundary. The summary gives, per frame and
+antenna, the timestamp error against the simulated delays, per frame the symbols whose stepping B records
+differ, and stepping C1's clamp count. Self-test of the arithmetic: python3 -m model.selftest""")
     parser.add_argument("cases", nargs="*", help=f"cases to write (default all): {', '.join(CASES)}")
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"), help="output folder")
     parser.add_argument("--taps", type=int, default=None, help="bootstrap taps (default BOOT_TAPS of rtl/tsr_pkg.sv)")

@@ -93,12 +93,25 @@ plain = tsr_model.trailer_words(0x5A, 12, 3, 0xB, 2, 7, 12345, 67890)
 sticky = tsr_model.trailer_words(0x5A, 12, 3, 0xB, 2, 7, 12345, 67890, sticky=True)
 check("trailer bit 23", sticky[0][0] == plain[0][0] | 1 << 23 and not (plain[0][0] >> 23) & 1)
 check("trailer beat 1", sticky[1] == plain[1])
-for stepping in ("C", "b"):
+for stepping in ("C", "b", "c1"):
     try:
         tsr_model.run_frame(None, None, stepping=stepping)
         check("stepping name", False, stepping)
     except ValueError:
         pass
+
+# STEPPING C1 CLAMP COUNT
+counted = tsr_model.trailer_words(0x5A, 12, 3, 0xB, 2, 7, 12345, 67890, sticky=True, clamp_count=0x55)
+check("trailer bits 22:16", counted[0][0] == sticky[0][0] | 0x55 << 16 and counted[1] == sticky[1])
+check("clamp count field", tsr_model.trailer_words(0, 0, 0, 0, 0, 0, 0, 0, clamp_count=200)[0][0] >> 16 & 0xFF
+      == 200 & 0x7F)
+times = [100.0 * n for n in range(1, 11)]
+check("clamp count window", tsr_model.clamp_count(times, 550.0, 20.0) == (5, False))
+check("clamp count at the end", tsr_model.clamp_count(times, 500.0, 20.0) == (4, True))
+check("clamp count after the end", tsr_model.clamp_count(times, 490.0, 20.0) == (4, True))
+many = [float(n) for n in range(200)]
+check("clamp count saturated", tsr_model.clamp_count(many, 150.0, 10.0) == (150, False))
+check("clamp count reaching 127", tsr_model.clamp_count(many, 130.0, 10.0) == (130, True))
 
 # VECTORING CORDIC AND CARRIER OFFSET
 worst_error = 0

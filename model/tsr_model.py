@@ -12,7 +12,9 @@ LOOP_LATENCY_NS = 12 * CORE_PERIOD_NS
 BOOT_LATENCY_NS = 12 * CORE_PERIOD_NS
 OVERRUN_DISTANCE = 240
 LIVE_LIMIT = 254
-STEPPINGS = ("A", "B")
+MARGIN_SAMPLES = 16
+STEPPINGS = ("A", "B", "C1")
+CLAMP_COUNT_MAX = 127
 
 _ROTATED = None
 
@@ -259,12 +261,14 @@ class AntennaTrack:
     subchirps: list = field(default_factory=list)
     worst_lag: int = 0
     log_times: dict = field(default_factory=dict)
+    late: list = field(default_factory=list)
 
 
-def track(fe, antenna, cfg, lock, ref, nsym, start_time, end_time, stepping="A"):
+def track(fe, antenna, cfg, lock, ref, nsym, start_time, end_time, stepping="A", lookahead_ns=0.0):
     if stepping not in STEPPINGS:
         raise ValueError(f"unknown stepping {stepping}")
     out = AntennaTrack()
+    horizon = end_time + lookahead_ns
     freqs, rates, biases = cfg.freqs, cfg.rates, cfg.biases
     start = lock["start"]
     k = lock["sub"]
@@ -279,18 +283,19 @@ def track(fe, antenna, cfg, lock, ref, nsym, start_time, end_time, stepping="A")
         read_times = []
         for n in range(fixed.SUBCHIRP_LEN):
             slot_time = max(slot_time, next_slot(fe.ready_time(start + n), antenna))
-            if slot_time > end_time:
+            if slot_time > horizon:
                 break
-            lag = fe.count_at(slot_time) - (start + n)
-            out.worst_lag = max(out.worst_lag, lag)
-            if lag > OVERRUN_DISTANCE and out.overrun_time is None:
-                out.overrun_time = slot_time
+            if slot_time <= end_time:
+                lag = fe.count_at(slot_time) - (start + n)
+                out.worst_lag = max(out.worst_lag, lag)
+                if lag > OVERRUN_DISTANCE and out.overrun_time is None:
+                    out.overrun_time = slot_time
             read_times.append(slot_time)
             slot_time += SLOT_NS
         if out.overrun_time is not None or len(read_times) < fixed.SUBCHIRP_LEN:
             break
         update_time = read_times[-1] + LOOP_LATENCY_NS
-        if update_time > end_time:
+        if update_time > horizon:
             break
 
         tau_early, tau_late = fixed.arm_taus(eps)
@@ -306,13 +311,19 @@ def track(fe, antenna, cfg, lock, ref, nsym, start_time, end_time, stepping="A")
 
         b = fixed.bias(c, biases[k])
         corr, step, eps_new, loop_flag = fixed.loop_update(early, late, eps, b, cfg.loop_gain,
-                                                           clamp=stepping == "B")
+                                                           clamp=stepping != "A")
         u = eps_new + 1024 * step
         integral, integral_flag = fixed.delay_integral(integral, step)
         psi = fixed.cordic_vector(*fixed.vector_input(early, late))
         if psi_previous is not None and k != 0:
             c = fixed.cfo_estimate(psi_previous, psi)
         psi_previous = psi
+
+        # Past the frame's end a subchirp keeps only its correction, for the clamp count's margin. The margin
+        # is shorter than a subchirp, so no later one can fall within it.
+        if update_time > end_time:
+            out.late.append({"k": k, "corr": corr, "b": b, "c": c, "time": update_time})
+            break
 
         symbol["starts"][k] = start
         symbol["us"][k] = u
@@ -368,9 +379,10 @@ class FrameResult:
     tracks: dict
     warnings: list
     closes: dict
+    limited: int = 0
 
 
-def run_frame(fe, frame, taps=19, drops=0, margin_samples=16, stepping="A"):
+def run_frame(fe, frame, taps=19, drops=0, margin_samples=MARGIN_SAMPLES, stepping="A"):
     if stepping not in STEPPINGS:
         raise ValueError(f"unknown stepping {stepping}")
     cfg = frame.config
@@ -415,10 +427,13 @@ def run_frame(fe, frame, taps=19, drops=0, margin_samples=16, stepping="A"):
     end_time, cause, _ = min(events)
 
     tracks = {}
+    margin = margin_samples * fe.period
+    lookahead = margin if stepping == "C1" else 0.0
     for antenna, lock in valid_locks.items():
         if lock["time"] >= end_time:
             continue
-        tracks[antenna] = track(fe, antenna, cfg, lock, ref, frame.nsym, lock["time"], end_time, stepping)
+        tracks[antenna] = track(fe, antenna, cfg, lock, ref, frame.nsym, lock["time"], end_time, stepping,
+                                lookahead)
     overruns = [t.overrun_time for t in tracks.values() if t.overrun_time is not None]
     if overruns and min(overruns) < end_time:
         end_time = min(overruns)
@@ -433,6 +448,13 @@ def run_frame(fe, frame, taps=19, drops=0, margin_samples=16, stepping="A"):
     for n, close_time in closes.items():
         if abs(close_time - end_time) < margin_samples * fe.period and cause != 0:
             warnings.append(f"symbol {n} closes within {margin_samples} samples of the frame end")
+
+    limited_times = [s["time"] for t in tracks.values() for s in t.subchirps + t.late
+                     if abs(s["corr"]) > fixed.CORRECTION_CLAMP]
+    limited, undecided = clamp_count(limited_times, end_time, margin)
+    if stepping == "C1" and undecided:
+        warnings.append(f"a limited correction within {margin_samples} samples of the frame end leaves the clamp "
+                        "count undecided")
 
     records = []
     saturated = False
@@ -450,8 +472,19 @@ def run_frame(fe, frame, taps=19, drops=0, margin_samples=16, stepping="A"):
     consumed = sum(t.consumed for t in tracks.values())
     cycles = round((end_time - first_lock_time) / CORE_PERIOD_NS) if math.isfinite(end_time) else 0
     trailer = trailer_words(frame.seq, len(records), 0, locked_mask, cause, drops, consumed, cycles,
-                            sticky=stepping == "B" and saturated)
-    return FrameResult(records, trailer, cause, locked_mask, end_time, locks, ref, tracks, warnings, closes)
+                            sticky=stepping != "A" and saturated,
+                            clamp_count=min(limited, CLAMP_COUNT_MAX) if stepping == "C1" else 0)
+    return FrameResult(records, trailer, cause, locked_mask, end_time, locks, ref, tracks, warnings, closes, limited)
+
+
+# Stepping C1 counts the corrections that the clamp limits before the frame ends. The model's times are not
+# exact to the cycle, so a limited correction within the margin of the end leaves the count undecided, unless
+# the count saturates either way.
+def clamp_count(times, end_time, margin):
+    limited = sum(1 for t in times if t < end_time)
+    low = min(sum(1 for t in times if t <= end_time - margin), CLAMP_COUNT_MAX)
+    high = min(sum(1 for t in times if t < end_time + margin), CLAMP_COUNT_MAX)
+    return limited, low != high
 
 
 def record_words(seq, number, mask, sat_mask, entries):
@@ -459,7 +492,7 @@ def record_words(seq, number, mask, sat_mask, entries):
     return [(beat0, False), (entries[1] << 32 | entries[0], False), (entries[3] << 32 | entries[2], True)]
 
 
-def trailer_words(seq, written, dropped, locked, cause, drops, consumed, cycles, sticky=False):
+def trailer_words(seq, written, dropped, locked, cause, drops, consumed, cycles, sticky=False, clamp_count=0):
     beat0 = (0x02 << 56 | (seq & 0xFF) << 48 | (written & 0xFF) << 40 | (dropped & 0xFF) << 32 | locked << 28
-             | (cause & 0xF) << 24 | int(sticky) << 23 | (drops & 0xFF) << 8)
+             | (cause & 0xF) << 24 | int(sticky) << 23 | (clamp_count & 0x7F) << 16 | (drops & 0xFF) << 8)
     return [(beat0, False), ((consumed & 0xFFFFFFFF) << 32 | (cycles & 0xFFFFFFFF), True)]
