@@ -98,15 +98,15 @@ proc delay_root {clock slow_target fast_target skip root} {
     utl::report [format "Arrival: %s %.3f ns slow, %.3f ns fast with %d delay buffers" $clock $slow $fast [llength $chain]]
     if {[llength $chain] == 0} {
         # Without a chain the root stays beside the port, since a timing view lumps a port's net into the
-        # pin's capacitance, which the chip's driver then sees whole. The buffer that the root drives alone
-        # moves instead, on the way from the root to the centre of its own loads. Its place and the two
-        # buffers' sizes set the arrival: a smaller cell is slower at both corners, and a buffer further from
+        # pin's capacitance, which the chip's driver then sees whole. The buffers that the root drives move
+        # instead, each on the way from the root to the centre of its own loads, by the same share. Their place
+        # and the sizes set the arrival: a smaller cell is slower at both corners, and a buffer further from
         # the root leaves the root a longer net and itself a shorter one.
         set root_inst [$block findInst $root]
         $root_inst setLocation [expr {round($x * $microns)}] [expr {round($y * $microns)}]
-        set next_inst [single_load $root_inst]
-        set next [$next_inst getName]
-        lassign [load_centre $next_inst] lx ly
+        set next_insts [root_loads $root_inst]
+        set next [lmap inst $next_insts { $inst getName }]
+        set centres [lmap inst $next_insts { lrange [load_centre $inst] 0 1 }]
         set px [expr {$x * $microns}]
         set py [expr {$y * $microns}]
         set best {}
@@ -114,9 +114,9 @@ proc delay_root {clock slow_target fast_target skip root} {
         foreach kind {sg13g2_buf_16 sg13g2_buf_8} {
             replace_cell [get_cells $root] $kind
             foreach next_kind {sg13g2_buf_16 sg13g2_buf_8} {
-                replace_cell [get_cells $next] $next_kind
+                foreach name $next { replace_cell [get_cells $name] $next_kind }
                 foreach share {0.1 0.2 0.3 0.4 0.5 0.6 0.7 0.8 0.9} {
-                    $next_inst setLocation [expr {round($px + $share * ($lx - $px))}] [expr {round($py + $share * ($ly - $py))}]
+                    place_loads $next_insts $centres $px $py $share
                     estimate_parasitics -placement
                     set trial_slow [mean_register_arrival $clock slow]
                     set trial_fast [mean_register_arrival $clock fast]
@@ -132,8 +132,8 @@ proc delay_root {clock slow_target fast_target skip root} {
         }
         lassign $best kind next_kind share
         replace_cell [get_cells $root] $kind
-        replace_cell [get_cells $next] $next_kind
-        $next_inst setLocation [expr {round($px + $share * ($lx - $px))}] [expr {round($py + $share * ($ly - $py))}]
+        foreach name $next { replace_cell [get_cells $name] $next_kind }
+        place_loads $next_insts $centres $px $py $share
         detailed_placement
         estimate_parasitics -placement
         set slow [mean_register_arrival $clock slow]
@@ -254,12 +254,21 @@ proc load_centre {inst} {
     return [list [expr {$x / $count}] [expr {$y / $count}] $count]
 }
 
-proc single_load {inst} {
+proc root_loads {inst} {
     set loads [lmap iterm [[output_net $inst] getITerms] { if {[$iterm isInputSignal]} { $iterm getInst } else continue }]
-    if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]]} {
-        utl::error FLW 935 "The clock tree cell [$inst getName] drives [llength $loads] cells, not one buffer."
+    foreach load $loads {
+        if {![string match sg13g2_buf_* [[$load getMaster] getName]]} {
+            utl::error FLW 935 "The clock tree cell [$inst getName] drives [$load getName], which is no buffer."
+        }
     }
-    return [lindex $loads 0]
+    return $loads
+}
+
+proc place_loads {insts centres px py share} {
+    foreach inst $insts centre $centres {
+        lassign $centre lx ly
+        $inst setLocation [expr {round($px + $share * ($lx - $px))}] [expr {round($py + $share * ($ly - $py))}]
+    }
 }
 
 proc centre_root {clock skip} {

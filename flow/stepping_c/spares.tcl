@@ -9,6 +9,18 @@ source $::env(FLOW_SCRIPTS)plan.tcl
 set group_gates {sg13g2_mux2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_xor2_1 sg13g2_a21oi_1}
 set reach 100.0
 
+# STEPPING C1 CLUSTERS
+# The clamp count of stepping C1 is made from two clusters: the limit cluster beside the correction register
+# decodes the clamp's limit condition and drives it across the die on a _2 buffer, and the count cluster beside
+# the record builder holds the seven count flops, the incrementer with its clear and saturation, and the and-or
+# gates that put the count on the frame buffers' write data. Each cluster has a few cells more than the count
+# needs.
+set limit_gates [concat [lrepeat 5 sg13g2_nor2_1] [lrepeat 6 sg13g2_nand2_1] [lrepeat 3 sg13g2_a21oi_1] \
+    [lrepeat 2 sg13g2_inv_1] [lrepeat 2 sg13g2_mux2_1] [lrepeat 2 sg13g2_and2_1] sg13g2_buf_2]
+set count_gates [concat [lrepeat 14 sg13g2_and2_1] [lrepeat 2 sg13g2_nand2_1] [lrepeat 10 sg13g2_nor2_1] \
+    [lrepeat 8 sg13g2_xnor2_1] [lrepeat 8 sg13g2_a21o_1] [lrepeat 2 sg13g2_inv_1] [lrepeat 3 sg13g2_buf_2]]
+set count_flops 8
+
 # The reset of the correction register serves every spare flop.
 set anchor {}
 foreach inst [$block getInsts] {
@@ -19,14 +31,10 @@ foreach inst [$block getInsts] {
 if {[llength $anchor] != 12} {
     utl::error FLW 960 "Found [llength $anchor] flops of the correction register loop_corr in u_loop, not 12."
 }
-# The spare flops take the bootstrap detector's gated clock, which runs only while a frame is acquired and in
-# shift, so that they draw no clock power while they are unused. A change that uses one moves it to a clk_core
-# leaf of its own.
-set boot_gate [$block findInst u_cg_boot.u_cell]
-if {$boot_gate eq "NULL"} {
-    utl::error FLW 963 "The bootstrap detector's clock gate u_cg_boot.u_cell is missing."
-}
-set spare_clock [[$boot_gate findITerm GCLK] getNet]
+# The spare flops hang on clk_core ahead of every clock gate, so that the tree builder puts them on ungated
+# leaves and a metal-only change can use any of them for state that runs in every cycle. They draw clock power
+# while unused (run record r14).
+set spare_clock [[$block findBTerm clk_core] getNet]
 set spare_reset [[[lindex $anchor 0] findITerm RESET_B] getNet]
 set flop_master [$db findMaster sg13g2_sdfrbpq_1]
 set tie_master [$db findMaster sg13g2_tielo]
@@ -171,12 +179,13 @@ proc put_cells {cells x y per_row status} {
 }
 
 # Makes a group's cells and ties. The gates are marked dont_touch once they are wired.
-proc make_group {prefix gates with_flop} {
+proc make_group {prefix gates flops} {
     upvar block block db db spare_clock spare_clock spare_reset spare_reset flop_master flop_master tie_master tie_master
     set cells {}
     set tied {}
-    if {$with_flop} {
-        set flop [odb::dbInst_create $block $flop_master ${prefix}_flop]
+    for {set index 1} {$index <= $flops} {incr index} {
+        set name [expr {$flops == 1 ? "${prefix}_flop" : "${prefix}_flop$index"}]
+        set flop [odb::dbInst_create $block $flop_master $name]
         [$flop findITerm CLK] connect $spare_clock
         [$flop findITerm RESET_B] connect $spare_reset
         lappend tied [$flop findITerm D]
@@ -216,6 +225,22 @@ proc block_width {cells per_row} {
     }
     return $widest
 }
+
+# CLUSTERS FOR STEPPING C1
+set limit [make_group eco_limit $limit_gates 0]
+lassign [nearest_fit {*}[centre_of $anchor] [block_width $limit 11] [expr {([llength $limit] + 10) / 11}]] x y
+put_cells $limit $x $y 11 FIRM
+
+set builder {}
+foreach inst [$block getInsts] {
+    if {[string match {u_rec.u_builder.*} [string map {\\ {}} [$inst getName]]]} { lappend builder $inst }
+}
+if {![llength $builder]} {
+    utl::error FLW 962 "The record builder u_rec.u_builder has no registers."
+}
+set count [make_group eco_count $count_gates $count_flops]
+lassign [nearest_fit {*}[centre_of $builder] [block_width $count 16] [expr {([llength $count] + 15) / 16}]] x y
+put_cells $count $x $y 16 FIRM
 
 # GENERAL GROUPS
 # A general group stands in one row, about 41 um long. Row points are sampled on every row every 8 um, and
@@ -307,9 +332,13 @@ while {[dict size $samples]} {
 }
 
 set spare_area 0.0
-set count 0
+foreach inst [concat $limit $count] {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / $microns / $microns}]
+}
+set number 0
 foreach point $groups {
-    set cells [make_group spare_[incr count] $group_gates 1]
+    set cells [make_group spare_[incr number] $group_gates 1]
     put_cells $cells {*}$point [llength $cells] FIRM
     foreach inst $cells {
         set master [$inst getMaster]
@@ -323,5 +352,5 @@ foreach inst [$block getInsts] {
     if {[$master isBlock] || [string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} continue
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / $microns / $microns}]
 }
-utl::report [format "Spares: %d general groups, %.0f um2, %.2f %% of %.0f um2 of cells" [llength $groups] $spare_area \
+utl::report [format "Spares: two clusters and %d general groups, %.0f um2, %.2f %% of %.0f um2 of cells" [llength $groups] $spare_area \
     [expr {100.0 * $spare_area / $cell_area}] $cell_area]
