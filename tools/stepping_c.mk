@@ -67,8 +67,29 @@ $(C_RESULTS)/5_1_grt.odb: $(C_RESULTS)/4_cts.odb $(GLOBAL_ROUTE_SCRIPTS)
 
 route-c: $(C_RESULTS)/5_route.odb
 
-$(C_RESULTS)/5_route.odb: $(C_RESULTS)/5_1_grt.odb $(ROUTE_SCRIPTS)
-	$(ORFS_C) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# After detailed routing, the arrival check measures both trees against stepping A on the routed layout, and
+# flow/stepping_c/arrival.tcl sets the kinds of each root's last two stages by measurement, routing only their
+# nets again, before fill.
+C_ARRIVAL_DIR := $(STEPPING_C_DIR)/arrival
+
+$(C_RESULTS)/5_route.odb: $(C_RESULTS)/5_1_grt.odb $(ROUTE_SCRIPTS) $(C_SCRIPTS_DIR)/arrival.tcl \
+    $(STEPPING_C_DIR)/checks/arrival_a.txt $(TSR_ROOT)/scripts/port_arrival.tcl
+	$(ORFS_C) do-5_2_route
+	rm -rf $(C_ARRIVAL_DIR)
+	mkdir -p $(C_ARRIVAL_DIR)
+	cp $(C_RESULTS)/5_2_route.odb $(C_ARRIVAL_DIR)/routed.odb
+	for corner in slow fast; do \
+	    ARRIVAL_CORNER=$$corner ARRIVAL_DEF=$(C_RESULTS)/5_2_route.def ARRIVAL_OUT=$(C_ARRIVAL_DIR)/routed_$$corner.txt \
+	    $(PORT_ARRIVAL) > $(C_ARRIVAL_DIR)/routed_$$corner.log 2>&1 || { tail -20 $(C_ARRIVAL_DIR)/routed_$$corner.log; exit 1; }; \
+	done
+	cd $(C_ARRIVAL_DIR) && PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) STEPPING_C_SCRIPTS=$(C_SCRIPTS_DIR)/ \
+	    ARRIVAL_DB=routed.odb ARRIVAL_SDC=$(TSR_ROOT)/constraints/tsr_func.sdc \
+	    ARRIVAL_REFERENCE=$(STEPPING_C_DIR)/checks/arrival_a.txt ARRIVAL_ROUTED="routed_slow.txt routed_fast.txt" \
+	    ARRIVAL_SPEF=trial.spef ARRIVAL_DB_OUT=$(C_RESULTS)/5_2_route.odb ARRIVAL_DEF_OUT=$(C_RESULTS)/5_2_route.def \
+	    $(LAYPNR) -exit -no_init -threads $(THREADS) $(C_SCRIPTS_DIR)/arrival.tcl > arrival.log 2>&1 \
+	    || { tail -20 $(C_ARRIVAL_DIR)/arrival.log; exit 1; }
+	grep 'takes\|routed again' $(C_ARRIVAL_DIR)/arrival.log
+	$(ORFS_C) do-5_3_fillcell do-5_route do-5_route.sdc
 
 final-c: $(C_FINAL_DEF)
 
