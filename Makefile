@@ -1,7 +1,7 @@
 # TARGETS
 # make ci is the landing check; make signoff rebuilds to GDS and runs the whole sign-off.
-.PHONY: all ci design-c cases check-cases selftest bench bench-b mutants sim unit picture xcheck xcheck-fault xcheck-final xcheck-final-b \
-    xcheck-final-c
+.PHONY: all ci design-c cases check-cases selftest bench bench-b bench-c1 unit-c1 mutants sim unit picture xcheck xcheck-fault xcheck-final xcheck-final-b \
+    xcheck-final-c xcheck-final-c1
 
 all: bench place
 
@@ -41,6 +41,13 @@ mutants:
 bench-b: stepping-b-sources
 	signoff run signoff/tsr_b.toml --only lock,design,bench --out build/signoff/bench_b -j $(JOBS)
 
+# Stepping C1's bench on its patched copy, and the clamp count's unit bench
+bench-c1: stepping-c1-sources
+	signoff run signoff/tsr_c1.toml --only lock,design,bench --out build/signoff/bench_c1 -j $(JOBS)
+
+unit-c1: stepping-c1-sources
+	$(MAKE) -C tests/unit/clampcount all
+
 # The bench's runs in the second simulator
 sim:
 	tools/bench_sim.sh
@@ -67,12 +74,15 @@ xcheck-final-b: $(B_FINAL_DEF)
 xcheck-final-c: $(C_FINAL_DEF)
 	tools/xcheck.sh --out build/stepping_c/xcheck_final $(C_RESULTS)/6_final.v
 
+xcheck-final-c1: $(C1_FINAL_DEF)
+	tools/xcheck.sh --out build/stepping_c1/xcheck_final $(C1_RESULTS)/6_final.v
+
 signoff-a: xcheck-final
 signoff-b: xcheck-final-b bench-b
 signoff-c: xcheck-final-c bench-b
 
 # LANDING CHECK
-ci: selftest check-cases mutants bench-b sim unit xcheck xcheck-fault place check-floorplan check-floorplan-fault equiv equiv-fault \
+ci: selftest check-cases mutants bench-b bench-c1 unit-c1 sim unit xcheck xcheck-fault place check-floorplan check-floorplan-fault equiv equiv-fault \
     design-c synthesis-sdc-fault-c check-floorplan-c check-floorplan-fault-c
 	$(MAKE) early EARLY_DEF=$(GLOBAL_PLACED_DEF)
 	$(MAKE) early-c

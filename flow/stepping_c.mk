@@ -43,16 +43,19 @@ PORT_ARRIVAL = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) ARRIVAL_SDC=$(T
 
 .PHONY: check-floorplan-c check-floorplan-fault-c measure-c clock-report-c clock-report-c-fault
 
-# Stepping C's layout keeps stepping A's settings and outline, and must carry no ECO cluster.
+# Stepping C's layout keeps stepping A's settings and outline, carries none of stepping B's clusters and
+# carries stepping C1's two.
 check-floorplan-c: $(C_PLACED_DEF)
 	$(CHECK_FLOORPLAN) --def $(C_PLACED_DEF) --no-eco-clusters
 
-# The check must fail on stepping A's placed layout taken as stepping C's, since that one has the clusters.
+# The check must fail on stepping A's placed layout taken as stepping C's, since that one has stepping B's
+# clusters and not stepping C1's.
 check-floorplan-fault-c: $(PLACED_DEF)
 	mkdir -p $(C_CHECKS_DIR)
 	! $(CHECK_FLOORPLAN) --def $(PLACED_DEF) --no-eco-clusters > $(C_CHECKS_DIR)/clusters.txt
 	grep '^FAIL' $(C_CHECKS_DIR)/clusters.txt
-	grep -q '^FAIL  no ECO clusters' $(C_CHECKS_DIR)/clusters.txt
+	grep -q '^FAIL  no stepping B clusters ' $(C_CHECKS_DIR)/clusters.txt
+	grep -q '^FAIL  stepping C1 clusters  *12 loop_corr flops, 0 limit cells' $(C_CHECKS_DIR)/clusters.txt
 
 measure-c: $(C_FINAL_DEF)
 	$(MEASURE) --def $(C_FINAL_DEF) --no-eco-clusters
@@ -101,15 +104,34 @@ check-handoff-fault-c: $(C_HANDOFF_DIR)/logs/handed.done
 	$(call handoff_faults,$(C_FINAL_DEF),$(C_HANDOFF_DIR))
 
 # SPARE MAP
-# spare-map-c writes stepping C's spare map beside that of steppings A and B, and the script holds C's groups to
-# their make-up, the spare share and the reach. check-spare-map-c holds both committed maps to the final DEFs.
-# spare-map-fault-c must see the script refuse two broken copies of stepping C's DEF: one without the flop of
-# spare_47, the group nearest to the farthest row point, and one without groups 1 to 40.
+# spare-map-c writes stepping C's spare map beside that of steppings A and B. The script holds C's general
+# groups and stepping C1's clusters to their make-up, the spares to the share and the reach, and every spare flop
+# to an ungated clk_core leaf. spare-map-c1 adds stepping C1's map, read from C1's final DEF and from the log of
+# its ECO edit, which reports the ECO's table, and holds what C1 leaves to the share and the reach. The check
+# targets hold the committed maps to the final DEFs.
+# spare-map-fault-c must see the script refuse three broken copies of stepping C's DEF: one without the flops of
+# spare_47 (the group nearest to the farthest row point) and eco_count_flop8, one without groups 1 to 50, and one
+# with a count flop on the bootstrap detector's gated clock. spare-map-fault-c1 must see it refuse two broken
+# copies of stepping C1's DEF: one with the count flops on that gated clock, and one without the general groups
+# east of x = 1,580 um.
 SPARE_MAP_C_DIR := $(STEPPING_C_DIR)/spare_map
 SPARE_MAP_C := $(SPARE_MAP) --def-b $(B_FINAL_DEF)
-LOST_GROUPS := spare_\([1-9]\|[1-3][0-9]\|40\)_
+LOST_GROUPS := spare_\([1-9]\|[1-4][0-9]\|50\)_
+C1_SPARE_DEF := $(TSR_ROOT)/build/stepping_c1/flow/final.def
+C1_ECO_LOG := $(TSR_ROOT)/build/stepping_c1/flow/eco/edit.log
+SPARE_MAP_C1_DIR := $(TSR_ROOT)/build/stepping_c1/spare_map
+SPARE_MAP_C1 := $(SPARE_MAP_C) --def-c $(C_FINAL_DEF) --eco-c1 $(C1_ECO_LOG)
+COUNT_FLOPS := $(foreach index,1 2 3 4 5 6 7 8,eco_count_flop$(index))
+EAST_DBU := 1580000
 
-.PHONY: spare-map-c check-spare-map-c spare-map-fault-c
+# Copies DEF $(1) to $(3) with the clock pins of the flops $(2) moved onto the output of the bootstrap detector's
+# clock gate.
+space := $(subst ,, )
+gate_clocks = gated=$$(awk '/^    - /{ net = $$2 } /\( u_cg_boot\.u_cell GCLK \)/{ print net; exit }' $(1)); \
+    test -n "$$gated" && sed -E -e 's/ \( ($(subst $(space),|,$(strip $(2)))) CLK \)//g' \
+    -e "s/^    - $$gated /&$(foreach flop,$(2),( $(flop) CLK ) )/" $(1) > $(3)
+
+.PHONY: spare-map-c check-spare-map-c spare-map-fault-c spare-map-c1 check-spare-map-c1 spare-map-fault-c1
 
 spare-map-c: $(FINAL_DEF) $(B_FINAL_DEF) $(C_FINAL_DEF)
 	$(SPARE_MAP_C) --def-c $(C_FINAL_DEF) --out $(TSR_ROOT)/doc/spare_map.rst --out-c $(TSR_ROOT)/doc/spare_map_c.rst
@@ -122,23 +144,76 @@ check-spare-map-c: $(FINAL_DEF) $(B_FINAL_DEF) $(C_FINAL_DEF)
 
 spare-map-fault-c: $(FINAL_DEF) $(B_FINAL_DEF) $(C_FINAL_DEF)
 	mkdir -p $(SPARE_MAP_C_DIR)
-	rm -f $(SPARE_MAP_C_DIR)/no_flop*.rst $(SPARE_MAP_C_DIR)/few_groups*.rst
-	sed -e '/^    - spare_47_flop /d' -e 's/ ( spare_47_flop [A-Z_]* )//g' $(C_FINAL_DEF) > $(SPARE_MAP_C_DIR)/no_flop.def
-	! grep -q 'spare_47_flop ' $(SPARE_MAP_C_DIR)/no_flop.def
+	rm -f $(SPARE_MAP_C_DIR)/no_flop*.rst $(SPARE_MAP_C_DIR)/few_groups*.rst $(SPARE_MAP_C_DIR)/gated_flop*.rst
+	sed -e '/^    - \(spare_47_flop\|eco_count_flop8\) /d' -e 's/ ( \(spare_47_flop\|eco_count_flop8\) [A-Z_]* )//g' \
+	    $(C_FINAL_DEF) > $(SPARE_MAP_C_DIR)/no_flop.def
+	! grep -q 'spare_47_flop \|eco_count_flop8 ' $(SPARE_MAP_C_DIR)/no_flop.def
 	! $(SPARE_MAP_C) --def-c $(SPARE_MAP_C_DIR)/no_flop.def --out $(SPARE_MAP_C_DIR)/no_flop.rst \
 	    --out-c $(SPARE_MAP_C_DIR)/no_flop_c.rst > $(SPARE_MAP_C_DIR)/no_flop.txt
 	cat $(SPARE_MAP_C_DIR)/no_flop.txt
 	test ! -e $(SPARE_MAP_C_DIR)/no_flop.rst -a ! -e $(SPARE_MAP_C_DIR)/no_flop_c.rst
 	grep -q '^FAIL  spare groups in C  *spare_47 lacks its scan flop$$' $(SPARE_MAP_C_DIR)/no_flop.txt
+	grep -q '^FAIL  C1 clusters in C  *eco_count has 7 sg13g2_sdfrbpq_1, not 8$$' $(SPARE_MAP_C_DIR)/no_flop.txt
 	grep -q '^FAIL  spare reach in C  *farthest row point 1[0-9][0-9]\.[0-9] um ' $(SPARE_MAP_C_DIR)/no_flop.txt
 	sed -e '/^    - $(LOST_GROUPS)[a-z0-9]* /d' -e 's/ ( $(LOST_GROUPS)[a-z0-9]* [A-Z_0-9]* )//g' $(C_FINAL_DEF) \
 	    > $(SPARE_MAP_C_DIR)/few_groups.def
-	! grep -q '( spare_40_' $(SPARE_MAP_C_DIR)/few_groups.def
+	! grep -q '( spare_50_' $(SPARE_MAP_C_DIR)/few_groups.def
 	! $(SPARE_MAP_C) --def-c $(SPARE_MAP_C_DIR)/few_groups.def --out $(SPARE_MAP_C_DIR)/few_groups.rst \
 	    --out-c $(SPARE_MAP_C_DIR)/few_groups_c.rst > $(SPARE_MAP_C_DIR)/few_groups.txt
 	cat $(SPARE_MAP_C_DIR)/few_groups.txt
 	test ! -e $(SPARE_MAP_C_DIR)/few_groups.rst -a ! -e $(SPARE_MAP_C_DIR)/few_groups_c.rst
 	grep -q '^FAIL  spare share in C  *[0-9]* um2, 1\.[0-9]* % of ' $(SPARE_MAP_C_DIR)/few_groups.txt
+	$(call gate_clocks,$(C_FINAL_DEF),eco_count_flop1,$(SPARE_MAP_C_DIR)/gated_flop.def)
+	! cmp -s $(C_FINAL_DEF) $(SPARE_MAP_C_DIR)/gated_flop.def
+	! $(SPARE_MAP_C) --def-c $(SPARE_MAP_C_DIR)/gated_flop.def --out $(SPARE_MAP_C_DIR)/gated_flop.rst \
+	    --out-c $(SPARE_MAP_C_DIR)/gated_flop_c.rst > $(SPARE_MAP_C_DIR)/gated_flop.txt
+	cat $(SPARE_MAP_C_DIR)/gated_flop.txt
+	test ! -e $(SPARE_MAP_C_DIR)/gated_flop.rst -a ! -e $(SPARE_MAP_C_DIR)/gated_flop_c.rst
+	grep -q '^FAIL  spare clocks in C  *eco_count_flop1 is behind the clock gate u_cg_boot\.u_cell$$' \
+	    $(SPARE_MAP_C_DIR)/gated_flop.txt
+
+# Stepping C1's map needs its final DEF, so it has targets of its own. The ECO's log is written with that DEF.
+# They write the maps of steppings A, B and C again beside it, which come out as spare-map-c writes them.
+spare-map-c1: $(FINAL_DEF) $(B_FINAL_DEF) $(C_FINAL_DEF) $(C1_SPARE_DEF)
+	$(SPARE_MAP_C1) --def-c1 $(C1_SPARE_DEF) --out $(TSR_ROOT)/doc/spare_map.rst \
+	    --out-c $(TSR_ROOT)/doc/spare_map_c.rst --out-c1 $(TSR_ROOT)/doc/spare_map_c1.rst
+
+check-spare-map-c1: $(FINAL_DEF) $(B_FINAL_DEF) $(C_FINAL_DEF) $(C1_SPARE_DEF)
+	mkdir -p $(SPARE_MAP_C1_DIR)
+	$(SPARE_MAP_C1) --def-c1 $(C1_SPARE_DEF) --out $(SPARE_MAP_C1_DIR)/spare_map.rst \
+	    --out-c $(SPARE_MAP_C1_DIR)/spare_map_c.rst --out-c1 $(SPARE_MAP_C1_DIR)/spare_map_c1.rst
+	diff $(TSR_ROOT)/doc/spare_map_c1.rst $(SPARE_MAP_C1_DIR)/spare_map_c1.rst
+
+spare-map-fault-c1: $(FINAL_DEF) $(B_FINAL_DEF) $(C_FINAL_DEF) $(C1_SPARE_DEF)
+	mkdir -p $(SPARE_MAP_C1_DIR)
+	rm -f $(SPARE_MAP_C1_DIR)/gated_count*.rst $(SPARE_MAP_C1_DIR)/no_east*.rst
+	$(call gate_clocks,$(C1_SPARE_DEF),$(COUNT_FLOPS),$(SPARE_MAP_C1_DIR)/gated_count.def)
+	! cmp -s $(C1_SPARE_DEF) $(SPARE_MAP_C1_DIR)/gated_count.def
+	! $(SPARE_MAP_C1) --def-c1 $(SPARE_MAP_C1_DIR)/gated_count.def --out $(SPARE_MAP_C1_DIR)/gated_count.rst \
+	    --out-c $(SPARE_MAP_C1_DIR)/gated_count_c.rst --out-c1 $(SPARE_MAP_C1_DIR)/gated_count_c1.rst \
+	    > $(SPARE_MAP_C1_DIR)/gated_count.txt
+	cat $(SPARE_MAP_C1_DIR)/gated_count.txt
+	test ! -e $(SPARE_MAP_C1_DIR)/gated_count.rst -a ! -e $(SPARE_MAP_C1_DIR)/gated_count_c1.rst
+	grep -q '^FAIL  spare clocks in C1  *eco_count_flop1 is behind the clock gate u_cg_boot\.u_cell' \
+	    $(SPARE_MAP_C1_DIR)/gated_count.txt
+	grep -q '^FAIL  used flops in C1  *eco_count_flop[1-8] on ' $(SPARE_MAP_C1_DIR)/gated_count.txt
+	awk -v east=$(EAST_DBU) 'NR == FNR { if ($$2 ~ /^spare_[0-9]+_flop$$/ && $$4 == "+" && $$7 >= east) { \
+	        split($$2, part, "_"); gone[part[2]] } next } \
+	    $$1 == "-" && $$4 == "+" && $$2 ~ /^spare_[0-9]+_/ { split($$2, part, "_"); if (part[2] in gone) next } \
+	    /\( spare_[0-9]+_/ { kept = ""; rest = $$0; \
+	        while (match(rest, /\( spare_[0-9]+_[a-z0-9]+ [A-Z_0-9]+ \)/)) { term = substr(rest, RSTART, RLENGTH); \
+	            split(term, part, "_"); kept = kept substr(rest, 1, RSTART - 1) ((part[2] in gone) ? "" : term); \
+	            rest = substr(rest, RSTART + RLENGTH) } \
+	        $$0 = kept rest } \
+	    { print }' $(C1_SPARE_DEF) $(C1_SPARE_DEF) > $(SPARE_MAP_C1_DIR)/no_east.def
+	! cmp -s $(C1_SPARE_DEF) $(SPARE_MAP_C1_DIR)/no_east.def
+	! $(SPARE_MAP_C1) --def-c1 $(SPARE_MAP_C1_DIR)/no_east.def --out $(SPARE_MAP_C1_DIR)/no_east.rst \
+	    --out-c $(SPARE_MAP_C1_DIR)/no_east_c.rst --out-c1 $(SPARE_MAP_C1_DIR)/no_east_c1.rst \
+	    > $(SPARE_MAP_C1_DIR)/no_east.txt
+	cat $(SPARE_MAP_C1_DIR)/no_east.txt
+	test ! -e $(SPARE_MAP_C1_DIR)/no_east.rst -a ! -e $(SPARE_MAP_C1_DIR)/no_east_c1.rst
+	grep -q '^FAIL  spare reach after C1  *farthest row point [1-9][0-9][0-9]\.[0-9] um ' $(SPARE_MAP_C1_DIR)/no_east.txt
+	grep -q '^FAIL  spare share after C1  *[0-9]* um2 left, 1\.[0-9]* % ' $(SPARE_MAP_C1_DIR)/no_east.txt
 
 # SIGN-OFF
 # Stepping C is signed off after steppings A and B, from its own build and after the project's checks.

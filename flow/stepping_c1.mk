@@ -19,3 +19,45 @@ $(STEPPING_C1_SOURCES): $(wildcard $(TSR_ROOT)/rtl/*.sv) $(TSR_ROOT)/tb/tsr_tb.s
 	cp -r $(TSR_ROOT)/rtl $(TSR_ROOT)/tb $(STEPPING_C1_DIR)/
 	for patch in $(STEPPING_C1_PATCHES); do patch -p1 -s -d $(STEPPING_C1_DIR) < $$patch || exit 1; done
 	touch $@
+
+# LAYOUT
+# Stepping C1's layout is stepping C's final database with the clamp count wired from the two spare clusters
+# that stepping C placed, in a flow folder of its own: the netlist edit, routing of the changed nets alone in a
+# scratch copy, the splice of their wiring, and the flow's final report and GDS steps, as for stepping B.
+# C1_BASE_DIR is the build folder of stepping C that the edit starts from, stepping C's own unless given.
+C1_BASE_DIR ?= $(STEPPING_C_DIR)
+C1_BASE_RESULTS = $(C1_BASE_DIR)/flow/results/ihp-sg13g2/tsr/base
+C1_BASE_DEF = $(C1_BASE_DIR)/flow/final.def
+C1_BASE_GDS = $(C1_BASE_DIR)/flow/final.gds
+C1_RTL_FILES = $(shell cd $(TSR_ROOT) && python3 -c 'import json; print(" ".join(json.load(open("eco/design_c1.json"))["files"]))')
+C1_SYNTH_DIR := $(STEPPING_C1_DIR)/synth
+C1_FLOW_DIR := $(STEPPING_C1_DIR)/flow
+C1_ECO_DIR := $(C1_FLOW_DIR)/eco
+C1_RESULTS := $(C1_FLOW_DIR)/results/ihp-sg13g2/tsr/base
+C1_LOGS := $(C1_FLOW_DIR)/logs/ihp-sg13g2/tsr/base
+C1_FINAL_DEF := $(C1_FLOW_DIR)/final.def
+C1_FINAL_GDS := $(C1_FLOW_DIR)/final.gds
+C1_ECO_SCRIPTS := $(addprefix $(TSR_ROOT)/flow/,eco_stepping_c1.tcl eco_route.tcl eco_assemble.tcl routing_layers.tcl) \
+    $(TSR_ROOT)/scripts/splice_def.py
+
+# The edit times its choices at the slow corner with stepping C's final constraints.
+C1_ECO_TIMING = ECO_SDC=$(C1_BASE_RESULTS)/6_final.sdc ECO_RC=$(PLATFORM_DIR)/setRC.tcl \
+    ECO_LIBERTY="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)"
+
+$(C1_ECO_DIR)/spliced.def: $(C1_ECO_DIR)/routed.def
+	python3 $(TSR_ROOT)/scripts/splice_def.py --edited $(C1_ECO_DIR)/edit.def --routed $< \
+	    --nets $(C1_ECO_DIR)/routed_nets.txt --out $@
+
+# BASE LAYERS
+# Every layer below Metal1 of stepping C1's GDS must be stepping C's.
+C1_CHECKS_DIR := $(STEPPING_C1_DIR)/checks
+
+.PHONY: xor-base-c1
+
+xor-base-c1: $(C1_FINAL_GDS)
+	mkdir -p $(C1_CHECKS_DIR)
+	$(XOR_BASE) $(C1_BASE_GDS) $(C1_FINAL_GDS) > $(C1_CHECKS_DIR)/xor_base.log 2>&1; status=$$?; \
+	    cat $(C1_CHECKS_DIR)/xor_base.log; exit $$status
+
+include $(TSR_ROOT)/tools/stepping_c1.mk

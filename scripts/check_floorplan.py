@@ -446,7 +446,7 @@ def check_chains(design, masters, report):
 def check_spares(design, masters, cells, cell_area, report, eco_clusters=True):
     groups = {}
     for name, component in cells.items():
-        match = re.match(r"(spare_\d+|eco_clamp|eco_sticky)_", name)
+        match = re.match(r"(spare_\d+|eco_clamp|eco_sticky|eco_limit|eco_count)_", name)
         if match:
             groups.setdefault(match.group(1), []).append(box_of(component, masters) + (component["master"],))
     general = {name: boxes for name, boxes in groups.items() if name.startswith("spare_")}
@@ -482,10 +482,12 @@ def check_spares(design, masters, cells, cell_area, report, eco_clusters=True):
               if re.match(r".*u_loop\..*loop_corr\[\d+\]", name) and "SCD" in masters[c["master"]]["pins"]]
     clamp = groups.get("eco_clamp", [])
     sticky = groups.get("eco_sticky", [])
-    # Stepping C carries the clamp and the flag in its RTL, so it must have no ECO cluster at all.
+    # Stepping C carries the clamp and the flag in its RTL, so it must have neither of stepping B's clusters. It
+    # carries stepping C1's two clusters instead.
     if not eco_clusters:
-        report.check("no ECO clusters", not clamp and not sticky and len(anchor) == 12,
+        report.check("no stepping B clusters", not clamp and not sticky and len(anchor) == 12,
                      f"{len(clamp)} clamp and {len(sticky)} sticky-flag cluster cells, {len(anchor)} loop_corr flops")
+        check_c1_clusters(groups, anchor, report)
         return
     faults = []
     if len(anchor) != 12 or not clamp:
@@ -502,13 +504,35 @@ def check_spares(design, masters, cells, cell_area, report, eco_clusters=True):
                  f"clamp {len(clamp)} cells beside loop_corr, sticky flag {len(sticky)} cells")
 
 
+def check_c1_clusters(groups, anchor, report):
+    limit = groups.get("eco_limit", [])
+    count = groups.get("eco_count", [])
+    faults = []
+    if len(anchor) != 12 or not limit:
+        faults.append(f"{len(anchor)} loop_corr flops, {len(limit)} limit cells")
+    else:
+        reach = max(min(gap(a, b[:4]) for b in limit) for a in anchor)
+        if reach > SPARE_REACH_UM:
+            faults.append(f"limit cluster {reach:.1f} um from a loop_corr flop")
+        if "sg13g2_buf_2" not in {b[4] for b in limit}:
+            faults.append("no _2 driver in the limit cluster")
+    flops = sum(1 for b in count if re.match(r"sg13g2_sdf", b[4]))
+    if flops != 8 or "sg13g2_buf_2" not in {b[4] for b in count}:
+        faults.append(f"the count cluster has {flops} of its 8 flops" +
+                      ("" if "sg13g2_buf_2" in {b[4] for b in count} else " and no _2 driver"))
+    report.check("stepping C1 clusters", not faults, "; ".join(faults) or
+                 f"limit cluster {len(limit)} cells within {reach:.1f} um of every loop_corr flop, count cluster "
+                 f"{len(count)} cells with {flops} flops, each with a _2 driver")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed DEF and the layout settings to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--settings", required=True, help="the layout flow's config.mk")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEFs")
     parser.add_argument("--no-eco-clusters", action="store_true",
-                        help="a full-layer stepping whose RTL holds stepping B's change, which must carry no ECO cluster")
+                        help="stepping C, whose RTL holds stepping B's change: no stepping B cluster, and stepping "
+                             "C1's two clusters")
     arguments = parser.parse_args()
     report = Report()
     try:

@@ -9,17 +9,27 @@ import textwrap
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-SPARE = re.compile(r"(spare_\d+|eco_clamp|eco_sticky)_(\w+)$")
-TIE_NET = re.compile(r"(spare_\d+|eco_clamp|eco_sticky)_low\d+$")
+SPARE = re.compile(r"(spare_\d+|eco_clamp|eco_sticky|eco_limit|eco_count)_(\w+)$")
+TIE_NET = re.compile(r"(spare_\d+|eco_clamp|eco_sticky|eco_limit|eco_count)_low\d+$")
 GATES = [("mux2", "sg13g2_mux2_1"), ("nand2", "sg13g2_nand2_1"), ("nor2", "sg13g2_nor2_1"),
          ("inv", "sg13g2_inv_1"), ("xor2", "sg13g2_xor2_1"), ("a21oi", "sg13g2_a21oi_1")]
-CLUSTERS = {"eco_clamp": "clamp cluster", "eco_sticky": "flag cluster"}
+CLUSTERS = {"eco_clamp": "clamp cluster", "eco_sticky": "flag cluster", "eco_limit": "limit cluster",
+            "eco_count": "count cluster"}
 ECO_TABLES = ("clamp_map", "sticky_map")
 THROUGH = r"sg13g2_(buf_|inv_|dlygate)"
 CHAINS = 8
 STEP_UM = 5.0
 SHARE_C = (0.02, 0.03)
 REACH_C_UM = 100.0
+SHARE_C1 = 0.02
+
+# Cells of stepping C's two clusters for stepping C1, ties left out
+CLUSTERS_C1 = {
+    "eco_limit": {"sg13g2_nor2_1": 5, "sg13g2_nand2_1": 6, "sg13g2_a21oi_1": 3, "sg13g2_inv_1": 2,
+                  "sg13g2_mux2_1": 2, "sg13g2_and2_1": 2, "sg13g2_buf_2": 1},
+    "eco_count": {"sg13g2_sdfrbpq_1": 8, "sg13g2_and2_1": 14, "sg13g2_nand2_1": 2, "sg13g2_nor2_1": 10,
+                  "sg13g2_xnor2_1": 8, "sg13g2_a21o_1": 8, "sg13g2_inv_1": 2, "sg13g2_buf_2": 3},
+}
 
 # Every spare flop has these from stepping A on, so they never mark it as used.
 FLOP_SERVICE_PINS = {"CLK", "RESET_B", "SCE", "SCD"}
@@ -204,6 +214,30 @@ class Netlist:
             found.append((pin, net))
         return found
 
+    # Why a flop's clock pin is not on an ungated clk_core leaf, or None when it is. The leaf is followed back
+    # through the tree's buffers to its root, and a clock gate or any other cell on the way is a fault.
+    def clock_fault(self, inst):
+        net = self.net_of.get((inst, "CLK"))
+        inverted = False
+        for _ in range(64):
+            if net is None:
+                return "has no clock"
+            if net not in self.driver:
+                port = self.port_of.get(net)
+                if port != "clk_core":
+                    return f"is clocked from {port}" if port else f"is clocked from {net}, which nothing drives"
+                return "is on an inverted clk_core leaf" if inverted else None
+            driver, _ = self.driver[net]
+            master = self.master(driver)
+            if re.match(r"sg13g2_(buf|inv)_", master):
+                inverted ^= master.startswith("sg13g2_inv_")
+                net = self.net_of.get((driver, "A"))
+            elif "GCLK" in self.masters[master]["pins"]:
+                return f"is behind the clock gate {driver}"
+            else:
+                return f"is clocked by {driver} ({master})"
+        return "has more than 64 stages of clock tree"
+
     # Each flop's chain and position from scan_in, traced from the scan outputs as the chain-length script does.
     def scan_positions(self):
         def source_of(net):
@@ -270,6 +304,29 @@ def read_eco_table(path):
     return table
 
 
+# Stepping C1's ECO builds part of its table in loops, so the table is read from the edit's log, where the ECO
+# reports each entry on a line of its own: instance, cell, function, and the pins with their nets.
+LOG_ENTRY = re.compile(r"(\S+)\s+(sg13g2_\w+)\s+(.*?)\s+((?:[A-Z][A-Z0-9_]*\s+(?:\{[^}]*\}|[^\s{}]+)\s*)+)$")
+
+
+def read_eco_log(path):
+    table = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split(maxsplit=1)
+            if not words or not SPARE.match(words[0]):
+                continue
+            match = LOG_ENTRY.match(line.rstrip())
+            if not match or match.group(1) in table:
+                raise Failure("ECO table", f"{path}:{number}: entry not understood or repeated: {line.strip()}")
+            inst, cell, function, pins = match.groups()
+            table[inst] = {"function": function, "cell": cell,
+                           "pins": re.findall(r"\{[^}]*\}|\S+", pins)[0::2]}
+    if not table:
+        raise Failure("ECO table", f"{path} reports no spare cell")
+    return table
+
+
 # Every standard cell but fill and decap counts, as in the layout measurement.
 def cell_area_of(netlist):
     return sum(netlist.area(name) for name, component in netlist.components.items()
@@ -284,7 +341,7 @@ def group_key(group):
 
 def cell_key(inst):
     suffix = SPARE.match(inst).group(2)
-    kind = 0 if suffix == "flop" else 2 if suffix.startswith("tie") else 1
+    kind = 0 if suffix.startswith("flop") else 2 if suffix.startswith("tie") else 1
     number = re.search(r"(\d+)$", suffix)
     return (kind, int(number.group(1)) if number else 0)
 
@@ -404,7 +461,7 @@ def group_name(group):
     return CLUSTERS.get(group, group)
 
 
-def cell_table(netlist, groups, positions):
+def cell_table(netlist, groups, positions, to_run=None):
     rows = []
     for group, cells in groups.items():
         for inst in cells:
@@ -415,23 +472,34 @@ def cell_table(netlist, groups, positions):
             if is_flop(netlist, inst):
                 chain, position, length = positions[inst]
                 row += [netlist.net_of.get((inst, "CLK"), "none"), chain, f"{position} of {length}"]
+                row += [to_run[inst]] if to_run else []
             rows.append(row)
         ties = [inst for inst in cells if is_tie(inst)]
         if ties:
             first = netlist.components[ties[0]]
             rows.append([literal(f"{group}_tie*"), f"{len(ties)} x sg13g2_tielo", group_name(group),
                          um(first["x"]), um(first["y"])])
-    return simple_table(["Instance", "Cell", "Group", "x", "y", "Clock leaf", "Chain", "Position"], rows)
+    headers = ["Instance", "Cell", "Group", "x", "y", "Clock leaf", "Chain", "Position"]
+    return simple_table(headers + (["To run"] if to_run else []), rows)
+
+
+def share_rows(netlist, groups, cell_area):
+    def row(title, where, cells):
+        area = sum(netlist.area(inst) for inst in cells)
+        return [title, where, f"{len(cells):,}", f"{area:,.0f}", f"{100 * area / cell_area:.2f}"]
+
+    general = [group for group in groups if group.startswith("spare_")]
+    rows = [row("general groups", f"{len(general)} groups", [inst for group in general for inst in groups[group]])]
+    rows += [row(CLUSTERS[group], literal(group + "_*"), groups[group]) for group in groups if group in CLUSTERS]
+    return rows + [row("all spares", "", [inst for cells in groups.values() for inst in cells])]
 
 
 def stepping_c_sections(c, figures_a):
     netlist, groups = c["netlist"], c["groups"]
     spares = [inst for cells in groups.values() for inst in cells]
+    general = [group for group in groups if group.startswith("spare_")]
     gates = sum(1 for inst in spares if not is_tie(inst))
     flops = [inst for inst in spares if is_flop(netlist, inst)]
-    gated = netlist.net_of.get(("u_cg_boot.u_cell", "GCLK"), "")
-    on_gate = sum(1 for inst in flops
-                  if gated and re.match(rf"clknet_leaf_\d+_{re.escape(gated)}$", netlist.net_of.get((inst, "CLK"), "")))
     used = sum(1 for inst in spares if not is_tie(inst) and inst not in c["free"])
 
     def area_of(cells):
@@ -441,26 +509,33 @@ def stepping_c_sections(c, figures_a):
         return f"{100 * area_of(cells) / c['cell_area']:.2f}"
 
     lines = ["Area and reach", "--------------", ""]
-    text = f"Stepping C carries {len(groups)} general groups and no cluster, {gates:,} spare cells besides their ties. "
-    text += (f"All {len(groups)} groups stand" if c["in_place"] == len(groups) else
-             f"{c['in_place']} of the {len(groups)} groups stand") + " where stepping A has them, cell for cell. "
+    text = (f"Stepping C carries {len(general)} general groups and the limit and count clusters that stepping C1 "
+            f"wires up, {gates:,} spare cells besides their ties. ")
+    text += (f"All {len(general)} general groups" if c["in_place"] == len(general) else
+             f"{c['in_place']} of the {len(general)} general groups")
+    text += " stand where stepping A has them, cell for cell. "
+    text += ("The limit cluster is placed beside the loop unit's correction register "
+             f"({literal('u_trk.u_loop.u_update.loop_corr')}) and the count cluster beside the record builder "
+             f"({literal('u_rec.u_builder')}). ")
     text += "None of the spare cells is used." if not used else f"{used} of the spare cells are used."
     lines += [wrap(text), ""]
 
     lines += [wrap(f"The spare cells take {area_of(spares):,.0f} um\\ :sup:`2` of the {c['cell_area']:,.0f} "
-                   "um\\ :sup:`2` of cell area, counted as for stepping A."), ""]
+                   "um\\ :sup:`2` of cell area, counted as for stepping A, with the clusters included."), ""]
+    lines += simple_table(["Spares", "Where", "Cells", "Area (um\\ :sup:`2`)", "Share (%)"],
+                          share_rows(netlist, groups, c["cell_area"]))
     rows = []
     order = ["sg13g2_sdfrbpq_1"] + [master for _, master in GATES] + ["sg13g2_tielo"]
     present = {netlist.master(inst) for inst in spares}
     for master in [name for name in order if name in present] + sorted(present - set(order)):
         cells = [inst for inst in spares if netlist.master(inst) == master]
         rows.append([master, f"{len(cells):,}", f"{area_of(cells):,.0f}", share(cells)])
-    rows.append([f"{len(groups)} groups", f"{len(spares):,}", f"{area_of(spares):,.0f}", share(spares)])
+    rows.append(["all spares", f"{len(spares):,}", f"{area_of(spares):,.0f}", share(spares)])
     lines += simple_table(["Cell", "Cells", "Area (um\\ :sup:`2`)", "Share (%)"], rows)
 
-    lines += [wrap("Reach is measured on stepping C's own rows as it is for stepping A, and the column of stepping A "
-                   "repeats its figures from the map of steppings A and B. The last column names the free spare nearest to stepping C's "
-                   "farthest point."), ""]
+    lines += [wrap("Reach is measured on stepping C's own rows as it is for stepping A, and the clusters count as "
+                   "stepping A's do. The column of stepping A repeats its figures from the map of steppings A and B. "
+                   "The last column names the free spare nearest to stepping C's farthest point."), ""]
     rows = []
     for (kind, _, a), (_, _, figure) in zip(figures_a, c["figures"]):
         row = [kind, f"{a[0]:.1f}" if a else "none free"]
@@ -470,12 +545,14 @@ def stepping_c_sections(c, figures_a):
     lines += simple_table(["Free spare", "A (um)", "C (um)", "C at (x, y)", "Nearest in C"], rows)
 
     lines += ["Groups and cells", "----------------", ""]
-    text = "The table is laid out as stepping A's. "
-    text += (f"All {len(flops)} spare flops" if on_gate == len(flops) else f"{on_gate} of the {len(flops)} spare flops")
-    lines += [wrap(text + " are on leaves of the bootstrap detector's gated clock, the output of "
-                   f"{literal('u_cg_boot.u_cell')}, which runs only while a frame is acquired and in shift. A change "
-                   f"that uses one moves its clock pin to a {literal('clk_core')} leaf."), ""]
-    lines += cell_table(netlist, groups, c["positions"])
+    leaves = c["leaves"]
+    lines += [wrap(
+        f"Every spare flop is on an ungated {literal('clk_core')} leaf, a net of the {literal('clk_core')} tree "
+        f"that passes no clock gate. The {len(flops)} spare flops hang on {len(leaves)} leaves, at most "
+        f"{max(leaves.values())} to a leaf. A change that uses one leaves its clock, reset and scan pins as they "
+        "are and connects its D and Q, which the last column repeats for each flop. The table is otherwise laid "
+        "out as stepping A's."), ""]
+    lines += cell_table(netlist, groups, c["positions"], c["to_run"])
     return lines
 
 
@@ -589,33 +666,194 @@ def write_document(path, path_c, netlist, groups, positions, table, used, free, 
         lines = [".. Generated by scripts/spare_map.py from the final DEFs of steppings A and C. Do not edit.", "",
                  "Spare cells of stepping C", "=========================", ""]
         lines += [wrap(
-            "Stepping C is laid out anew with the general groups alone. Its spare cells must take "
-            f"{100 * SHARE_C[0]:.0f} to {100 * SHARE_C[1]:.0f}% of its cell area, every group must hold a scan flop "
-            f"and the six gates, and no row point may lie farther than {REACH_C_UM:.0f} um from a group with a free "
-            "scan flop. The script writes nothing when one of these fails. Places, clock leaves and scan positions "
-            "are given as in the map of steppings A and B."), ""]
+            "Stepping C is laid out anew with general groups of its own and two clusters for stepping C1. Its spare "
+            f"cells must take {100 * SHARE_C[0]:.0f} to {100 * SHARE_C[1]:.0f}% of its cell area, every general "
+            "group must hold a scan flop and the six gates, each cluster its own cells, every spare flop must be on "
+            f"an ungated {literal('clk_core')} leaf, and no row point may lie farther than {REACH_C_UM:.0f} um from "
+            "a group with a free scan flop. The script writes nothing when one of these fails. Places, clock leaves "
+            "and scan positions are given as in the map of steppings A and B."), ""]
         lines += stepping_c_sections(stepping_c, figures_a)
         with open(path_c, "w") as handle:
             handle.write("\n".join(lines).rstrip() + "\n")
 
 
+def write_c1_document(path, c, c1, table):
+    netlist, groups, free = c1["netlist"], c1["groups"], c1["free"]
+    spares = [inst for cells in groups.values() for inst in cells]
+    used = c1["used"]
+    left = [inst for inst in spares if inst in free]
+
+    def area_of(cells):
+        return sum(netlist.area(inst) for inst in cells)
+
+    def share(cells):
+        return f"{100 * area_of(cells) / c1['cell_area']:.2f}"
+
+    lines = [".. Generated by scripts/spare_map.py from the final DEFs of steppings C and C1. Do not edit.", "",
+             "Spare cells of stepping C1", "==========================", ""]
+    by_group = {}
+    for inst in used:
+        by_group.setdefault(SPARE.match(inst).group(1), []).append(inst)
+    parts = [f"{len(by_group.pop(group))} of the {CLUSTERS[group]}" for group in CLUSTERS_C1 if group in by_group]
+    parts += [f"{sum(len(cells) for cells in by_group.values())} of {len(by_group)} general groups"] if by_group else []
+    lines += [wrap(
+        "Stepping C1 adds the clamp count to stepping C by a metal-only change on stepping C's final layout. It uses "
+        f"{len(used)} spare cells, {' and '.join(parts)}. This map is read from the final layouts of both "
+        "steppings and from the ECO's table, as the log of the edit reports it. Its script writes nothing when a "
+        "cell is in one layout and not the other, when a spare cell moved, when the cells that stepping C1 uses "
+        f"differ from those that the table names, when a spare flop is not on an ungated {literal('clk_core')} "
+        "leaf, or when a used flop changed its clock leaf or scan position. The spares left must take at least "
+        f"{100 * SHARE_C1:.0f}% of the cell area, with no row point farther than {REACH_C_UM:.0f} um from a group "
+        "with a free scan flop."), ""]
+
+    # CELLS USED
+    lines += ["Cells used", "----------", ""]
+    lines += [wrap("The functions are those of the ECO's table, and the pins listed are those on nets other than "
+                   "spare ties. A flop's clock, reset and scan pins are never listed."), ""]
+    rows = []
+    for inst in sorted(used, key=lambda name: (group_key(SPARE.match(name).group(1)), cell_key(name))):
+        pins = sorted((pin for pin, _ in used[inst]), key=lambda pin: (netlist.direction(inst, pin) == "OUTPUT", pin))
+        rows.append([literal(inst), netlist.master(inst), group_name(SPARE.match(inst).group(1)),
+                     table[inst]["function"], " ".join(pins)])
+    lines += simple_table(["Instance", "Cell", "Group", "Function", "Pins wired"], rows)
+
+    flops = [inst for inst in sorted(used, key=cell_key) if is_flop(netlist, inst)]
+    if flops:
+        lines += [wrap(f"The {len(flops)} flops that stepping C1 uses keep the ungated {literal('clk_core')} leaves "
+                       "and the scan positions that stepping C gave them."), ""]
+        rows = []
+        for inst in flops:
+            chain, position, length = c1["positions"][inst]
+            rows.append([literal(inst), netlist.net_of[(inst, "CLK")], chain, f"{position} of {length}"])
+        lines += simple_table(["Instance", "Clock leaf", "Chain", "Position"], rows)
+
+    # SPARES LEFT
+    lines += ["Spares left", "-----------", ""]
+    lines += [wrap(f"The spare cells left after stepping C1 take {area_of(left):,.0f} um\\ :sup:`2` of the "
+                   f"{c1['cell_area']:,.0f} um\\ :sup:`2` of cell area, counted as for stepping C. A tie cell counts "
+                   "as left while its net still ties an input of a free cell."), ""]
+    rows = [["all spares", "C", f"{len(spares):,} cells", f"{area_of(spares):,.0f}", share(spares)],
+            ["used", "C1", f"{len(used):,} cells", f"{area_of(used):,.0f}", share(used)],
+            ["left", "C1", f"{len(left):,} cells", f"{area_of(left):,.0f}", share(left)]]
+    lines += simple_table(["Spares", "Stepping", "Where", "Area (um\\ :sup:`2`)", "Share (%)"], rows)
+
+    lines += [wrap("Reach is measured as in the map of stepping C, on the free spares alone. The last column names "
+                   "the free spare nearest to stepping C1's farthest point."), ""]
+    rows = []
+    for (kind, _, a), (_, _, b) in zip(c["figures"], c1["figures"]):
+        row = [kind]
+        for figure in (a, b):
+            row += [f"{figure[0]:.1f}", f"{um(figure[1])}, {um(figure[2])}"] if figure else ["none free", ""]
+        rows.append(row + [literal(b[3]) if b else ""])
+    lines += simple_table(["Free spare", "C (um)", "C at (x, y)", "C1 (um)", "C1 at (x, y)", "Nearest in C1"], rows)
+
+    touched = [group for group in groups if not all(inst in free for inst in groups[group])]
+    lines += [wrap(f"Stepping C1 leaves {len(groups) - len(touched)} of the {len(groups)} groups whole. What is "
+                   "left of the others follows."), ""]
+    rows = []
+    for group in touched:
+        cells = [inst for inst in groups[group] if inst in free and not is_tie(inst)]
+        kinds = {}
+        for inst in cells:
+            kinds.setdefault(netlist.master(inst), []).append(SPARE.match(inst).group(2))
+        ties = sum(1 for inst in groups[group] if inst in free and is_tie(inst))
+        names = ", ".join(f"{master} ({' '.join(numbers)})" for master, numbers in sorted(kinds.items()))
+        rows.append([group_name(group), len(cells), ties, names or "none"])
+    lines += simple_table(["Group", "Cells left", "Ties left", "Cells (instance numbers)"], rows)
+
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines).rstrip() + "\n")
+
+
+# SHARED CHECKS
+def same_cell_faults(cells_a, cells_b, first, second):
+    only_a = sorted(set(cells_a) - set(cells_b))
+    only_b = sorted(set(cells_b) - set(cells_a))
+    retyped = sorted(name for name in set(cells_a) & set(cells_b)
+                     if cells_a[name]["master"] != cells_b[name]["master"])
+    faults = [f"{len(only_a)} only in stepping {first}, such as {only_a[0]}"] if only_a else []
+    faults += [f"{len(only_b)} only in stepping {second}, such as {only_b[0]}"] if only_b else []
+    faults += [f"{len(retyped)} of another type in stepping {second}, such as {retyped[0]}"] if retyped else []
+    return faults
+
+
+def moved_spares(spares, cells_a, cells_b, first, second):
+    moved = []
+    for inst in spares:
+        if inst not in cells_b:
+            continue
+        place_a = tuple(cells_a[inst][key] for key in ("x", "y", "orient"))
+        place_b = tuple(cells_b[inst][key] for key in ("x", "y", "orient"))
+        if place_a != place_b:
+            moved.append(f"{inst} at {um(place_a[0])} {um(place_a[1])} {place_a[2]} in stepping {first}, "
+                         f"{um(place_b[0])} {um(place_b[1])} {place_b[2]} in stepping {second}")
+    return moved
+
+
+def table_faults(table, spares, used, first, second):
+    unknown = sorted(inst for inst in table if inst not in set(spares))
+    idle = sorted(inst for inst in table if inst not in used and inst not in unknown)
+    extra = sorted(inst for inst in used if inst not in table)
+    tied = sorted(f"{inst}/{pin}" for inst in table if inst in used for pin in table[inst]["pins"]
+                  if pin not in dict(used[inst]))
+    faults = [f"{', '.join(unknown[:3])} not a spare cell of stepping {first}"] if unknown else []
+    faults += [f"{', '.join(idle[:3])} named but unused in stepping {second}"] if idle else []
+    faults += [f"{', '.join(extra[:3])} used in stepping {second} but not named"] if extra else []
+    faults += [f"{', '.join(tied[:3])} named but still tied or open in stepping {second}"] if tied else []
+    return faults
+
+
+def clock_faults(netlist, flops):
+    faults = [f"{inst} {fault}" for inst in flops for fault in [netlist.clock_fault(inst)] if fault]
+    leaves = {}
+    for inst in flops:
+        leaf = netlist.net_of.get((inst, "CLK"))
+        leaves[leaf] = leaves.get(leaf, 0) + 1
+    return faults, leaves
+
+
+def chain_place(found):
+    return f"at {found[1]} of chain {found[0]}" if found else "in no chain"
+
+
+def listed(faults):
+    return "; ".join(faults[:3]) + (f" and {len(faults) - 3} more" if len(faults) > 3 else "")
+
+
+# STEPPING C
 # Stepping C's own checks. Each reports on its own, and the figures come back only when all of them pass.
 def check_stepping_c(netlist, stepping_a):
     passed = True
     groups = spares_of(netlist)
     spares = [inst for cells in groups.values() for inst in cells]
+    general = {group: cells for group, cells in groups.items() if group.startswith("spare_")}
 
     faults = []
-    for group, cells in groups.items():
+    for group, cells in general.items():
         present = {netlist.master(inst) for inst in cells}
         lacking = [] if any(is_flop(netlist, inst) for inst in cells) else ["its scan flop"]
         lacking += [kind for kind, master in GATES if master not in present]
         if lacking:
             faults.append(f"{group} lacks {', '.join(lacking)}")
-    more = f" and {len(faults) - 3} more" if len(faults) > 3 else ""
-    passed &= report("spare groups in C", bool(groups) and not faults, "; ".join(faults[:3]) + more if faults else
-                     f"{len(groups)} groups, each with a scan flop and {', '.join(kind for kind, _ in GATES)}"
-                     if groups else "no spare group")
+    passed &= report("spare groups in C", bool(general) and not faults, listed(faults) if faults else
+                     f"{len(general)} groups, each with a scan flop and {', '.join(kind for kind, _ in GATES)}"
+                     if general else "no spare group")
+
+    faults = [f"{group} is a cluster of stepping A" for group in groups
+              if not group.startswith("spare_") and group not in CLUSTERS_C1]
+    for group, wanted in CLUSTERS_C1.items():
+        found = {}
+        for inst in groups.get(group, []):
+            if not is_tie(inst):
+                found[netlist.master(inst)] = found.get(netlist.master(inst), 0) + 1
+        faults += [f"{group} has {found.get(master, 0)} {master}, not {wanted.get(master, 0)}"
+                   for master in sorted(set(wanted) | set(found)) if found.get(master, 0) != wanted.get(master, 0)]
+    made_of = []
+    for group, wanted in CLUSTERS_C1.items():
+        flops = sum(count for master, count in wanted.items() if master == "sg13g2_sdfrbpq_1")
+        gates = sum(wanted.values()) - flops
+        made_of.append(f"{group} {flops} scan flops and {gates} gates" if flops else f"{group} {gates} gates")
+    passed &= report("C1 clusters in C", not faults, listed(faults) or ", ".join(made_of))
 
     cell_area = cell_area_of(netlist)
     spare_area = sum(netlist.area(inst) for inst in spares)
@@ -631,40 +869,119 @@ def check_stepping_c(netlist, stepping_a):
                      f"{um(reach[2])}, required {REACH_C_UM:.0f} um at most" if reach else
                      "no group with a free scan flop")
 
+    flops = [inst for inst in spares if is_flop(netlist, inst)]
+    faults, leaves = clock_faults(netlist, flops)
+    passed &= report("spare clocks in C", bool(flops) and not faults, listed(faults) or
+                     f"{len(flops)} spare flops on {len(leaves)} ungated clk_core leaves, "
+                     f"{min(leaves.values(), default=0)} to {max(leaves.values(), default=0)} to a leaf")
+
     try:
         positions = netlist.scan_positions()
     except Failure as error:
         report(f"{error.check} in C", False, str(error))
         return None
-    flops = [inst for inst in spares if is_flop(netlist, inst)]
     unchained = [inst for inst in flops if inst not in positions]
     passed &= report("spare flops in C chains", not unchained,
                      f"{', '.join(unchained[:3])} in no chain" if unchained else f"{len(flops)} spare flops")
     if not passed:
         return None
 
-    in_place = sum(1 for cells in groups.values()
+    in_place = sum(1 for cells in general.values()
                    if all(inst in stepping_a.components and all(stepping_a.components[inst][key] ==
                           netlist.components[inst][key] for key in ("x", "y", "orient")) for inst in cells))
     return {"netlist": netlist, "groups": groups, "positions": positions, "free": free, "figures": figures,
-            "cell_area": cell_area, "in_place": in_place}
+            "cell_area": cell_area, "in_place": in_place, "leaves": leaves,
+            "to_run": {inst: "connect D and Q" for inst in flops}}
+
+
+# STEPPING C1
+# Stepping C1 is a metal-only change on stepping C, so its spares are held to stepping C's cells, places,
+# clock leaves and scan positions, and what it leaves to the share and the reach.
+def check_stepping_c1(netlist, c, table):
+    passed = True
+    cells_c, cells_c1 = c["netlist"].components, netlist.components
+    faults = same_cell_faults(cells_c, cells_c1, "C", "C1")
+    passed &= report("same cells in C1", not faults, "; ".join(faults) or f"{len(cells_c)} cells in both steppings")
+    spares_c = [inst for cells in c["groups"].values() for inst in cells]
+    moved = moved_spares(spares_c, cells_c, cells_c1, "C", "C1")
+    passed &= report("spare moved in C1", not moved, listed(moved) or
+                     f"none of {len(spares_c)} spare cells in {len(c['groups'])} groups")
+
+    groups = spares_of(netlist)
+    spares = [inst for cells in groups.values() for inst in cells]
+    used = {inst: netlist.used_pins(inst) for inst in spares if not is_tie(inst)}
+    used = {inst: pins for inst, pins in used.items() if pins}
+    faults = table_faults(table, spares_c, used, "C", "C1")
+    retyped = sorted(inst for inst in table if inst in cells_c1 and table[inst]["cell"] != netlist.master(inst))
+    faults += [f"{', '.join(retyped[:3])} of another cell in the ECO's log"] if retyped else []
+    passed &= report("ECO table of C1", not faults, "; ".join(faults) or
+                     f"{len(table)} cells in the ECO's log, each used in stepping C1 and no other")
+
+    flops = [inst for inst in spares if is_flop(netlist, inst)]
+    faults, leaves = clock_faults(netlist, flops)
+    passed &= report("spare clocks in C1", bool(flops) and not faults, listed(faults) or
+                     f"{len(flops)} spare flops on {len(leaves)} ungated clk_core leaves")
+
+    # A broken chain is reported, and the share and the reach are still measured.
+    try:
+        positions = netlist.scan_positions()
+    except Failure as error:
+        passed = report(f"{error.check} in C1", False, str(error))
+        positions = None
+    if positions is not None:
+        faults = []
+        for inst in sorted((inst for inst in used if is_flop(netlist, inst)), key=cell_key):
+            leaf_c, leaf = c["netlist"].net_of.get((inst, "CLK")), netlist.net_of.get((inst, "CLK"))
+            if leaf != leaf_c:
+                faults.append(f"{inst} on {leaf} in stepping C1, {leaf_c} in stepping C")
+            found_c, found = c["positions"].get(inst), positions.get(inst)
+            if not found or not found_c or found[:2] != found_c[:2]:
+                faults.append(f"{inst} {chain_place(found)} in stepping C1, {chain_place(found_c)} in stepping C")
+        used_flops = sum(1 for inst in used if is_flop(netlist, inst))
+        passed &= report("used flops in C1", not faults, listed(faults) or
+                         f"{used_flops} used flops keep stepping C's clock leaves and scan positions")
+
+    cell_area = cell_area_of(netlist)
+    free = free_cells(netlist, groups)
+    left = sum(netlist.area(inst) for inst in spares if inst in free)
+    passed &= report("spare share after C1", left / cell_area >= SHARE_C1,
+                     f"{left:.0f} um2 left, {100 * left / cell_area:.2f} % of {cell_area:.0f} um2 of cells, "
+                     f"required {100 * SHARE_C1:.0f} % at least")
+
+    figures = reach_figures(netlist, groups, free, netlist.rows)
+    reach = figures[0][2]
+    passed &= report("spare reach after C1", reach is not None and reach[0] <= REACH_C_UM,
+                     f"farthest row point {reach[0]:.1f} um from a group with a free scan flop, at {um(reach[1])} "
+                     f"{um(reach[2])}, required {REACH_C_UM:.0f} um at most" if reach else
+                     "no group with a free scan flop")
+    if not passed:
+        return None
+    return {"netlist": netlist, "groups": groups, "positions": positions, "free": free, "figures": figures,
+            "cell_area": cell_area, "used": used}
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Maps the spare cells of both steppings and writes the map.")
+    parser = argparse.ArgumentParser(description="Maps the spare cells of the steppings and writes the maps.")
     parser.add_argument("--def-a", required=True, help="stepping A's final DEF")
     parser.add_argument("--def-b", required=True, help="stepping B's final DEF")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEFs")
     parser.add_argument("--def-c", help="stepping C's final DEF, for a map of its own")
     parser.add_argument("--out-c", default=os.path.join(ROOT, "doc", "spare_map_c.rst"), help="stepping C's map")
+    parser.add_argument("--def-c1", help="stepping C1's final DEF, for a map of its own (with --def-c)")
+    parser.add_argument("--eco-c1", default=os.path.join(ROOT, "build", "stepping_c1", "flow", "eco", "edit.log"),
+                        help="the log of stepping C1's ECO edit, which reports its table")
+    parser.add_argument("--out-c1", default=os.path.join(ROOT, "doc", "spare_map_c1.rst"), help="stepping C1's map")
     parser.add_argument("--eco", default=os.path.join(ROOT, "flow", "eco_stepping_b.tcl"), help="stepping B's ECO script")
     parser.add_argument("--out", default=os.path.join(ROOT, "doc", "spare_map.rst"), help="document to write")
     arguments = parser.parse_args()
     started = time.monotonic()
 
     try:
-        missing = [path for path in [arguments.def_a, arguments.def_b, arguments.def_c, arguments.eco] + arguments.lef
-                   if path is not None and not os.path.isfile(path)]
+        if arguments.def_c1 and not arguments.def_c:
+            raise Failure("inputs", "stepping C1's map needs stepping C's final DEF too")
+        inputs = [arguments.def_a, arguments.def_b, arguments.def_c, arguments.eco] + arguments.lef
+        inputs += [arguments.def_c1, arguments.eco_c1] if arguments.def_c1 else []
+        missing = [path for path in inputs if path is not None and not os.path.isfile(path)]
         if missing:
             raise Failure("inputs", f"missing {', '.join(missing)}")
         masters = read_lefs(arguments.lef)
@@ -672,6 +989,8 @@ def main():
         stepping_b = Netlist(read_def(arguments.def_b), masters)
         table = read_eco_table(arguments.eco)
         stepping_c = Netlist(read_def(arguments.def_c), masters) if arguments.def_c else None
+        stepping_c1 = Netlist(read_def(arguments.def_c1), masters) if arguments.def_c1 else None
+        table_c1 = read_eco_log(arguments.eco_c1) if arguments.def_c1 else None
     except Failure as error:
         report(error.check, False, str(error))
         return 1
@@ -682,28 +1001,13 @@ def main():
 
     # SAME CELLS
     cells_a, cells_b = stepping_a.components, stepping_b.components
-    only_a = sorted(set(cells_a) - set(cells_b))
-    only_b = sorted(set(cells_b) - set(cells_a))
-    retyped = sorted(name for name in set(cells_a) & set(cells_b)
-                     if cells_a[name]["master"] != cells_b[name]["master"])
-    faults = [f"{len(only_a)} only in stepping A, such as {only_a[0]}"] if only_a else []
-    faults += [f"{len(only_b)} only in stepping B, such as {only_b[0]}"] if only_b else []
-    faults += [f"{len(retyped)} of another type in stepping B, such as {retyped[0]}"] if retyped else []
+    faults = same_cell_faults(cells_a, cells_b, "A", "B")
     passed &= report("same cells", not faults, "; ".join(faults) or f"{len(cells_a)} cells in both steppings")
 
     groups = spares_of(stepping_a)
     spares = [inst for cells in groups.values() for inst in cells]
-    moved = []
-    for inst in spares:
-        if inst not in cells_b:
-            continue
-        place_a = tuple(cells_a[inst][key] for key in ("x", "y", "orient"))
-        place_b = tuple(cells_b[inst][key] for key in ("x", "y", "orient"))
-        if place_a != place_b:
-            moved.append(f"{inst} at {um(place_a[0])} {um(place_a[1])} {place_a[2]} in stepping A, "
-                         f"{um(place_b[0])} {um(place_b[1])} {place_b[2]} in stepping B")
-    more = f" and {len(moved) - 3} more" if len(moved) > 3 else ""
-    passed &= report("spare moved", not moved, "; ".join(moved[:3]) + more or
+    moved = moved_spares(spares, cells_a, cells_b, "A", "B")
+    passed &= report("spare moved", not moved, listed(moved) or
                      f"none of {len(spares)} spare cells in {len(groups)} groups")
     if not passed:
         return 1
@@ -714,15 +1018,7 @@ def main():
                      f"{stepping_a.used_pins(used_a[0])[0][1]}" if used_a else "every spare cell is tied")
     used = {inst: stepping_b.used_pins(inst) for inst in spares if not is_tie(inst)}
     used = {inst: pins for inst, pins in used.items() if pins}
-    unknown = sorted(inst for inst in table if inst not in set(spares))
-    idle = sorted(inst for inst in table if inst not in used and inst not in unknown)
-    extra = sorted(inst for inst in used if inst not in table)
-    tied = sorted(f"{inst}/{pin}" for inst in table if inst in used for pin in table[inst]["pins"]
-                  if pin not in dict(used[inst]))
-    faults = [f"{', '.join(unknown[:3])} not a spare cell of stepping A"] if unknown else []
-    faults += [f"{', '.join(idle[:3])} named but unused in stepping B"] if idle else []
-    faults += [f"{', '.join(extra[:3])} used in stepping B but not named"] if extra else []
-    faults += [f"{', '.join(tied[:3])} named but still tied or open in stepping B"] if tied else []
+    faults = table_faults(table, spares, used, "A", "B")
     passed &= report("ECO table", not faults, "; ".join(faults) or
                      f"{len(table)} cells named in {' and '.join(ECO_TABLES)}, each used in stepping B and no other")
 
@@ -745,21 +1041,35 @@ def main():
     figures_a = reach_figures(stepping_a, groups, free_a, stepping_a.rows)
     figures_b = reach_figures(stepping_b, groups, free_b, stepping_b.rows)
 
-    # STEPPING C
-    summary_c = None
+    # STEPPINGS C AND C1
+    summary_c = summary_c1 = None
     if stepping_c:
         summary_c = check_stepping_c(stepping_c, stepping_a)
         if summary_c is None:
             return 1
+    if stepping_c1:
+        summary_c1 = check_stepping_c1(stepping_c1, summary_c, table_c1)
+        if summary_c1 is None:
+            return 1
 
     write_document(arguments.out, arguments.out_c, stepping_a, groups, positions, table, used, free_b, figures_a, figures_b, cell_area,
                    summary_c)
-    for stepping, figures in (("B", figures_b), ("C", summary_c["figures"] if summary_c else [])):
-        for kind, title, figure in figures:
+    written = [arguments.out] + ([arguments.out_c] if summary_c else [])
+    if summary_c1:
+        write_c1_document(arguments.out_c1, summary_c, summary_c1, table_c1)
+        written.append(arguments.out_c1)
+    for stepping, summary in (("B", {"figures": figures_b}), ("C", summary_c), ("C1", summary_c1)):
+        for kind, title, figure in summary["figures"] if summary else []:
             print(f"farthest from a {title} in stepping {stepping}: " +
                   (f"{figure[0]:.1f} um at {um(figure[1])} {um(figure[2])}" if figure else "none free"))
-    print(f"wrote {arguments.out}" + (f" and {arguments.out_c}" if stepping_c else "") +
-          f" in {time.monotonic() - started:.0f} s")
+    if summary_c:
+        leaves = summary_c["leaves"]
+        counts = sorted(set(leaves.values()))
+        tally = [(sum(1 for number in leaves.values() if number == count), count) for count in counts]
+        print("spare flops of stepping C by clock leaf: " + ", ".join(
+            f"{number} {'leaf' if number == 1 else 'leaves'} with {count}" for number, count in tally))
+    print(f"wrote {', '.join(written[:-1])} and {written[-1]}" if len(written) > 1 else f"wrote {written[0]}",
+          f"in {time.monotonic() - started:.0f} s")
     return 0
 
 
