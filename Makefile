@@ -80,6 +80,7 @@ xcheck-final-c1: $(C1_FINAL_DEF)
 signoff-a: xcheck-final
 signoff-b: xcheck-final-b bench-b
 signoff-c: xcheck-final-c bench-b
+signoff-c1: xcheck-final-c1 bench-c1 unit-c1
 
 # LANDING CHECK
 ci: selftest check-cases mutants bench-b bench-c1 unit-c1 sim unit xcheck xcheck-fault place check-floorplan check-floorplan-fault equiv equiv-fault \

@@ -61,3 +61,24 @@ xor-base-c1: $(C1_FINAL_GDS)
 	    cat $(C1_CHECKS_DIR)/xor_base.log; exit $$status
 
 include $(TSR_ROOT)/tools/stepping_c1.mk
+
+# LAYOUT CHECKS
+.PHONY: measure-c1 check-handoff-c1 check-handoff-fault-c1 signoff-c1
+
+measure-c1: $(C1_FINAL_DEF)
+	$(MEASURE) --def $(C1_FINAL_DEF) --no-eco-clusters
+
+# HAND-OFF VIEW CHECK
+check-handoff-c1: $(C1_HANDOFF_DIR)/logs/handed.done
+	$(call check_handoff,$(C1_FINAL_DEF),$(C1_HANDOFF_DIR),handed)
+
+check-handoff-fault-c1: $(C1_HANDOFF_DIR)/logs/handed.done
+	$(call handoff_faults,$(C1_FINAL_DEF),$(C1_HANDOFF_DIR))
+
+# SIGN-OFF
+# Stepping C1 is signed off last, from its own build and after the project's checks.
+signoff: signoff-c1
+
+signoff-c1: $(C1_FINAL_GDS) $(C1_SYNTH_DIR)/tsr_top.v measure-c1 xor-base-c1 equiv-c1 equiv-c1-fault scan-shift-c1 \
+    check-handoff-c1 check-handoff-fault-c1 check-spare-map-c1 spare-map-fault-c1
+	cd $(TSR_ROOT) && signoff run signoff/tsr_c1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
