@@ -129,3 +129,14 @@ scan-shift-c1: $(C1_SCAN_DIR)/lengths.txt
 	$(SCAN_SHIFT) $(C1_RESULTS)/6_final.v $$(cat $<) > $(C1_SCAN_DIR)/shift.log 2>&1 || { tail -20 $(C1_SCAN_DIR)/shift.log; exit 1; }
 	grep -E '^(chain|SCAN)' $(C1_SCAN_DIR)/shift.log
 	grep -q '^SCAN SHIFT PASS' $(C1_SCAN_DIR)/shift.log
+
+# HAND-OFF VIEWS
+# The same views of stepping C1, from its own final layout and database.
+C1_HANDOFF_DIR ?= $(HANDOFF_ROOT)/c1
+
+.PHONY: handoff-c1
+
+handoff-c1: $(C1_HANDOFF_DIR)/logs/handoff.done
+
+$(C1_HANDOFF_DIR)/logs/handoff.done: $(C1_FINAL_GDS) $(HANDOFF_INPUTS)
+	$(call handoff_views,$(ORFS_C1),$(C1_RESULTS),$(C1_FINAL_DEF),$(C1_FINAL_GDS),$(C1_HANDOFF_DIR))
