@@ -28,16 +28,16 @@ tsr_b,synth_cells,45087
 tsr_b,timed_endpoints,35961
 tsr_b,wire_length_um,4.30563e+06
 tsr_c,bench_samples_per_symbol,768
-tsr_c,cell_area_um2,880064
+tsr_c,cell_area_um2,867321
 tsr_c,core_area_um2,3.13734e+06
 tsr_c,die_area_um2,3.21988e+06
-tsr_c,excepted_endpoints,8354
+tsr_c,excepted_endpoints,8374
 tsr_c,exceptions,12
-tsr_c,hold_slack_ns,0.032041
+tsr_c,hold_slack_ns,0.072321
 tsr_c,max_delays_ns,27.2727
 tsr_c,period_ns,7.2727
-tsr_c,power_mw,58.2881
-tsr_c,setup_slack_ns,0.124145
+tsr_c,power_mw,59.3227
+tsr_c,setup_slack_ns,0.231488
 tsr_c,synth_cells,39104
-tsr_c,timed_endpoints,37335
-tsr_c,wire_length_um,4.73342e+06
+tsr_c,timed_endpoints,37369
+tsr_c,wire_length_um,4.66121e+06
