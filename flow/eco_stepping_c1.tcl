@@ -36,7 +36,7 @@ proc plain {name} {
 }
 
 proc is_tie {name} {
-    return [regexp {^eco_[a-z]+_low[0-9]+$} $name]
+    return [regexp {^(eco_[a-z]+|spare_[0-9]+)_low[0-9]+$} $name]
 }
 
 # The net of a register's output, found by the register's name, which synthesis keeps.
@@ -78,7 +78,19 @@ proc reconnect {iterm net} {
     $inst setDoNotTouch $held
 }
 
-# Connects one pin of a spare cell, after checking its cell and that the pin is a free spare input or output.
+# Loads of a net as the constraints count them, antenna diodes and ports included
+proc load_count {net} {
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { incr loads }
+    }
+    return $loads
+}
+
+set max_fanout 8
+
+# Connects one pin of a spare cell, after checking its cell, that the pin is a free spare input or output, and
+# that an input leaves its net within the fanout limit.
 proc wire_pin {inst_name cell pin net_name} {
     set inst [find_inst $inst_name]
     if {[master_of $inst] ne $cell} {
@@ -95,7 +107,11 @@ proc wire_pin {inst_name cell pin net_name} {
         }
         lappend ::changed [$old getName]
     }
-    reconnect $iterm [patch_net $net_name]
+    set net [patch_net $net_name]
+    if {![$iterm isOutputSignal] && [load_count $net] >= $::max_fanout} {
+        utl::error FLW 1122 "$inst_name/$pin would be load [expr {[load_count $net] + 1}] of $net_name, over $::max_fanout."
+    }
+    reconnect $iterm $net
     lappend ::changed $net_name
 }
 
@@ -108,17 +124,89 @@ proc wire_map {map} {
     }
 }
 
+# The nets from a net back to its gate through buffers and inverters, each with its polarity
+proc repeater_chain {net} {
+    set chain [list [list $net 0]]
+    set inverted 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [[driver_of $net] getInst]
+        set master [master_of $driver]
+        if {![regexp {^sg13g2_(buf_|inv_|dlygate)} $master]} {
+            return $chain
+        }
+        set inverted [expr {$inverted ^ [string match sg13g2_inv_* $master]}]
+        set net [[$driver findITerm A] getNet]
+        lappend chain [list $net $inverted]
+    }
+    utl::error FLW 1112 "No gate within 64 repeaters of [$net getName]."
+}
+
+proc centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The wire that a net gains when it must also reach a cell: the cell's distance from the box of its pins.
+proc detour {net_name inst_name} {
+    lassign [centre [[find_inst $inst_name] getBBox]] x y
+    set xs {}
+    set ys {}
+    foreach iterm [[find_net $net_name] getITerms] {
+        lassign [centre [$iterm getBBox]] pin_x pin_y
+        lappend xs $pin_x
+        lappend ys $pin_y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    return [expr {max(0, [lindex $xs 0] - $x) + max(0, $x - [lindex $xs end]) +
+        max(0, [lindex $ys 0] - $y) + max(0, $y - [lindex $ys end])}]
+}
+
+proc nearest {net_name inst_names} {
+    set best ""
+    foreach name $inst_names {
+        set distance [detour $net_name $name]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $name]
+        }
+    }
+    return [lindex $best 1]
+}
+
+proc nearest_net {net_names inst_name} {
+    set best ""
+    foreach name $net_names {
+        set distance [detour $name $inst_name]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $name]
+        }
+    }
+    return [lindex $best 1]
+}
+
 # NETS OF STEPPING C
-# The limit reads the correction register and its valid bit, the count the frame's start pulse and running
-# flag, and the trailer selection the record builder's state register, all by their registers' names.
+# The limit reads the correction register and its valid bit and the count the frame's start pulse and running
+# flag, all by their registers' names.
 for {set bit 0} {$bit < 12} {incr bit} {
     set corr($bit) [register_q "u_trk.u_loop.u_update.loop_corr\[$bit\]"]
 }
 set corr_valid [register_q u_trk.u_loop.u_update.valid_11]
 set frame_start [register_q u_rec.u_frame.frame_start]
 set frame_active [register_q u_rec.u_frame.frame_active]
-for {set bit 0} {$bit < 3} {incr bit} {
-    set state($bit) [register_q "u_rec.u_builder.state_q\[$bit\]"]
+
+# Trailer beat 0 is state 6 of the record builder. The builder's state bits have no room for another load, so
+# the selection comes from synthesis's own select net of that state (_01277_, which feeds bit 23's gate) and
+# the inverters before it. The cluster's inverter reads the inverted copy nearest to it with room for a load.
+set trailer_inverter spare_33_4
+set copies {}
+foreach link [repeater_chain [find_net _01277_]] {
+    lassign $link net inverted
+    if {$inverted && [load_count $net] < $max_fanout} {
+        lappend copies [plain [$net getName]]
+    }
+}
+set trailer_n [nearest_net $copies $trailer_inverter]
+if {$trailer_n eq ""} {
+    utl::error FLW 1123 "No inverted copy of the trailer selection has room for a load."
 }
 
 # COUNT FLOPS
@@ -174,9 +262,9 @@ set limit_map [list \
 
 # COUNT CLUSTER
 # step = limited & frame_active & !(count == 127), and bit i toggles with step when bits i-1 to 0 are all one.
-# The frame start clears the count with priority: next_i = !frame_start & (count_i xor toggle_i). Trailer beat 0
-# is state 6 of the record builder. The start pulse reaches the seven next-bit gates through two inverters, since
-# the cluster's three _2 buffers serve the write data.
+# The frame start clears the count with priority: next_i = !frame_start & (count_i xor toggle_i). The start
+# pulse reaches the seven next-bit gates through two inverters, since the cluster's three _2 buffers serve the
+# write data. The trailer selection's inverter is in the general group beside the record builder.
 set count_map [list \
     eco_count_9  sg13g2_and2_1  "limited in the frame"      [list A eco_limit_to_count B $frame_active X eco_count_enable] \
     eco_count_1  sg13g2_and2_1  "bits 1 to 0 all one"       [list A $count(0) B $count(1) X eco_count_ones1] \
@@ -194,6 +282,7 @@ set count_map [list \
     eco_count_13 sg13g2_and2_1  "toggle bit 6"              [list A eco_count_step B eco_count_ones5 X eco_count_toggle6] \
     eco_count_43 sg13g2_inv_1   "frame start, inverted"     [list A $frame_start Y eco_count_clear_n] \
     eco_count_44 sg13g2_inv_1   "frame start driver"        [list A eco_count_clear_n Y eco_count_clear] \
+    $trailer_inverter sg13g2_inv_1 "trailer beat 0"         [list A $trailer_n Y eco_count_trailer] \
 ]
 for {set bit 0} {$bit < $count_bits} {incr bit} {
     set toggle [expr {$bit ? "eco_count_toggle$bit" : "eco_count_step"}]
@@ -202,50 +291,32 @@ for {set bit 0} {$bit < $count_bits} {incr bit} {
         eco_count_[expr {17 + $bit}] sg13g2_nor2_1 "next bit $bit" [list A eco_count_clear B eco_count_kept$bit Y eco_count_next$bit] \
         eco_count_flop[expr {$bit + 1}] sg13g2_sdfrbpq_1 "count bit $bit" [list D eco_count_next$bit]
 }
-lappend count_map \
-    eco_count_16 sg13g2_nand2_1 "state 6 or 7, inverted"    [list A $state(2) B $state(1) Y eco_count_state67_n] \
-    eco_count_24 sg13g2_nor2_1  "trailer beat 0"            [list A eco_count_state67_n B $state(0) Y eco_count_trailer]
 
 wire_map $limit_map
 wire_map $count_map
 
 # WRITE DATA BITS 16 TO 22
 # Each frame buffer's data pin is reached from the bit's gate through a chain of buffers and inverters, and the
-# chains of the two frame buffers share their first part. One and-or gate serves both frame buffers, so it goes
-# on a net of the shared part that carries the bit in its own polarity: A1 the trailer selection, A2 the count's
-# bit and B1 the bit, which is zero in trailer beat 0.
-proc repeater_chain {net} {
-    set chain [list [list $net 0]]
-    set inverted 0
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set driver [[driver_of $net] getInst]
-        set master [master_of $driver]
-        if {![regexp {^sg13g2_(buf_|inv_|dlygate)} $master]} {
-            return $chain
-        }
-        set inverted [expr {$inverted ^ [string match sg13g2_inv_* $master]}]
-        set net [[$driver findITerm A] getNet]
-        lappend chain [list $net $inverted]
-    }
-    utl::error FLW 1112 "No gate within 64 repeaters of [$net getName]."
-}
+# chains of the two frame buffers share their first part. One gate serves both frame buffers, so it goes on a
+# net of the shared part. The bit is zero in trailer beat 0.
 
-# Candidate nets of each bit. Every load of a candidate must belong to the chains: a repeater, a frame
-# buffer's pin or its antenna diode.
+# Candidate nets of each bit, by polarity. Every load of a candidate must belong to the chains: a repeater, a
+# frame buffer's pin or its antenna diode.
 set data_bits {16 17 18 19 20 21 22}
 foreach bit $data_bits {
     set south [repeater_chain [sram_pin_net u_frb_sram1.u_macro "A_DIN\[$bit\]"]]
     set north [lmap link [repeater_chain [sram_pin_net u_frb_sram0.u_macro "A_DIN\[$bit\]"]] {
         [lindex $link 0] getName
     }]
-    set taps($bit) {}
+    set taps($bit,0) {}
+    set taps($bit,1) {}
     set shared 0
     foreach link $south {
         lassign $link net inverted
         if {!$shared && [lsearch -exact $north [$net getName]] >= 0} {
             set shared 1
         }
-        if {!$shared || $inverted} continue
+        if {!$shared} continue
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set master [master_of [$iterm getInst]]
@@ -255,42 +326,50 @@ foreach bit $data_bits {
                 utl::error FLW 1113 "Write data bit $bit at [$net getName] also drives [[$iterm getInst] getName]/$pin."
             }
         }
-        lappend taps($bit) [plain [$net getName]]
-    }
-    if {![llength $taps($bit)]} {
-        utl::error FLW 1114 "The frame buffers' chains of write data bit $bit share no net in the bit's polarity."
+        lappend taps($bit,$inverted) [plain [$net getName]]
     }
 }
 
-proc centre {box} {
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# The wire that a net gains when it must also reach a cell: the cell's distance from the box of its pins.
-proc detour {net_name inst_name} {
-    lassign [centre [[find_inst $inst_name] getBBox]] x y
-    set xs {}
-    set ys {}
-    foreach iterm [[find_net $net_name] getITerms] {
-        lassign [centre [$iterm getBBox]] pin_x pin_y
-        lappend xs $pin_x
-        lappend ys $pin_y
-    }
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    return [expr {max(0, [lindex $xs 0] - $x) + max(0, $x - [lindex $xs end]) +
-        max(0, [lindex $ys 0] - $y) + max(0, $y - [lindex $ys end])}]
-}
-
-proc nearest {net_name inst_names} {
-    set best ""
-    foreach name $inst_names {
-        set distance [detour $net_name $name]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance $name]
+# The loads of a tap move to the gate's output net.
+proc move_loads {from to} {
+    set target [patch_net $to]
+    foreach iterm [[find_net $from] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            reconnect $iterm $target
         }
     }
-    return [lindex $best 1]
+    lappend ::changed $from
+}
+
+# BITS 21 AND 22
+# Their inverted data runs east past the count cluster, so a gate there splits that long wire instead of adding
+# a detour to the bit's net: data_n = data_n & !(trailer & count). Bit 21 takes the cluster's last and2, bit 22
+# a multiplexer and an inverter of the general group just north of the cluster. Each takes its inverted net
+# nearest the gate.
+set split_gates {21 eco_count_14 22 spare_90_1}
+foreach {bit gate} $split_gates {
+    if {![llength $taps($bit,1)]} {
+        utl::error FLW 1124 "The frame buffers' chains of write data bit $bit share no inverted net."
+    }
+    set data($bit) [nearest_net $taps($bit,1) $gate]
+    move_loads $data($bit) eco_count_data$bit
+}
+set split_map [list \
+    eco_count_16 sg13g2_nand2_1 "bit 21 mask"               [list A eco_count_trailer B $count(5) Y eco_count_mask21] \
+    eco_count_14 sg13g2_and2_1  "write data bit 21, inverted" [list A $data(21) B eco_count_mask21 X eco_count_data21] \
+    spare_90_4   sg13g2_inv_1   "count bit 6, inverted"     [list A $count(6) Y eco_count_inverse6] \
+    spare_90_1   sg13g2_mux2_1  "write data bit 22, inverted" [list A0 $data(22) A1 eco_count_inverse6 S eco_count_trailer X eco_count_data22] \
+]
+wire_map $split_map
+
+# BITS 16 TO 20
+# An and-or gate goes on a net that carries the bit in its own polarity: A1 the trailer selection, A2 the
+# count's bit and B1 the bit.
+set gate_bits {16 17 18 19 20}
+foreach bit $gate_bits {
+    if {![llength $taps($bit,0)]} {
+        utl::error FLW 1114 "The frame buffers' chains of write data bit $bit share no net in the bit's polarity."
+    }
 }
 
 set and_or_gates {eco_count_35 eco_count_36 eco_count_37 eco_count_38 eco_count_39 eco_count_40 eco_count_41 eco_count_42}
@@ -301,8 +380,11 @@ set data_buffers {eco_count_45 eco_count_46 eco_count_47}
 # allows a slew of 0.595 ns, which the and-or gate of size 1 may not give across the cluster's distance, so the
 # gate may drive such a net through one of the cluster's three _2 buffers. Each choice is timed at the slow
 # corner on placement estimates and taken back. Routed, these pins read up to a fifth over the estimates, and
-# sign-off's extraction up to a seventh over the router's, so a choice must keep them at 0.43 ns.
+# sign-off's extraction up to a seventh over the router's, so a choice must keep them at 0.43 ns. The
+# estimates also read the write-data paths 0.1 to 0.6 ns above sign-off's setup slack, most where the bit's own
+# long nets of stepping C dominate, so a choice must keep 0.5 ns of slack on them.
 set slew_limit 0.43
+set setup_margin 0.5
 foreach library $::env(ECO_LIBERTY) {
     read_liberty $library
 }
@@ -374,16 +456,16 @@ proc try_choice {bit tap gate buffer} {
 # drives repeaters alone (gate), a gate that drives a frame buffer's pin (pin), and a gate behind a buffer
 # (buffer).
 set kinds {gate pin buffer}
-foreach bit $data_bits {
+foreach bit $gate_bits {
     foreach buffered {0 1} {
-        foreach tap $taps($bit) {
+        foreach tap $taps($bit,0) {
             set gate [nearest $tap $and_or_gates]
             set buffer [expr {$buffered ? [nearest $tap $data_buffers] : ""}]
             lassign [try_choice $bit $tap $gate $buffer] slack slew
             set kind [expr {$buffered ? "buffer" : ([drives_sram $tap] ? "pin" : "gate")}]
             utl::report [format "ECO choice: bit %d on %-14s %-6s slack %6.3f ns, slew %5.3f ns" $bit $tap $kind \
                 $slack $slew]
-            if {$slack >= 0.0 && $slew <= $slew_limit &&
+            if {$slack >= $setup_margin && $slew <= $slew_limit &&
                     (![info exists best($bit,$kind)] || $slack > [lindex $best($bit,$kind) 0])} {
                 set best($bit,$kind) [list $slack $tap]
             }
@@ -398,7 +480,7 @@ proc rank {choice} {
     set total 0.0
     set buffers 0
     set pins 0
-    foreach bit $::data_bits kind $choice {
+    foreach bit $::gate_bits kind $choice {
         if {![info exists ::best($bit,$kind)]} {
             return ""
         }
@@ -424,7 +506,7 @@ proc better {rank than} {
 
 set chosen ""
 set choices {{}}
-foreach bit $data_bits {
+foreach bit $gate_bits {
     set choices [concat {*}[lmap choice $choices { lmap kind $kinds { concat $choice $kind } }]]
 }
 foreach choice $choices {
@@ -434,10 +516,10 @@ foreach choice $choices {
     }
 }
 if {$chosen eq ""} {
-    utl::error FLW 1116 "No choice for bits 16 to 22 meets setup with the frame buffers' pins under $slew_limit ns."
+    utl::error FLW 1116 "No choice for bits 16 to 20 keeps $setup_margin ns of slack with the frame buffers' pins under $slew_limit ns."
 }
 set buffered_bits {}
-foreach bit $data_bits kind [lindex $chosen 1] {
+foreach bit $gate_bits kind [lindex $chosen 1] {
     set with_buffer($bit) [expr {$kind eq "buffer"}]
     set data($bit) [lindex $best($bit,$kind) 1]
     if {$with_buffer($bit)} {
@@ -466,18 +548,12 @@ proc pair_nearest {bits inst_names} {
     return $pairs
 }
 
-array set and_or [pair_nearest $data_bits $and_or_gates]
+array set and_or [pair_nearest $gate_bits $and_or_gates]
 array set driver [pair_nearest $buffered_bits $data_buffers]
 
 set data_map {}
-foreach bit $data_bits {
-    set target [patch_net eco_count_data$bit]
-    foreach iterm [[find_net $data($bit)] getITerms] {
-        if {![$iterm isOutputSignal]} {
-            reconnect $iterm $target
-        }
-    }
-    lappend changed $data($bit)
+foreach bit $gate_bits {
+    move_loads $data($bit) eco_count_data$bit
     set count_bit $count([expr {$bit - 16}])
     if {$with_buffer($bit)} {
         lappend data_map \
@@ -491,8 +567,9 @@ foreach bit $data_bits {
 wire_map $data_map
 
 # CHECKS
-# Every used spare cell must have left its ties, and every net of the change must have one driver and a load.
-foreach {inst cell function pins} [concat $limit_map $count_map $data_map] {
+# Every used spare cell must have left its ties, and every net of the change must have one driver, a load and
+# no more loads than the fanout limit.
+foreach {inst cell function pins} [concat $limit_map $count_map $split_map $data_map] {
     foreach iterm [[find_inst $inst] getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [is_tie [$net getName]]} {
@@ -508,18 +585,18 @@ foreach name [lsort -unique $changed] {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { incr drivers } else { incr loads }
     }
-    if {$drivers != 1 || !$loads} {
-        utl::error FLW 1118 "Net $name has $drivers drivers and $loads loads."
+    if {$drivers != 1 || !$loads || [load_count $net] > $max_fanout} {
+        utl::error FLW 1118 "Net $name has $drivers drivers and [load_count $net] loads."
     }
 }
 
-# The estimates of the whole change must meet setup into the count's flops and the frame buffers, with the
-# slew kept.
+# The estimates of the whole change must keep the margin at the frame buffers, with the slew, and meet setup
+# into the count's flops.
 estimate_parasitics -placement
 foreach bit $data_bits {
     lassign [bit_timing $bit] slack slew
     utl::report [format "ECO timing: write data bit %d slack %6.3f ns, slew %5.3f ns" $bit $slack $slew]
-    if {$slack < 0.0 || $slew > $slew_limit} {
+    if {$slack < $setup_margin || $slew > $slew_limit} {
         utl::error FLW 1119 "Write data bit $bit misses: slack $slack ns, slew $slew ns."
     }
 }
