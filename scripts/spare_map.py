@@ -695,10 +695,14 @@ def write_c1_document(path, c, c1, table):
     for inst in used:
         by_group.setdefault(SPARE.match(inst).group(1), []).append(inst)
     parts = [f"{len(by_group.pop(group))} of the {CLUSTERS[group]}" for group in CLUSTERS_C1 if group in by_group]
-    parts += [f"{sum(len(cells) for cells in by_group.values())} of {len(by_group)} general groups"] if by_group else []
+    if by_group:
+        count = sum(len(cells) for cells in by_group.values())
+        group_count = len(by_group)
+        parts += [f"{count} from {group_count} general group{'s' if group_count > 1 else ''}"]
+    listed = ", ".join(parts[:-1]) + " and " + parts[-1] if len(parts) > 1 else parts[0]
     lines += [wrap(
         "Stepping C1 adds the clamp count to stepping C by a metal-only change on stepping C's final layout. It uses "
-        f"{len(used)} spare cells, {' and '.join(parts)}. This map is read from the final layouts of both "
+        f"{len(used)} spare cells, {listed}. This map is read from the final layouts of both "
         "steppings and from the ECO's table, as the log of the edit reports it. Its script writes nothing when a "
         "cell is in one layout and not the other, when a spare cell moved, when the cells that stepping C1 uses "
         f"differ from those that the table names, when a spare flop is not on an ungated {literal('clk_core')} "
