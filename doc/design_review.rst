@@ -2,8 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work by engineers who had no part in it and worked concrete cases through
-it. A second reading of the plan and the requirements added five cases, and the plan of stepping C was reviewed
-in the same way before its work began. Every finding below changed the design
+it. A second reading of the plan and the requirements added five cases, and the plans of steppings C and C1 were
+reviewed in the same way before their work began. Every finding below changed the design
 or the specification, and each names the test or run that covers it. Bench runs are the testbench's
 ``+test=`` runs. A case marked open has no covering result yet.
 
@@ -173,8 +173,10 @@ Stepping C review
      - ``make clock-report-c`` against stepping A's final layout at both corners, and sign-off's clock arrival
        figures of both steppings (r10, r12). Stepping C's ``clk_core`` root now stands midway between its port
        and its load, as stepping A's does, which removed the long root net that made r10's trees run late at
-       the fast corner: ``clk_core`` -5.4 and +18.2 ps, ``clk_fe`` -7.2 and -13.5 ps (r12). The margin at the
-       fast corner is 1.8 ps, and builds moved by up to 60 ps with small changes, so each build is checked.
+       the fast corner: ``clk_core`` -5.4 and +18.2 ps, ``clk_fe`` -7.2 and -13.5 ps (r12). Builds moved by up
+       to 60 ps with small changes, so a stage after detailed routing now sets the arrival by measured kinds of
+       each root's last stages: ``clk_core`` -8.5 and +9.1 ps, ``clk_fe`` +13.5 and +4.1 ps, at least 6.5 ps
+       inside the bound (r14). Each build is checked.
    * - DR-14
      - New enables in stepping C's RTL change register next states, so equivalence cannot prove them register
        by register, and they add mutants that the locked bench cannot answer.
@@ -199,4 +201,71 @@ Stepping C review
        a miss with its figure, since nothing is added to reach a size. Its floorplan check takes the frozen
        outline.
      - ``make measure-c``: the routed utilization came to 53.1% in r10, and to 52.6% in r12 once the clock
-       gates replaced the enable multiplexers; the pending list holds that figure and its reason
+       gates replaced the enable multiplexers, and is 52.2% in r14; the pending list holds that figure and its
+       reason
+
+Stepping C1 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-17
+     - The correction register and its valid bit load in every ``clk_core`` cycle, and the divider pipeline that
+       feeds them runs free. A clamped correction of +308 (``clamp_step``) stays beyond a quarter sample in
+       cycles in which the valid bit is low, and between frames a stale bias can hold it there. Counted from the
+       register's bits alone, the count reaches 127 within about 130 cycles and every trailer reports 127.
+     - high
+     - The count steps only when the correction register's valid bit (``valid_11``) and the limit condition are
+       set together.
+     - stepping C1's expected records of ``workload`` (4 and 3) and ``clamp_step`` (6), the 35 us idle gap of
+       ``clamp_count_abort``, in which ``loop_corr`` holds -1675 with ``valid_11`` low and the next frame
+       reports 0, and the count's unit bench, whose ``valid_term`` section fails the ``valid_dropped`` mutant
+   * - DR-18
+     - On an abort at cycle t the trailer's first beat is written at t+2, but the issue pipeline is not
+       flushed, so a subchirp issued at t gives a correction at about t+16. Counted since the previous trailer,
+       it lands in the next frame's trailer, and under back-pressure whether it lands before its own trailer
+       depends on ``rec_tready``. The model, timed in ns, cannot predict that count.
+     - high
+     - The count runs only while the frame runs, from its frame packet to its end. It is cleared at frame start
+       and by the core reset, and holds from the frame's end until its trailer is written.
+     - ``clamp_count_abort`` (frame 0xA1 aborted with limited corrections in the loop's pipeline, frame 0xA2
+       reports 0), and the unit bench's ``frame_window`` section, which fails the ``frame_dropped`` mutant. The
+       top bench alone passes that mutant (specification, Known limits).
+   * - DR-19
+     - Each general group has one flop, and stepping C's free-flop reach is already 96.7 um. Only about eight
+       east-region groups can give up their flop and keep 100 um, spread over x 1,580 to 2,090 um and y 389 to
+       1,160 um. A 7-bit counter with saturation and clear across them has nets of 200 to 800 um on _1 cells,
+       about 8 ns against 7.05 ns, and no buffer may be added.
+     - high
+     - Stepping C carries two clusters for stepping C1 within the 3% cap: ``eco_limit`` beside ``loop_corr``,
+       with a buf_2 for the limit condition, and ``eco_count`` (8 scan flops and 47 gates) beside the record
+       builder.
+     - the trial ECO of stepping C1 on stepping C's routed database, with +3.03 ns of setup
+       slack on the count's paths at the slow corner (r15), and the spare map of stepping C1
+       (``make check-spare-map-c1``), with 2.53% of the cell area left and a reach of
+       96.7 um
+   * - DR-20
+     - No case can place a limited correction in the exact cycle of the trailer's first beat, since the model
+       is not exact to the cycle, so a mutant that restarts the count at 0 instead of at one step there passes
+       every run. With DR-18's frame window the two events never meet, and the rule would be unreachable logic.
+     - medium
+     - The count is cleared at frame start by a plain clear with priority, and its cycle rules have a unit
+       bench.
+     - the unit bench's ``clear_priority`` section, which fails the ``restart_one`` mutant, and sign-off's
+       mutants on ``tsr_c1``, each survivor in the patch to be caught by the unit bench
+   * - DR-21
+     - Stepping C's spare groups carry only low ties. Opening a spare clock gate needs a 1 on its enable, so a
+       change would spend a spare inverter per gate or borrow a net that happens to be 1.
+     - low
+     - Stepping C uses no spare clock gate, so the finding does not apply. Every spare flop hangs on an ungated
+       ``clk_core`` leaf ahead of every clock gate, and no high tie is needed.
+     - the spare map's clock check, which holds every spare flop of steppings C and C1 to an ungated
+       ``clk_core`` leaf and fails on a flop moved behind the bootstrap detector's gate
+       (``make spare-map-fault-c``, ``make spare-map-fault-c1``)

@@ -1,12 +1,13 @@
 Lorandite-TSR integration notes
 ===============================
 
-These notes are for the chip team that places ``tsr`` in the anchor chip. The block comes in three steppings
+These notes are for the chip team that places ``tsr`` in the anchor chip. The block comes in four steppings
 with the same outline and pins. Stepping A is the frozen design, and stepping B adds the correction clamp and
 the sticky saturation flag by a metal-only change, with stepping A's clock tree and base layers. Stepping C is
-a full-layer revision with stepping B's function and less power, which drops in for either. The ports, commands and records
-are specified in the interface document, and the architecture, floorplan and both steppings in the
-specification.
+a full-layer revision with stepping B's function and less power, which drops in for either. Stepping C1 adds
+the clamp count to stepping C's trailer by a metal-only change, with stepping C's clock tree and base layers.
+The ports, commands and records are specified in the interface document, and the architecture, floorplan and
+the steppings in the specification.
 
 Block outline and pins
 ----------------------
@@ -186,38 +187,56 @@ ports: the die, pins, pin shapes, layers, pin order, clocks, modes and constrain
 records are stepping B's. What differs for the chip:
 
 * Clock arrival. The chip's tree is balanced to stepping A. Stepping C's registers' mean clock arrival, from
-  which the port budgets count, stays within 20 ps of stepping A's: ``clk_core`` 5.4 ps early at the slow
-  corner and 18.2 ps late at the fast one, ``clk_fe`` 7.2 ps and 13.5 ps early (``make clock-report-c``, run
-  r12). Sign-off's hold slack at the fast corner is 32 ps at ``cmd_tdata[24]``, counted from stepping C's own
-  mean arrival; in a tree balanced to stepping A, which reaches the block 18.2 ps earlier than that at the fast
-  corner, about 14 ps remain, against 57 ps with stepping A. The margins to the window are small, and a later
-  build of stepping C is held to it again by the clock report.
-* Power. Stepping C draws 58.29 mW on the workload against stepping B's 69.86 mW (-16.6%, r12), with the same
-  activity at the ports, and its static drop is 0.152% against 0.165%, so the chip's share of the IR limit is
-  unchanged. Most of the saving is in the registers' clock pins, behind 687 clock gates that synthesis put on
-  the load enables.
+  which the port budgets count, stays within 20 ps of stepping A's: ``clk_core`` 8.5 ps early at the slow
+  corner and 9.1 ps late at the fast one, ``clk_fe`` 13.5 ps and 4.1 ps late (``make clock-report-c``, run
+  r14). Sign-off counts the ports' hold slack from stepping C's own mean arrival, and its least at the fast
+  corner is 90 ps. Stepping C's ``clk_core`` registers run 9.1 ps later than stepping A's at
+  the fast corner, so in a tree balanced to stepping A 9.1 ps less of that slack remains, against 57 ps with
+  stepping A. The least margin to the window is 6.5 ps, and a later build of stepping C is held to it again by
+  the clock report.
+* Power. Stepping C draws 59.32 mW on the workload (r14) against stepping B's 69.86 mW, with the
+  same activity at the ports, and its static drop is 0.185% (VDD) and 0.130% (VSS) against 0.165%. Most of the saving is in
+  the registers' clock pins, behind 687 clock gates that synthesis put on the load enables. The 163 spare
+  flops run on ungated clock leaves and draw clock power while unused.
 * Timing views. Stepping C's views are written and checked as stepping A's, and their arcs differ from
   stepping A's where the logic behind the ports was built anew. Budgets and checks are the same.
-* Spares. Stepping C has its own spare groups at stepping A's places (``doc/spare_map_c.rst``). Their flops run
-  on the bootstrap detector's gated clock, so a metal-only change that uses one moves it to a ``clk_core``
-  leaf first.
+* Spares. Stepping C has its own spare groups at stepping A's places and two clusters for stepping C1 beside
+  the correction register and the record builder (``doc/spare_map_c.rst``). Every spare flop runs on an
+  ungated ``clk_core`` leaf, so a metal-only change can use any of them without moving a clock pin.
+
+Stepping C1 at the ports
+------------------------
+
+Stepping C1 is stepping C with the clamp count, made by a metal-only change on stepping C's final layout. Its
+die, pins, pin shapes, layers, pin order, clocks, modes and constraints are stepping C's, and its hand-off views
+are the same set. Sign-off's [frozen] table holds its clock tree, placement and base layers to stepping C's
+final database, so its clock arrival is stepping C's. Only the records differ:
+
+* Trailer beat 0 bits [22:16] carry the clamp count, which is zero in steppings A, B and C. It counts the
+  corrections that the clamp limited while the frame ran, saturating at 127, and the interface document
+  (Records) gives its rules. A MAC that ignores these bits sees stepping C's records.
 
 Metal-only changes
 ------------------
 
-Stepping B shows the procedure for a later metal-only change. The change is written as a patch to the frozen
-RTL in ``eco/``, which the build applies to a copy, and the model and cases get the new behaviour. The ECO
-script (``flow/eco_stepping_b.tcl``) rewires spares and existing cells on a copy of stepping A's final
-database from a table of spare instance, function and pins, and ``flow/eco_route.tcl`` routes only the
-changed nets while every other net is held, with antenna cures by metal bridges alone. Equivalence proves the
-result against the patched RTL, sign-off's ``tsr_b`` configuration checks it against stepping A's database
-with a [frozen] table, and ``make xor-base`` shows that no layer below Metal1 changed.
+Steppings B and C1 show the procedure for a later metal-only change. The change is written as a patch in
+``eco/`` to the sources of the stepping that it revises, which the build applies to a copy, and the model and
+cases get the new behaviour. The ECO script (``flow/eco_stepping_b.tcl`` on stepping A,
+``flow/eco_stepping_c1.tcl`` on stepping C) rewires spares and existing cells on a copy of the final database
+from a table of spare instance, function and pins, and ``flow/eco_route.tcl`` routes only the changed nets while
+every other net is held, with antenna cures by metal bridges alone. Equivalence proves the result against the
+patched RTL, sign-off's ``tsr_b`` or ``tsr_c1`` configuration checks it against the base database with a
+[frozen] table, and ``make xor-base`` or ``make xor-base-c1`` shows that no layer below Metal1 changed.
 
 The spare map (``doc/spare_map.rst``, written by ``make spare-map``) lists every spare cell with its group,
 place, clock leaf and scan position, and which ones stepping B uses. After stepping B, 155 general groups
 (2.42% of the cell area) are left whole, each with a scan flop and a mux2, nand2, nor2, inv, xor2 and a21oi,
 and no row point is more than 96.7 um from a group. A single gate type can be up to 119 um away. Stepping C's
-own groups are mapped in the same way in ``doc/spare_map_c.rst`` (``make spare-map-c``).
+own groups and clusters are mapped in the same way in ``doc/spare_map_c.rst`` (``make spare-map-c``), and the
+spares that stepping C1 uses and leaves in ``doc/spare_map_c1.rst`` (``make spare-map-c1``). After stepping C1,
+2.53% of the cell area is left in free spares, and no row point is more than 96.7 um
+from a free group. Every spare flop of steppings C and C1 runs on an ungated ``clk_core`` leaf, so a change that
+uses one connects only its data input and output.
 
 Hand-off
 --------

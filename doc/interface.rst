@@ -338,11 +338,12 @@ sample index of the symbol's start (subchirp 0), with 10 fractional bits, modulo
      - end cause: 0 complete, 1 acquisition time-out, 2 abort command, 3 overrun, 4 front-end reset
    * - 0
      - ``[23]``
-     - stepping A: zero. Stepping B: sticky saturation flag, set when any symbol taken since the previous
-       trailer had a valid entry with its saturation bit set
+     - stepping A: zero. Steppings B, C and C1: sticky saturation flag, set when any symbol taken since the
+       previous trailer had a valid entry with its saturation bit set
    * - 0
      - ``[22:16]``
-     - zero
+     - steppings A, B and C: zero. Stepping C1: clamp count, the corrections that the clamp limited while the
+       frame ran (below)
    * - 0
      - ``[15:8]``
      - command drop count
@@ -358,6 +359,17 @@ sample index of the symbol's start (subchirp 0), with 10 fractional bits, modulo
 
 The throughput figure is ``round(consumed x 825 / tracked cycles)``, 768 when the reader keeps up with four
 antennas at 32 MS/s.
+
+The clamp count of stepping C1 counts the subchirp corrections, over all four antennas, that the correction
+clamp limited to a quarter sample.
+
+* A correction counts in the cycle in which the loop applies it, when its value lies more than 256 either way
+  (in 2\ :sup:`-10` sample). The loop applies at most one correction per cycle.
+* Only corrections applied while the frame runs, from its frame packet to its end, count. A correction that
+  leaves the loop's pipeline after the end, as after an abort, counts in no frame.
+* The count is cleared when a frame starts and by ``rst_core_n``, and holds from the frame's end until the
+  trailer is written. A frame that ends at once on a front-end reset reports 0.
+* The count saturates at 127.
 
 Ordering:
 

@@ -621,17 +621,22 @@ Known limits
   Equivalence of the mutated RTL with the frozen RTL from reset (``make mutant-proofs``) ended undecided after
   about 11 minutes for the unreset flag and for the open clock gate, so their claim that no port or SRAM pin
   changes still rests on the argument above. The target fails and is a listed miss.
-* Stepping C's registers' mean clock arrival meets stepping A's within 20 ps, but by 1.8 ps for ``clk_core``
-  at the fast corner (run record r12). The tree hook aims each chain from the placement estimate, and routing
-  moved the result by up to 60 ps between builds that differed only in the other tree, so a later change to
-  stepping C's flow may miss the window; the clock report checks each build.
+* Stepping C's registers' mean clock arrival meets stepping A's within 20 ps with 6.5 ps to spare at the least,
+  for ``clk_fe`` at the slow corner (run record r14). The stage after routing leaves a clock that lies within
+  15 ps as it is, so a build may keep as little as 5 ps. Routing moved the arrival by up to 60 ps between builds
+  with small changes (run record r12), and the stage corrects it only as far as the kinds of three cells at each
+  root reach, so the clock report checks each build.
 * Stepping C's synthesis reads a generated copy of the functional-mode constraints in which the reset ports
   carry no maximum-delay exception and ``test_mode`` has an input delay, since synthesis gates a register's
   enable only where its clear is timed. The copy is for synthesis alone; the layout's repair and sign-off read
   the committed constraints.
-* Stepping C's utilization is 52.6%, under the 53% that the frozen outline was set for, since the clock gates
-  replaced the enable multiplexers. Nothing was added to reach a size, and the figure stands in the pending
-  list.
+* Stepping C's utilization is 52.2% (run record r14), under the 53% that the frozen outline was set
+  for, since the clock gates replaced the enable multiplexers. Nothing was added to reach a size, and the figure
+  stands in the pending list.
+* A mutant of stepping C1's count that drops the frame-window term passes every bench case. Only a limited
+  correction between a frame's end and the writing of its trailer would show it, and the model, which is not
+  exact to the cycle, cannot place one there. Only the count's unit bench catches it (``frame_dropped``, in
+  its ``frame_window`` section).
 
 Floorplan
 ---------
@@ -835,6 +840,10 @@ in synthesis and layout. Steppings A and B stay as released: their RTL, constrai
 settings are not changed, and stepping C is a flow variant of its own (``flow/stepping_c``) that reads
 stepping A's settings and replaces some of its hooks, in its own build folder.
 
+Stepping C was revised so that it can take a metal-only change, and stepping C1 is the first such change. The
+revision puts every spare flop on an ungated clock leaf, adds two clusters for stepping C1, balances the tree on
+estimates of extraction and sets the clock arrival on the routed layout.
+
 Drop-in
 ~~~~~~~
 
@@ -842,19 +851,84 @@ The die, the ports, their pin shapes, layers and order, the clocks, modes and co
 Sign-off's [frozen] table holds ports, pins, pin order and outline to stepping A's final database. The chip's
 clock tree is balanced to stepping A, so the registers' mean clock arrival, from which the port budgets count,
 must stay within 20 ps of stepping A's for both clocks at both corners: ``clk_core`` 2.38 ns slow and 1.00 ns
-fast, ``clk_fe`` 0.79 ns slow and 0.34 ns fast. The trees are built of buffers, as stepping A's is. Wire delay
-grows between the corners by about twice the share that cell delay does, since extraction scales capacitance
-and not resistance, so the long nets at a tree's root set how late it runs at the fast corner relative to the
-slow one. The ``clk_core`` root therefore stands midway between the port and its load, as stepping A's does,
-and a chain of buffers at the port, its kinds chosen for both corners, brings the registers to their targets.
-The ``clk_fe`` tree needs no chain: its root stays by the port, so that the hand-off view's clock pin carries
-no long net, and the size of the root and of the buffer that it drives, and that buffer's place, set its
-arrival. The targets come from the placement estimate corrected by earlier builds, so the routed layout's
-arrival is what the clock report holds to the window (run record r12).
+fast, ``clk_fe`` 0.79 ns slow and 0.34 ns fast. The trees are built of buffers, as stepping A's is. From the
+slow corner to the fast one a wire's delay falls to about 0.78 of its slow figure and a cell's to about 0.40,
+since extraction scales capacitance and not resistance, so the long nets at a tree's root set how late it runs
+at the fast corner relative to the slow one (run record r12). The ``clk_core`` root therefore stands midway
+between the port and its load, as stepping A's does, and a chain of buffers at the port, its kinds chosen for
+both corners, brings the registers to their targets. The ``clk_fe`` root stays by the port, so that the
+hand-off view's clock pin carries no long net. It takes a chain where its target asks for one, as in run record
+r14's build; without one, the size of the root and of the buffers that it drives, and their place, set its
+arrival.
+
+The tree is balanced on estimates that foretell extraction from the kit's rules, which a hook of the layout
+tool sets before the tree is built. On the platform's wire values alone the ``clk_core`` registers came out
+0.354 ns apart at the slow corner once routed, over the clock report's limit of 0.3 ns. With the estimates the
+routed spread is 0.221 ns (run record r14).
+
+The tree hook sets each root's delay until the registers' mean arrival, taken from the placement estimate,
+comes nearest its target at both corners. Routing and extraction then add to the arrival, so each target is
+stepping A's figure less the change that routing brought in run record r14's build and less a reserve that the
+stage after routing closes. The flow variant's configuration holds the targets.
+
+.. list-table:: Targets of the tree hook
+   :header-rows: 1
+
+   * - Clock and corner
+     - Stepping A (ns)
+     - Routing change (ps)
+     - Reserve (ps)
+     - Target (ns)
+   * - ``clk_core``, slow
+     - 2.3787
+     - 80
+     - 45
+     - 2.2540
+   * - ``clk_core``, fast
+     - 1.0035
+     - 25
+     - 12
+     - 0.9665
+   * - ``clk_fe``, slow
+     - 0.7920
+     - 49
+     - 35
+     - 0.7080
+   * - ``clk_fe``, fast
+     - 0.3438
+     - 19
+     - 10
+     - 0.3150
+
+The arrival is set after detailed routing by a scripted stage (``flow/stepping_c/arrival.tcl``), ahead of fill.
+The arrival check first measures both trees on the routed layout against stepping A. A clock that lies within
+15 ps of stepping A at both corners, 5 ps inside the bound, keeps its kinds and its routes. For a clock farther
+off at either corner, the stage tries kinds for the last two buffers of the delay chain and for the root
+(``buf_2`` to ``buf_16``, ``buf_4`` to ``buf_16``, and ``buf_8`` or ``buf_16``). Each trial routes only the
+nets of those three cells again and is measured, and the stage keeps the kinds that bring both corners nearest.
+The kinds set how much of each stage's delay is wire delay, which scales between the corners differently from
+cell delay, so they move the two corners by different amounts. Where a clock has no chain, the root and the
+buffers that it drives take those places.
+
+.. list-table:: Registers' mean clock arrival against stepping A (run record r14)
+   :header-rows: 1
+
+   * - Clock
+     - Slow corner (ps)
+     - Fast corner (ps)
+   * - ``clk_core``
+     - -8.5
+     - +9.1
+   * - ``clk_fe``
+     - +13.5
+     - +4.1
+
+Every figure lies at least 5 ps inside the bound, and the least margin is 6.5 ps, for ``clk_fe`` at the slow
+corner.
 
 The outline was fixed at RTL freeze for 53% utilization. Stepping C's cells take less area, since the clock
 gates replaced the multiplexers of the load enables, and nothing is added to reach a size. Its routed
-utilization is 52.6% (run record r12), listed in the pending list with that reason.
+utilization is 52.2% (run record r14), listed in the pending list with that reason.
 
 Power
 ~~~~~
@@ -872,19 +946,275 @@ from a breakdown of stepping B's power by group and unit (``make power-breakdown
   no enable multiplexer. The layout moves each gate's test enable from its tie to ``scan_en``, so that shift
   clocks every flop as in stepping A.
 * Sink clusters of the clock tree driven by a small buffer.
-* The spare flops on the bootstrap detector's gated clock, which runs only while a frame is acquired and in
-  shift. A later change that uses one of them moves it to a ``clk_core`` leaf.
 * Power recovery after the clock tree, on paths with more than 0.5 ns of setup slack.
 
 A gate's enable comes from its register bank's enable logic, and the gates of one bank share it, so one enable
 net may span 600 um to gates that are clocked early at the tree's leaves. The layout's repair reads 0.4 ns more
 setup uncertainty at the gates' clock pins than the committed constraints give, for that reason. The run
-records give each attempt with its figures. Stepping C draws 58.29 mW on the workload, 16.6% under stepping
-B, and meets the goal (run record r12).
+records give each attempt with its figures.
+
+The spare flops cost power. They hang on ungated ``clk_core`` leaves, so that a metal-only change can use them
+(see Spare cells), and their clock pins toggle in every cycle while they are unused. With the spare flops on
+the bootstrap detector's gated clock, stepping C drew 58.29 mW on the workload (run record r12). With them on
+ungated leaves it draws 59.32 mW (run record r14), against the goal of 62.87 mW.
 
 Spare cells
 ~~~~~~~~~~~
 
-Stepping C has its own general groups, placed as stepping A's, without the ECO clusters, since the clamp and
-the flag are in its RTL. The spare map of stepping C (``doc/spare_map_c.rst``) is written from its final
-layout and holds the groups to the spare share and reach.
+Stepping C has its own 155 general groups, placed as stepping A's, and none of stepping B's clusters, since the
+clamp and the flag are in its RTL. All 163 spare flops, one in each general group and eight in the count cluster
+below, hang on ``clk_core`` ahead of every clock gate, on ungated leaves. Each is reset with the core and has its
+place in a scan chain. Any spare flop can therefore hold state that runs in every cycle, which a count during
+tracking needs. Until run record r14 the general groups' flops sat on the bootstrap detector's gated clock, which
+runs only while a frame is acquired and in shift, and a change could not have used them without moving a clock
+pin. No spare clock gate is placed, so no spare needs a high tie.
+
+Stepping C also carries two clusters for stepping C1, as stepping A carried its clusters for stepping B. Each
+has a few cells more than the count needs.
+
+.. list-table:: Clusters for stepping C1
+   :header-rows: 1
+
+   * - Cluster
+     - Place
+     - Cells
+     - Use in stepping C1
+   * - ``eco_limit``
+     - beside the correction register ``loop_corr``
+     - 21 gates: 5 nor2, 6 nand2, 3 a21oi, 2 inv, 2 mux2, 2 and2 and one buf_2
+     - decodes the limit condition and drives it to the record builder on the buf_2
+   * - ``eco_count``
+     - beside the record builder
+     - 8 scan flops and 47 gates: 14 and2, 2 nand2, 10 nor2, 8 xnor2, 8 a21o, 2 inv and 3 buf_2
+     - the count flops, the incrementer with its clear and saturation, and the gates that put the count on
+       the frame buffers' write data
+
+The spare cells take 2.65% of stepping C's cell area, and no row point is more than
+96.7 um from a free group (run record r14). The spare map of stepping C (``doc/spare_map_c.rst``) is
+written from its final layout, names every spare's clock leaf and scan position, and holds the groups and
+clusters to their make-up, the share and the reach, and every spare flop to an ungated ``clk_core`` leaf.
+
+A change that uses a spare flop connects only its data input and output, since its clock leaf, reset and scan
+position are in place, and a spare gate's inputs move from their ties to the change's nets. The rules that a
+metal-only change keeps are given under Stepping C1 (Metal-only rules).
+
+Stepping C1
+-----------
+
+Stepping C1 is a metal-only revision of stepping C that adds the clamp count to the frame trailer. Stepping C
+ships without the count and stepping C1 adds it, as stepping A shipped without the clamp and stepping B added
+it. Everything not named here behaves as in stepping C.
+
+Clamp count
+~~~~~~~~~~~
+
+Trailer beat 0 bits [22:16], zero in steppings A, B and C, carry the number of subchirp corrections that the
+clamp limited while the frame ran, over all four antennas, saturating at 127. A correction counts in the cycle
+in which the loop applies it, when the correction register's valid bit (``valid_11`` in ``loop_update``) is set
+and ``loop_corr`` lies beyond the clamp (``loop_corr > 256`` or ``loop_corr < -256``). It counts only while the
+frame runs, from its frame packet to its end (``frame_active`` in ``rec_frame``). The loop applies at most one
+correction per cycle, so the count takes at most one step per cycle.
+
+.. list-table:: Next state of the count (``rec_clamp_count``), first match wins
+   :header-rows: 1
+
+   * - Condition
+     - Next count
+   * - ``rst_n`` low (the core reset, asynchronous and active low like every other register)
+     - 0
+   * - ``frame_start``, the registered one-cycle pulse of ``rec_frame``
+     - 0
+   * - ``frame_active``, ``corr_valid`` and ``corr_limit`` set, and the count below 127
+     - count + 1
+   * - otherwise
+     - count
+
+The count therefore holds from the frame's end until the trailer is written, and after that until the next
+frame starts. A frame that ends at once, on a front-end reset, reports 0.
+
+Each rule answers a finding of the design review. The correction register and its valid bit load in every
+cycle and the divider pipeline runs free, so a limited value can sit in ``loop_corr`` while ``valid_11`` is low,
+and between frames. Counted from the register's bits alone, every trailer would report 127 (DR-17). An abort
+does not flush the issue pipeline, so a subchirp issued at the abort gives a correction about 16 cycles later,
+after the trailer's first beat. The frame window keeps it out of the ended frame, and the clear at the next
+frame start keeps it out of the next one (DR-18). The clear is a plain clear with priority. A correction in the
+clear's cycle does not restart the count at one, because no case can place a correction in that cycle and the
+frame window keeps the two events apart (DR-20).
+
+Sources
+~~~~~~~
+
+The change is a patch (``eco/stepping_c1_rtl.patch``) on stepping C's sources, which are stepping B's patched
+sources, as stepping B's patch is on stepping A's. ``make stepping-c1-sources`` applies stepping B's two patches
+and then stepping C1's RTL and bench patches to a copy in ``build/stepping_c1``.
+
+.. list-table:: RTL patch
+   :header-rows: 1
+
+   * - File
+     - Change
+   * - ``loop_update.sv``
+     - exports ``corr_valid`` (``valid_11``) and ``corr_limit`` (the limit condition), which ``loop_top``,
+       ``trk_core`` and ``tsr_top`` carry to ``rec_top``
+   * - ``rec_clamp_count.sv``
+     - new module, the count
+   * - ``rec_top.sv``
+     - instantiates the count (``u_clamp_count``) on the frame controller's ``frame_start`` and ``frame_active``
+   * - ``rec_builder.sv``
+     - puts the count on bits 22 to 16 of the ``TRAILER0`` write data
+
+The count needs 7 flops and about 40 gates: the limit decode, a 7-bit incrementer with saturation and clear, and
+the selection of the frame buffers' write data on bits 16 to 22, which carry timestamp bits in symbol records.
+
+Metal-only rules
+~~~~~~~~~~~~~~~~
+
+Stepping C1 keeps the requirements' rules for stepping B:
+
+* No cell is added, removed, moved or resized, and the clock tree stays as it is.
+* The spares that stepping C1 uses keep the clock leaves and scan positions that stepping C gave them.
+* The spare cells left after stepping C1 take at least 2% of the cell area, with no row point more than 100 um
+  from a free group.
+* Antennas are fixed by a layer change only, never by a diode.
+* No layer below Metal1 changes.
+
+ECO
+~~~
+
+The ECO is a scripted stage (``flow/eco_stepping_c1.tcl``) on a copy of stepping C's final routed database,
+which stays as it is. It only rewires stepping C's spare cells and existing cells, from a table of spare
+instance, function and pins, and times its choices at the slow corner with stepping C's final constraints. The
+routing step then routes only the changed nets with every repair step off and every other net held, as for
+stepping B, and fixes antennas by a layer change alone. The spliced database goes through stepping C's final
+report and GDS steps.
+
+.. list-table:: Checks of stepping C1
+   :header-rows: 1
+
+   * - Check
+     - What it holds
+     - Target
+   * - sign-off, level ``tsr_c1`` (``signoff/tsr_c1.toml``)
+     - stepping C's limits, the power goal on the workload run included, and a [frozen] table on stepping C's
+       final database for ports, clock tree, placement, base layers, pins, pin order and outline, with zero
+       cells added, removed, resized and moved
+     - ``make signoff-c1``
+   * - equivalence
+     - a complete proof of stepping C1's final netlist against stepping C1's RTL, with stepping C's clock gates
+       read as enables. The fault case inverts the data input of the count's bit 2.
+     - ``make equiv-c1``, ``make equiv-c1-fault``
+   * - base layers
+     - the XOR of every layer below Metal1 against stepping C's GDS is empty
+     - ``make xor-base-c1``
+   * - scan
+     - the chains traced in the final layout have stepping C's lengths and shift through the final netlist
+     - ``make scan-shift-c1``
+   * - four-state reset
+     - the reset check on the final netlist
+     - ``make xcheck-final-c1``
+   * - spare map (``doc/spare_map_c1.rst``)
+     - the spares that stepping C1 uses, each used flop on an ungated ``clk_core`` leaf, and the share and reach
+       of the spares left
+     - ``make spare-map-c1``, ``make check-spare-map-c1``, ``make spare-map-fault-c1``
+   * - hand-off views
+     - stepping C1's LEF, Liberty, netlists, SPEF, GDS and standalone constraints, held to its layout, netlist
+       and flat timing as stepping C's are
+     - ``make handoff-c1``, ``make check-handoff-c1``, ``make check-handoff-fault-c1``
+
+The ECO on the revised stepping C's routed database gives the figures below (run record r15).
+
+.. list-table:: Stepping C1's layout
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - spare cells used
+     - 65: 15 of the limit cluster, 47 of the count cluster and 3 of two general groups
+   * - spare cells left
+     - 2.53% of the cell area
+   * - reach of the spares left
+     - 96.7 um
+   * - setup slack, worst
+     - +0.238 ns
+   * - hold slack, worst
+     - +0.073 ns
+   * - setup slack on the count's paths, slow corner
+     - +3.03 ns
+
+Verification
+~~~~~~~~~~~~
+
+The model has a stepping C1, whose records are stepping B's but for the count, and it writes ``expect_c1.hex``
+for every case. Stepping C1's bench is stepping B's with a patch (``eco/stepping_c1_bench.patch``) that reads
+``expect_c1.hex`` and checks bits [22:16] of every trailer. The model times corrections in ns, and its times lie
+-38 to +153 ns off the RTL's. It therefore refuses a case in which a limited correction within 16 samples of a
+frame's end leaves the count undecided, unless the count saturates either way.
+
+Two directed cases cover the change:
+
+* ``clamp_count_saturate``. A sample clock 0.7% off moves the delay by 0.27 sample per subchirp, more than the
+  clamp's quarter sample, so the loop falls behind and limits most corrections on every antenna. Frame 0x7F
+  has 169 limited corrections and reports 127.
+* ``clamp_count_abort``. Bias gains of 127 turn a 60 kHz carrier offset into corrections far beyond the clamp.
+  Frame 0xA1 is aborted while limited corrections are still in the loop's pipeline, and its count saturates at
+  127 before the abort, so it reports 127 either way. In the 35 us idle gap that follows, ``loop_corr`` holds
+  -1675 with ``valid_11`` low. Frame 0xA2 runs with gains that keep its corrections within the clamp and
+  reports 0.
+
+Sign-off allows twelve bench runs, so the new cases run behind other cases, as stepping B's do, in the runs
+``commands,clamp_count_abort`` and ``stagger,clamp_step,clamp_count_saturate``.
+
+.. list-table:: Counts in stepping C1's expected records
+   :header-rows: 1
+
+   * - Case
+     - Count per frame
+   * - ``workload``
+     - 4, 3
+   * - ``clamp_step``
+     - 6
+   * - ``saturation``
+     - 16, 68, 19
+   * - ``clamp_count_saturate``
+     - 127 (169 limited corrections)
+   * - ``clamp_count_abort``
+     - 127, 0
+
+The count's unit bench (``tests/unit/clampcount``, ``make unit-c1``) drives ``rec_clamp_count`` against a cycle model, in
+directed sections and a random run. Eight mutant copies of the module, each with one rule broken, must each
+fail the random run and the section that holds the broken rule.
+
+.. list-table:: Unit bench of the count
+   :header-rows: 1
+
+   * - Section
+     - Rule
+     - Mutant
+   * - ``reset``
+     - the asynchronous clear between edges, held over counting edges, and the count after its release
+     - ``reset_one``, ``sync_reset``
+   * - ``count_condition``
+     - a step only with ``frame_active``, ``corr_valid`` and ``corr_limit`` together
+     - ``valid_dropped``, ``frame_dropped``
+   * - ``valid_term``
+     - no step on a limited value without the valid bit, between frames and within one
+     - ``valid_dropped``
+   * - ``frame_window``
+     - no step between frames or after the frame's end, an abort with a limited correction in the loop's
+       pipeline, and a frame that ends at once
+     - ``frame_dropped``, ``end_clear``
+   * - ``clear_priority``
+     - a frame start with the count condition clears the count to 0
+     - ``restart_one``
+   * - ``saturation``
+     - the count stays at 127
+     - ``wrap``
+   * - ``one_step``
+     - at most one step per cycle
+     - ``double_step``
+
+Known limits
+~~~~~~~~~~~~
+
+The bench checks the count only where the model can decide it, so the count's cycle rules rest on the unit
+bench. The mutant that only the unit bench catches is listed with the specification's known limits.

@@ -196,3 +196,21 @@ writes it), and sign-off's record check compares each later run with it.
      - 0 after routing
      - 0
      - 897,589, 897,589, 880,064
+   * - r14 stepping C revised (spare flops on ungated leaves, C1 clusters, arrival set after routing)
+     - 15af5de
+     - SIGNOFF PASS but for the record check, then the record renewed
+     - +0.231
+     - 0
+     - +0.072
+     - 0 after routing
+     - 0
+     - 867,321
+   * - r15 stepping C1, metal-only ECO on r14's stepping C
+     - b5b49dc
+     - SIGNOFF PASS
+     - +0.238
+     - 0
+     - +0.073
+     - 0 after routing
+     - 0
+     - 867,321

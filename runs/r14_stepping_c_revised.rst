@@ -178,5 +178,9 @@ their check (every port within +2.8 ps of flat timing) with its faults, and the 
    PASS  view timing func-fast 541 setup and 539 hold checks, most optimistic +1.5 ps at rec_tdata[46] (at most +5)
    HANDOFF CHECK PASS
 
+A second whole sign-off of the same build, after the record, gave SIGNOFF PASS::
+
+   SIGNOFF PASS tsr_c: 31 passed; not applicable: rebuilt, levels, faults
+
 Not run on this build: the power breakdown by group and unit, since the change moved only the spare flops'
 clocks and the tree.

@@ -41,3 +41,17 @@ tsr_c,setup_slack_ns,0.231488
 tsr_c,synth_cells,39104
 tsr_c,timed_endpoints,37369
 tsr_c,wire_length_um,4.66121e+06
+tsr_c1,bench_samples_per_symbol,768
+tsr_c1,cell_area_um2,867321
+tsr_c1,core_area_um2,3.13734e+06
+tsr_c1,die_area_um2,3.21988e+06
+tsr_c1,excepted_endpoints,8374
+tsr_c1,exceptions,12
+tsr_c1,hold_slack_ns,0.073222
+tsr_c1,max_delays_ns,27.2727
+tsr_c1,period_ns,7.2727
+tsr_c1,power_mw,59.3341
+tsr_c1,setup_slack_ns,0.237557
+tsr_c1,synth_cells,38965
+tsr_c1,timed_endpoints,37383
+tsr_c1,wire_length_um,4.6668e+06

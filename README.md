@@ -13,38 +13,43 @@ and sends one timestamp per symbol and antenna to the MAC. The block is one flat
 Stepping A is the frozen design at the frozen outline. Stepping B is the metal-only ECO on stepping A's routed
 database that adds the correction clamp and the sticky saturation flag. Stepping C is a full-layer revision
 with stepping B's function, laid out anew by its own flow variant to draw less power, which drops in for
-either. Figures come from the runs in [runs/](runs/index.rst), on the commit given: r06 is one clean `make
-signoff` of steppings A and B, r07 the release sign-off of release 1.0 (commit 2ffd230, tagged `v1.0`), r10
-stepping C's first layout and sign-off, r11 the release sign-off of release 1.1, r12 stepping C with clock
-gates on every load enable and its clock arrival met, and r13 the release sign-off of release 1.2.
+either. Stepping C1 is the metal-only ECO on stepping C's routed database that adds the clamp count to the
+frame trailer. Figures come from the runs in [runs/](runs/index.rst), on the commit given: r06 is one clean
+`make signoff` of steppings A and B, r07 the release sign-off of release 1.0 (commit 2ffd230, tagged `v1.0`),
+r10 stepping C's first layout and sign-off, r11 the release sign-off of release 1.1, r12 stepping C with clock
+gates on every load enable and its clock arrival met, r13 the release sign-off of release 1.2, r14 stepping C
+revised for a metal-only change, and r15 the trial ECO of stepping C1 on it.
 
-| Target | Required | Stepping A | Stepping B | Stepping C | Run | Commit |
-|---|---|---|---|---|---|---|
-| throughput | 768 samples per 825 cycles | 768 (`FIGURE samples_per_symbol`) | 768 | 768 | r06, r12 | 8ac5cfc, 967e4c1 |
-| size | about 33,000 cells, `BOOT_TAPS` 15 to 19 | 43,391 logic cells at 15 taps (planned size corrected) | 43,667 in the patched RTL's synthesis | 38,509 with 692 clock gates | r01, r06, r12 | b8765a3, 8ac5cfc, 967e4c1 |
-| setup, every mode and corner | no negative slack | +0.217 ns (func, slow corner) | +0.216 ns | +0.124 ns | r06, r12 | 8ac5cfc, 967e4c1 |
-| hold, every mode and corner | no negative slack | +0.057 ns (fast corner) | +0.057 ns | +0.032 ns | r06, r12 | 8ac5cfc, 967e4c1 |
-| power on the workload | stepping C at most 62.87 mW (10% under B) | 69.83 mW | 69.86 mW | 58.29 mW (-16.6%) | r06, r12 | 8ac5cfc, 967e4c1 |
-| clock arrival against stepping A | within 20 ps, both clocks and corners | 2.379 and 1.003 ns (`clk_core`), 0.792 and 0.344 ns (`clk_fe`) | the same tree | `clk_core` -5.4 and +18.2 ps, `clk_fe` -7.2 and -13.5 ps | r06, r12 | 8ac5cfc, 967e4c1 |
-| clamp reserve (DR-7) | 3 ns from `loop_corr` to the delay integrator on A | 3.682 ns (3.659 ns with the flow's SPEF) | 1.579 ns with the clamp in | clamp in the RTL | r06 | 8ac5cfc |
-| utilization | 53% | 53.1% | 53.1% | 52.6%, listed (nothing added to reach a size) | r06, r12 | 8ac5cfc, 967e4c1 |
-| outline | 1.6 to 1, fixed at freeze | 2,269.76 x 1,418.60 um, 1.600 | the same | the same, held by [frozen] | r06, r12 | 8ac5cfc, 967e4c1 |
-| static IR drop | 3% per rail | 0.165% (ideal supplies at the block's straps) | 0.165% | 0.152% | r06, r12 | 8ac5cfc, 967e4c1 |
-| spare cells | 2 to 3% of cell area, 100 um | 2.41%, 96.7 um | 2.42% of cell area left, 96.7 um | 2.46%, 96.7 um | r06, r12 | 8ac5cfc, 967e4c1 |
-| SRAM clock lead | 1.1 ns at the slow corner | 1.38 ns | 1.38 ns | 1.56 ns | r06, r12 | 8ac5cfc, 967e4c1 |
-| capture pass-through | exactly two `clk_core` stages | 146 of 146 bits | 146 of 146 bits | 146 of 146 bits | r06, r12 | 8ac5cfc, 967e4c1 |
-| metal-only change | no cell added, removed, moved or resized; clock tree kept | | 0, 0, 0, 0; clock tree, placement, base layers, pins and outline unchanged; 88 nets rerouted | | r06 | 8ac5cfc |
-| base layers | XOR below Metal1 empty | | empty on 10 layers | | r06 | 8ac5cfc |
-| equivalence | complete proof | | proved against A's RTL plus the patch, certificate checked | proved against stepping B's RTL, clock gates read as enables | r06, r12 | 8ac5cfc, 967e4c1 |
-| scan | shift through every chain | 8 chains | 8 chains | 8 chains, gates' test enables on `scan_en` | r06, r12 | 8ac5cfc, 967e4c1 |
-| DRC, LVS, antennas | clean | 0 DRC, LVS clean, no antenna violation | 0 DRC, LVS clean, no antenna violation | 0 DRC, LVS clean, no antenna violation | r06, r12 | 8ac5cfc, 967e4c1 |
-| mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | 27 of 30, 19 of 20; 100% and 99.56% | 28 of 30, 19 of 20; 100% and 99.57% | 28 of 30, 19 of 20; 100% and 99.57% | r06, r12 | 8ac5cfc, 967e4c1 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed) | r06, r12 | 8ac5cfc, 967e4c1 |
-| release sign-off | SIGNOFF PASS with `--release`, nothing open | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) | | r07 | 2ffd230 |
-| release 1.1 sign-off | SIGNOFF PASS with `--release` for all three | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) | SIGNOFF FAIL (30 passed; the open power goal fails the release bar) | r11 | dfdcdaf |
-| release 1.2 sign-off | SIGNOFF PASS with `--release` for all three | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (31 passed) | r13 | f540ac7 |
-| hand-off views | every view of each stepping, checked | check passes; port timing within 0.003 to 0.008 ps of the committed constraints | the same | the same | r07, r12 | 2ffd230, 967e4c1 |
-| Liberty views against flat timing | no port more than 5 ps optimistic, both modes and corners | +2.6 ps at most; up to 59 ps pessimistic in setup, 51 ps in hold | +2.8 ps at most; the same pessimism | +4.2 ps at most | r09, r12 | 57084ff, 967e4c1 |
+| Target | Required | Stepping A | Stepping B | Stepping C | Stepping C1 | Run | Commit |
+|---|---|---|---|---|---|---|---|
+| throughput | 768 samples per 825 cycles | 768 (`FIGURE samples_per_symbol`) | 768 | 768 | 768 | r06, r12, r15 | 8ac5cfc, 967e4c1, b5b49dc |
+| clamp count | trailer beat 0 bits [22:16]: corrections limited while the frame ran, saturating at 127 | zero | zero | zero | 12 of 12 bench runs pass with every trailer count as the model's; expected 4 and 3 (`workload`), 6 (`clamp_step`), 16, 68 and 19 (`saturation`), 127 (`clamp_count_saturate`), 127 and 0 (`clamp_count_abort`) | r15 | b5b49dc |
+| clamp count's cycle rules | unit bench: valid term, frame window, clear priority, saturation and reset, every mutant caught | | | | every section passes, 8 of 8 mutants caught | r15 | 850db9b |
+| size | about 33,000 cells, `BOOT_TAPS` 15 to 19 | 43,391 logic cells at 15 taps (planned size corrected) | 43,667 in the patched RTL's synthesis | 38,509 with 692 clock gates | stepping C's cells; 38,965 in the patched RTL's synthesis | r01, r06, r12, r15 | b8765a3, 8ac5cfc, 967e4c1, b5b49dc |
+| setup, every mode and corner | no negative slack | +0.217 ns (func, slow corner) | +0.216 ns | +0.231 ns | +0.238 ns | r06, r14, r15 | 8ac5cfc, 15af5de, b5b49dc |
+| hold, every mode and corner | no negative slack | +0.057 ns (fast corner) | +0.057 ns | +0.072 ns | +0.073 ns | r06, r14, r15 | 8ac5cfc, 15af5de, b5b49dc |
+| power on the workload | stepping C at most 62.87 mW (10% under B) | 69.83 mW | 69.86 mW | 59.32 mW (58.29 mW with the spare flops on a gated clock) | 59.33 mW | r06, r12, r14, r15 | 8ac5cfc, 967e4c1, 15af5de, b5b49dc |
+| clock arrival against stepping A | within 20 ps, both clocks and corners | 2.379 and 1.003 ns (`clk_core`), 0.792 and 0.344 ns (`clk_fe`) | the same tree | `clk_core` -8.5 and +9.1 ps, `clk_fe` +13.5 and +4.1 ps | the same tree | r06, r14 | 8ac5cfc, 15af5de |
+| clamp reserve (DR-7) | 3 ns from `loop_corr` to the delay integrator on A | 3.682 ns (3.659 ns with the flow's SPEF) | 1.579 ns with the clamp in | clamp in the RTL |  | r06 | 8ac5cfc |
+| count paths (DR-19) | no negative setup slack at the slow corner on a trial ECO of C1 on C | | | | +3.03 ns | r15 | b5b49dc |
+| utilization | 53% | 53.1% | 53.1% | 52.2%, listed (nothing added to reach a size) | stepping C's, no cell changed | r06, r14 | 8ac5cfc, 15af5de |
+| outline | 1.6 to 1, fixed at freeze | 2,269.76 x 1,418.60 um, 1.600 | the same | the same, held by [frozen] | the same, held by [frozen] | r06, r12 | 8ac5cfc, 967e4c1 |
+| static IR drop | 3% per rail | 0.165% (ideal supplies at the block's straps) | 0.165% | 0.185% | 0.185% | r06, r14, r15 | 8ac5cfc, 15af5de, b5b49dc |
+| spare cells | 2 to 3% of cell area, 100 um | 2.41%, 96.7 um | 2.42% of cell area left, 96.7 um | 2.65%, 96.7 um | 2.53% of cell area left, 96.7 um; 65 spare cells used | r06, r14, r15 | 8ac5cfc, 15af5de, b5b49dc |
+| SRAM clock lead | 1.1 ns at the slow corner | 1.38 ns | 1.38 ns | 1.64 ns | the same tree | r06, r14 | 8ac5cfc, 15af5de |
+| capture pass-through | exactly two `clk_core` stages | 146 of 146 bits | 146 of 146 bits | 146 of 146 bits | 146 of 146 bits | r06, r12, r15 | 8ac5cfc, 967e4c1, b5b49dc |
+| metal-only change | no cell added, removed, moved or resized; clock tree kept |  | 0, 0, 0, 0; clock tree, placement, base layers, pins and outline unchanged; 88 nets rerouted |  | 0, 0, 0, 0 cells added, removed, moved or resized; 122 nets rerouted | r06, r15 | 8ac5cfc, b5b49dc |
+| base layers | XOR below Metal1 empty |  | empty on 10 layers |  | empty on 10 layers | r06, r15 | 8ac5cfc, b5b49dc |
+| equivalence | complete proof |  | proved against A's RTL plus the patch, certificate checked | proved against stepping B's RTL, clock gates read as enables | against stepping C1's RTL, stepping C's clock gates read as enables: complete, certificate checked | r06, r12, r15 | 8ac5cfc, 967e4c1, b5b49dc |
+| scan | shift through every chain | 8 chains | 8 chains | 8 chains, gates' test enables on `scan_en` | 8 chains, the seven used spare flops in their places | r06, r12, r15 | 8ac5cfc, 967e4c1, b5b49dc |
+| DRC, LVS, antennas | clean | 0 DRC, LVS clean, no antenna violation | 0 DRC, LVS clean, no antenna violation | 0 DRC, LVS clean, no antenna violation | 0 DRC, LVS clean, no antenna violation | r06, r12, r15 | 8ac5cfc, 967e4c1, b5b49dc |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | 27 of 30, 19 of 20; 100% and 99.56% | 28 of 30, 19 of 20; 100% and 99.57% | 28 of 30, 19 of 20; 100% and 99.57% | 27 of 30, 19 of 20; 100% and 99.57% | r06, r12, r15 | 8ac5cfc, 967e4c1, b5b49dc |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (30 passed) | r06, r14, r15 | 8ac5cfc, 15af5de, b5b49dc |
+| release sign-off | SIGNOFF PASS with `--release`, nothing open | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) |  |  | r07 | 2ffd230 |
+| release 1.1 sign-off | SIGNOFF PASS with `--release` for all three | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) | SIGNOFF FAIL (30 passed; the open power goal fails the release bar) |  | r11 | dfdcdaf |
+| release 1.2 sign-off | SIGNOFF PASS with `--release` for all three | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (31 passed) |  | r13 | f540ac7 |
+| hand-off views | every view of each stepping, checked | check passes; port timing within 0.003 to 0.008 ps of the committed constraints | the same | the same | the same | r07, r14, r15 | 2ffd230, 15af5de, b5b49dc |
+| Liberty views against flat timing | no port more than 5 ps optimistic, both modes and corners | +2.6 ps at most; up to 59 ps pessimistic in setup, 51 ps in hold | +2.8 ps at most; the same pessimism | +2.8 ps at most | +2.8 ps at most | r09, r14, r15 | 57084ff, 15af5de, b5b49dc |
 
 ## State
 
@@ -54,53 +59,62 @@ project's checks on all three and every hand-off view built and checked (r13). R
 tag `v1.1`) signed off steppings A and B but not stepping C, whose power goal was then open (r11); release 1.0
 is commit 2ffd230 (tag `v1.0`), signed off for steppings A and B in r07.
 
-Stepping C carries stepping B's function in its RTL, drops in for either stepping with stepping A's die, pins
-and constraints, and draws 58.29 mW on the workload, 16.6% under stepping B (r12). Synthesis puts clock gates on
-the registers' existing load enables: it gates a register only where its clear is timed, and every core register
-is cleared through the reset synchronizer's test-mode bypass, so stepping C's synthesis reads a generated copy
-of the functional-mode constraints in which the reset ports and `test_mode` are timed (`scripts/synthesis_sdc.py`),
-and gates 3,231 register bits under 687 gates. Its registers' mean clock arrival is within 20 ps of stepping A's
-for both clocks at both corners, with 1.8 ps to spare for `clk_core` at the fast corner. Its utilization is
-52.6%, under the outline's 53%, listed in `signoff/pending` since nothing is added to reach a size.
+Stepping C has since been revised so that it can take a metal-only change (r14). Every spare flop now runs on an
+ungated `clk_core` leaf, two clusters beside the correction register and the record builder carry the cells of
+stepping C1, the tree is balanced on estimates that foretell extraction (the registers' spread fell from 0.354
+to 0.221 ns), and a stage after detailed routing sets each tree's arrival by measured kinds at its root, with
+only those nets routed again. Its arrival lies within 13.5 ps of stepping A's at both clocks and corners, 6.5 ps
+inside the bound at the least, and it draws 59.32 mW on the workload, under the goal of 62.87 mW. Its utilization
+is 52.2%, under the outline's 53%, listed in `signoff/pending` since nothing is added to reach a size.
+From one build of commit 15af5de, `make signoff-c`'s checks passed and sign-off gave SIGNOFF PASS (31 passed, r14).
+
+Stepping C1 adds the clamp count to trailer beat 0 bits [22:16] by a metal-only ECO on stepping C's final
+database, with 65 of stepping C's spare cells (r15). From one build of commit b5b49dc, its project checks passed and sign-off gave SIGNOFF PASS (30 passed, r15). Release 1.3, one clean `make signoff
+SIGNOFF_ARGS=--release` of all four steppings, has not been run yet.
 
 Closed: the specification, the RTL (frozen), the reference model, the testbench (locked), constraints for both
 modes, stepping A's layout from synthesis to GDS, stepping B as a patch in `eco/` with its cases, bench, ECO,
-proof and sign-off, stepping C's flow variant with its proof, checks and sign-off at its own level, the
-hand-off views of all three steppings with standalone constraints and Liberty views held to flat timing at
-every port (r09, r12), and the spare maps (`doc/spare_map.rst`, `doc/spare_map_c.rst`). Open and listed: the
-proofs that two of the mutants surviving the top bench change no port, which ended undecided (`make
-mutant-proofs` fails; unit benches catch all four mutants), and stepping C's utilization above. Stepping C's
-clock arrival depends on the build: routing moved it by up to 60 ps between builds with small changes, so a
-later change to its flow needs the clock report again. The specification's known limits list these and the
-other weaknesses found so far.
+proof and sign-off, stepping C's flow variant with its proof, checks and sign-off at its own level, stepping C1's
+patch, model, cases, bench, unit bench, ECO and checks, the hand-off views of all four steppings with
+standalone constraints and Liberty views held to flat timing at every port (r09, r12, r14), and the spare maps
+(`doc/spare_map.rst`, `doc/spare_map_c.rst`, `doc/spare_map_c1.rst`). Open and listed: the proofs that two of
+the mutants surviving the top bench change no port, which ended undecided (`make mutant-proofs` fails; unit
+benches catch all four mutants), stepping C's utilization above, and a mutant of stepping C1's count that drops
+the frame window, which only the count's unit bench catches. The specification's known limits list these and
+the other weaknesses found so far.
 
 ## Use
 
 The landing check is `make ci`. It runs the model's self-test, checks the committed test cases against their
-generator, runs sign-off's lock, design, bench and mutant checks, stepping B's bench on the patched copy, the
-bench in the second simulator, the unit benches and the four-state reset check, then the flow through detailed
-placement with its floorplan check, equivalence of the placed netlist with the RTL, and sign-off's early
-checks on the globally placed layout, and for stepping C sign-off's lock and design checks, its placement with
-the floorplan check and sign-off's early checks on the placed layout. Every project check there has a fault
-target that must fail.
+generator, runs sign-off's lock, design, bench and mutant checks, the benches of steppings B and C1 on their
+patched copies, the bench in the second simulator, the unit benches with the clamp count's, and the four-state
+reset check, then the flow through detailed placement with its floorplan check, equivalence of the placed netlist
+with the RTL, and sign-off's early checks on the globally placed layout, and for stepping C sign-off's lock and
+design checks, its placement with the floorplan check and sign-off's early checks on the placed layout. Every
+project check there has a fault target that must fail.
 
 | Target | What it does |
 |---|---|
-| `make bench`, `make mutants`, `make bench-b` | the twelve bench runs under sign-off, its mutants, and stepping B's runs |
+| `make bench`, `make mutants`, `make bench-b`, `make bench-c1` | the twelve bench runs under sign-off, its mutants, and the runs of steppings B and C1 |
 | `make sim`, `make xcheck` | the bench in the second simulator, and the four-state reset check |
-| `make cases` | regenerates `tests/cases` (both steppings' expectations) from the model |
+| `make cases` | regenerates `tests/cases` (the expectations of steppings A, B and C1) from the model |
 | `make synth`, `make place`, `make gds` | synthesis and stepping A's layout stages, each rerun only when its inputs change |
 | `make synth-b`, `make eco-b`, `make gds-b` | stepping B: synthesis of the patched RTL, the ECO on A's final database, its GDS |
 | `make synth-c`, `make place-c`, `make gds-c` | stepping C: synthesis with clock gates, and its own layout stages in `build/stepping_c` |
 | `make check-floorplan-c`, `make measure-c`, `make clock-report-c`, `make scan-shift-c`, `make equiv-c` | stepping C's layout, clock arrival against stepping A, scan and equivalence checks, each with its fault target |
 | `make check-floorplan`, `make measure`, `make clock-report`, `make scan-shift` | the project's own layout, clock and scan checks (`-b` twins for stepping B) |
 | `make clamp-slack`, `make xor-base`, `make equiv-b` | the clamp reserve, the base-layer XOR of B against A, and B's equivalence proof |
-| `make handoff`, `make handoff-b`, `make handoff-c` | the hand-off views of each stepping in `build/handoff/a`, `b` and `c` |
-| `make check-handoff`, `make check-handoff-b`, `make check-handoff-c` | hold the hand-off views to the layout, the netlist, the port timing and flat timing |
+| `make stepping-c1-sources`, `make unit-c1` | writes stepping C1's patched RTL and bench to `build/stepping_c1` (stepping B's patches, then stepping C1's), and runs the clamp count's unit bench on it with its eight mutants |
+| `make synth-c1`, `make eco-c1`, `make gds-c1` | stepping C1: synthesis of its RTL (the reference of its sign-off and proof), the ECO on stepping C's final database, and its GDS, in `build/stepping_c1` |
+| `make equiv-c1`, `make scan-shift-c1`, `make xor-base-c1`, `make xcheck-final-c1` | stepping C1's equivalence proof against its RTL (fault target `equiv-c1-fault`), scan shift with stepping C's chain lengths, the base-layer XOR against stepping C, and the four-state reset check of its final netlist |
+| `make spare-map-c1`, `make check-spare-map-c1`, `make spare-map-fault-c1` | writes `doc/spare_map_c1.rst` from stepping C1's final layout and its ECO's log, with the maps of steppings A, B and C, holds the committed map to them, and its fault target |
+| `make handoff`, `make handoff-b`, `make handoff-c`, `make handoff-c1` | the hand-off views of each stepping in `build/handoff/a`, `b`, `c` and `c1` |
+| `make check-handoff`, `make check-handoff-b`, `make check-handoff-c`, `make check-handoff-c1` | hold the hand-off views to the layout, the netlist, the port timing and flat timing |
+| `make measure-c1`, `make signoff-c1` | stepping C1's layout measurement, and its project checks followed by its whole sign-off |
 | `make spare-map`, `make spare-map-c` | writes `doc/spare_map.rst` from the final layouts of steppings A and B, and with the second also `doc/spare_map_c.rst` from stepping C's |
 | `make check-spare-map-c`, `make spare-map-fault-c` | holds both committed maps to the three final layouts, and its fault target |
 | `make power-breakdown`, `make power-breakdown-fault` | a sign-off run's power by group and by unit (`POWER_RUN`, `POWER_DEF`, `POWER_OUT`), held to the run's own figures, and its fault target |
-| `make signoff` | rebuilds steppings A, B and C to GDS, runs the project's checks and then the whole sign-off of each |
+| `make signoff` | rebuilds steppings A, B, C and C1 to GDS, runs the project's checks and then the whole sign-off of each |
 
 The project needs the `signoff` command (the sign-off), the IHP SG13G2 kit in `$PDK_ROOT`, and
 OpenROAD-flow-scripts in `$FLOW_HOME`. The synthesis, layout, simulation and equivalence tools and the step
