@@ -214,3 +214,12 @@ writes it), and sign-off's record check compares each later run with it.
      - 0 after routing
      - 0
      - 867,321
+   * - r16 release 1.3, all four steppings from one clean checkout
+     - cc176b0
+     - A, B, C and C1 SIGNOFF PASS with --release
+     - +0.217, +0.216, +0.231, +0.238
+     - 0
+     - +0.057, +0.057, +0.072, +0.073
+     - 0 after routing
+     - 0
+     - 897,589, 897,589, 867,321, 867,321

@@ -18,7 +18,8 @@ frame trailer. Figures come from the runs in [runs/](runs/index.rst), on the com
 `make signoff` of steppings A and B, r07 the release sign-off of release 1.0 (commit 2ffd230, tagged `v1.0`),
 r10 stepping C's first layout and sign-off, r11 the release sign-off of release 1.1, r12 stepping C with clock
 gates on every load enable and its clock arrival met, r13 the release sign-off of release 1.2, r14 stepping C
-revised for a metal-only change, and r15 the trial ECO of stepping C1 on it.
+revised for a metal-only change, r15 the trial ECO of stepping C1 on it, and r16 the release sign-off of
+release 1.3 (commit cc176b0, tagged `v1.3`).
 
 | Target | Required | Stepping A | Stepping B | Stepping C | Stepping C1 | Run | Commit |
 |---|---|---|---|---|---|---|---|
@@ -48,10 +49,16 @@ revised for a metal-only change, and r15 the trial ECO of stepping C1 on it.
 | release sign-off | SIGNOFF PASS with `--release`, nothing open | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) |  |  | r07 | 2ffd230 |
 | release 1.1 sign-off | SIGNOFF PASS with `--release` for all three | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) | SIGNOFF FAIL (30 passed; the open power goal fails the release bar) |  | r11 | dfdcdaf |
 | release 1.2 sign-off | SIGNOFF PASS with `--release` for all three | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (31 passed) |  | r13 | f540ac7 |
+| release 1.3 sign-off | SIGNOFF PASS with `--release` for all four | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (31 passed) | r16 | cc176b0 |
 | hand-off views | every view of each stepping, checked | check passes; port timing within 0.003 to 0.008 ps of the committed constraints | the same | the same | the same | r07, r14, r15 | 2ffd230, 15af5de, b5b49dc |
 | Liberty views against flat timing | no port more than 5 ps optimistic, both modes and corners | +2.6 ps at most; up to 59 ps pessimistic in setup, 51 ps in hold | +2.8 ps at most; the same pessimism | +2.8 ps at most | +2.8 ps at most | r09, r14, r15 | 57084ff, 15af5de, b5b49dc |
 
 ## State
+
+Release 1.3 is commit cc176b0 (tag `v1.3`). From one clean checkout of it, `make signoff SIGNOFF_ARGS=--release`
+gave SIGNOFF PASS for stepping A (30 passed), stepping B (31 passed), stepping C (31 passed) and stepping C1 (31
+passed), with the project's checks on all four and every hand-off view built and checked (r16). Every figure
+repeated the run that recorded it: r06 for steppings A and B, r14 for stepping C and r15 for stepping C1.
 
 Release 1.2 is commit f540ac7 (tag `v1.2`). From one clean checkout of it, `make signoff SIGNOFF_ARGS=--release`
 gave SIGNOFF PASS for stepping A (30 passed), stepping B (31 passed) and stepping C (31 passed), with the
@@ -69,8 +76,9 @@ is 52.2%, under the outline's 53%, listed in `signoff/pending` since nothing is 
 From one build of commit 15af5de, `make signoff-c`'s checks passed and sign-off gave SIGNOFF PASS (31 passed, r14).
 
 Stepping C1 adds the clamp count to trailer beat 0 bits [22:16] by a metal-only ECO on stepping C's final
-database, with 65 of stepping C's spare cells (r15). From one build of commit b5b49dc, its project checks passed and sign-off gave SIGNOFF PASS (30 passed, r15). Release 1.3, one clean `make signoff
-SIGNOFF_ARGS=--release` of all four steppings, has not been run yet.
+database, with 65 of stepping C's spare cells (r15). From one build of commit b5b49dc, its project checks
+passed and sign-off gave SIGNOFF PASS (30 passed, r15), and release 1.3 signed it off with the other three
+(r16).
 
 Closed: the specification, the RTL (frozen), the reference model, the testbench (locked), constraints for both
 modes, stepping A's layout from synthesis to GDS, stepping B as a patch in `eco/` with its cases, bench, ECO,
@@ -126,5 +134,5 @@ each one runs are described in [tools/README.rst](tools/README.rst).
 - [doc/interface.rst](doc/interface.rst): ports, commands, registers and records
 - [doc/integration.rst](doc/integration.rst): notes for the chip team
 - [doc/design_review.rst](doc/design_review.rst): review findings and the runs that cover them
-- [doc/spare_map.rst](doc/spare_map.rst), [doc/spare_map_c.rst](doc/spare_map_c.rst): the spare cells of steppings A and B, and of stepping C (generated)
+- [doc/spare_map.rst](doc/spare_map.rst), [doc/spare_map_c.rst](doc/spare_map_c.rst), [doc/spare_map_c1.rst](doc/spare_map_c1.rst): the spare cells of steppings A and B, of stepping C, and those that stepping C1 uses and leaves (generated)
 - [runs/index.rst](runs/index.rst): the run records
