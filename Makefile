@@ -1,6 +1,6 @@
 # TARGETS
 # make ci is the landing check; make signoff rebuilds to GDS and runs the whole sign-off.
-.PHONY: all ci design-c cases check-cases selftest bench bench-b bench-c1 unit-c1 mutants sim unit picture xcheck xcheck-fault xcheck-final xcheck-final-b \
+.PHONY: all ci design-c cases check-cases selftest bench bench-b bench-c1 unit-b unit-c1 mutants sim unit picture xcheck xcheck-fault xcheck-final xcheck-final-b \
     xcheck-final-c xcheck-final-c1
 
 all: bench place
@@ -48,6 +48,10 @@ bench-c1: stepping-c1-sources
 unit-c1: stepping-c1-sources
 	$(MAKE) -C tests/unit/clampcount all
 
+# The records bench on stepping B's copy, with the sticky flag in every trailer and the flag's mutants
+unit-b: stepping-b-sources
+	tests/unit/reccmd/run.sh --stepping-b
+
 # The bench's runs in the second simulator
 sim:
 	tools/bench_sim.sh
@@ -78,12 +82,12 @@ xcheck-final-c1: $(C1_FINAL_DEF)
 	tools/xcheck.sh --out build/stepping_c1/xcheck_final $(C1_RESULTS)/6_final.v
 
 signoff-a: xcheck-final
-signoff-b: xcheck-final-b bench-b
+signoff-b: xcheck-final-b bench-b unit-b
 signoff-c: xcheck-final-c bench-b
 signoff-c1: xcheck-final-c1 bench-c1 unit-c1
 
 # LANDING CHECK
-ci: selftest check-cases mutants bench-b bench-c1 unit-c1 sim unit xcheck xcheck-fault place check-floorplan check-floorplan-fault equiv equiv-fault \
+ci: selftest check-cases mutants bench-b unit-b bench-c1 unit-c1 sim unit xcheck xcheck-fault place check-floorplan check-floorplan-fault equiv equiv-fault \
     design-c synthesis-sdc-fault-c check-floorplan-c check-floorplan-fault-c
 	$(MAKE) early EARLY_DEF=$(GLOBAL_PLACED_DEF)
 	$(MAKE) early-c

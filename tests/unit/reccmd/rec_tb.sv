@@ -107,6 +107,7 @@ module rec_tb;
   bit                    model_on = 1'b0;
   bit                    all_present = 1'b0;
   bit                    noise_on = 1'b0;
+  bit                    sat_on = 1'b1;
   logic [INDEX_BITS-1:0] model_ref;
   logic [7:0]            model_seq;
   int                    model_nsym;
@@ -122,7 +123,7 @@ module rec_tb;
   function automatic logic [31:0] entry(input logic [7:0] seq, input int n, input int a);
     logic sat;
     logic [27:0] ts;
-    sat = (n + a) % 5 == 0;
+    sat = sat_on && (n + a) % 5 == 0;
     ts = 28'(n * 100003 + a * 7919 + int'(seq) * 13);
     return {1'b1, sat, 2'b00, ts};
   endfunction
@@ -439,12 +440,19 @@ module rec_tb;
     ending_t ending;
     int tracked;
     int n;
+    bit flag;
     written = 0;
     nonempty = 0;
     last_sym = -1;
     n = 0;
+    flag = 1'b0;
     for (int s = 0; s < closed; s++) begin
       if (pattern(s) != 4'h0) nonempty++;
+`ifdef STEPPING_B
+      for (int a = 0; a < NUM_ANT; a++) begin
+        if (pattern(s)[a] && entry(seq, s, a)[30]) flag = 1'b1;
+      end
+`endif
     end
     trailer.trailer = 1'b0;
     while (received.size() != 0) begin
@@ -488,7 +496,9 @@ module rec_tb;
                 $sformatf("%s: dropped count %0d", name, trailer.word[0][39:32]));
     expect_true(trailer.word[0][31:28] == ending.locked, {name, ": locked mask"});
     expect_true(trailer.word[0][27:24] == cause, $sformatf("%s: end cause %0d", name, trailer.word[0][27:24]));
-    expect_true(trailer.word[0][23:16] == 8'd0 && trailer.word[0][7:0] == 8'd0, {name, ": spare and zero bits"});
+    expect_true(trailer.word[0][23] == flag, $sformatf("%s: saturation flag %0d, %0d expected", name,
+                                                        trailer.word[0][23], flag));
+    expect_true(trailer.word[0][22:16] == 7'd0 && trailer.word[0][7:0] == 8'd0, {name, ": spare and zero bits"});
     expect_true(int'(trailer.word[0][15:8]) == exp_cmd_drops, $sformatf("%s: command drops %0d", name,
                                                                           trailer.word[0][15:8]));
     if (had_lock) begin
@@ -716,6 +726,42 @@ module rec_tb;
     wait_frame_end();
     wait_trailer(2000);
     check_frame("after reset", 8'hA1, 4, 4'd0, -1, 0, 0, 1'b1);
+
+    // SATURATION BITS OF ABSENT ENTRIES
+    // A filler entry without its valid bit still carries a saturation bit, which no record or flag may take.
+    sat_on = 1'b0;
+    start_frame(8'hB1, 8'd8, 4'hF);
+    wait_samples(100);
+    lock(10, 4'hF);
+    wait_frame_end();
+    wait_trailer(2000);
+    check_frame("saturation bits of absent entries", 8'hB1, 8, 4'd0, -1, 0, 0, 1'b1);
+
+    // RESET IN A FRAME
+    // The reset cuts a frame whose symbols were saturated, and the next frame, with none, reports no saturation.
+    sat_on = 1'b1;
+    all_present = 1'b1;
+    start_frame(8'hC1, 8'd20, 4'hF);
+    wait_samples(100);
+    lock(10, 4'hF);
+    wait_samples(192 * 6);
+    expect_true(frame_active && received.size() != 0, "records of the frame before the reset");
+    do_reset();
+    model_on = 1'b0;
+    consumed_run = 1'b0;
+    tick(100);
+    expect_true(!rec_tvalid, "queue empty after a reset in a frame");
+    received.delete();
+    endings.delete();
+    tracked_expected.delete();
+    sat_on = 1'b0;
+    all_present = 1'b0;
+    start_frame(8'hC2, 8'd4, 4'hF);
+    wait_samples(100);
+    lock(10, 4'hF);
+    wait_frame_end();
+    wait_trailer(2000);
+    check_frame("after a reset in a frame", 8'hC2, 4, 4'd0, -1, 0, 0, 1'b1);
 
     $display("latest close %0d samples after its time", close_late_max);
     $display("rec_tb: %0d passed, %0d failed", passed, failed);
