@@ -75,8 +75,9 @@ First review
        its trailer.
      - medium
      - The timestamp logs hold the frame. The frame buffers form a queue of two 256-word halves, whole symbols
-       are dropped and counted when both are full, and a trailer slot is always kept.
-     - ``backpressure``
+       are dropped and counted when both are full, and a trailer slot is always kept. Stepping B's sticky flag
+       is set from every symbol taken, dropped ones too, and cleared with the trailer write.
+     - ``backpressure``, and for the flag the records unit bench on stepping B (``make unit-b``, run record r17)
    * - DR-9
      - The centre column of about 0.32 mm\ :sup:`2` was planned to hold 0.47 mm\ :sup:`2` of cells.
      - high

@@ -587,9 +587,9 @@ Known limits
 * Stepping B settles more slowly after a lock, because the clamp takes up to four subchirps to remove a
   large initial error. On ``acq_i_odd`` antenna 1 is still 0.154 sample off at the fourth symbol, against
   0.062 in stepping A, so the case generator allows stepping B four symbols to settle instead of three.
-* In stepping B no case sets the sticky flag from a dropped symbol, since the back-pressure run, the only
-  one that drops symbols, has no saturation. The flag's clear logic was tested against wrong expectations
-  only, as sign-off drew no mutant in the patch.
+* In stepping B no case of the top bench sets the sticky flag from a dropped symbol, since the back-pressure
+  run, the only one that drops symbols, has no saturation, and sign-off drew no mutant in the flag's logic.
+  The records unit bench on stepping B's copy covers both (Verification of stepping B).
 * The model counts consumed samples exactly only when a frame ends between subchirps. The cases end their
   frames there.
 * Stepping A's bench can print its pass line after a failure when run with ``+keep_going`` or when an end
@@ -829,6 +829,40 @@ cover the change:
 Sign-off runs at most twelve bench runs, so stepping B's bench takes a list of cases in one run, each from a
 fresh reset of both domains, and the two new cases run behind ``reset_fe`` and ``stagger``. On stepping A's
 RTL, B's bench fails ten of its twelve runs, the two new cases among them.
+
+The records unit bench (``tests/unit/reccmd``) also runs on stepping B's copy (``make unit-b``). In each of
+the 15 trailers that it checks, it expects bit 23 to be set exactly when a symbol that the frame closed has a
+valid entry with its saturation bit set. The frames include one whose five symbols are all dropped for lack
+of queue space, frames with no symbol after a saturated one, a frame whose absent entries carry the
+saturation bit without the valid bit, and a frame after a core reset that cut a saturated frame. The flag's
+set and clear never meet in one cycle, because the builder decides on a symbol and writes the trailer's first
+word in different states, so no mutant of their order is drawn. Each of six mutants of the flag in
+``tests/unit/reccmd/mutants_b`` must fail the bench at the flag's check:
+
+.. list-table:: Mutants of the sticky flag
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Frames that fail
+   * - ``no_clear``
+     - the trailer write leaves the flag set
+     - six, the first ``time-out``
+   * - ``written_only``
+     - only a written symbol sets the flag
+     - ``no room``, whose symbols are all dropped
+   * - ``absent_entries``
+     - the flag takes the saturation bit of an entry without its valid bit
+     - five, ``saturation bits of absent entries`` among them
+   * - ``any_state``
+     - the flag takes the log's read data outside the decision
+     - three, the first ``waiting trailer``
+   * - ``no_reset``
+     - the core reset leaves the flag as it is
+     - ``after a reset in a frame``
+   * - ``late_clear``
+     - the trailer takes the flag as cleared, so zero
+     - six, the first ``complete``
 
 Stepping C
 ----------

@@ -223,3 +223,12 @@ writes it), and sign-off's record check compares each later run with it.
      - 0 after routing
      - 0
      - 897,589, 897,589, 867,321, 867,321
+   * - r17 stepping B's sticky flag in the records unit bench
+     - 9fafc07
+     - unit bench, no layout run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

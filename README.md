@@ -18,13 +18,14 @@ frame trailer. Figures come from the runs in [runs/](runs/index.rst), on the com
 `make signoff` of steppings A and B, r07 the release sign-off of release 1.0 (commit 2ffd230, tagged `v1.0`),
 r10 stepping C's first layout and sign-off, r11 the release sign-off of release 1.1, r12 stepping C with clock
 gates on every load enable and its clock arrival met, r13 the release sign-off of release 1.2, r14 stepping C
-revised for a metal-only change, r15 the trial ECO of stepping C1 on it, and r16 the release sign-off of
-release 1.3 (commit cc176b0, tagged `v1.3`).
+revised for a metal-only change, r15 the trial ECO of stepping C1 on it, r16 the release sign-off of
+release 1.3 (commit cc176b0, tagged `v1.3`), and r17 the records unit bench on stepping B's sticky flag.
 
 | Target | Required | Stepping A | Stepping B | Stepping C | Stepping C1 | Run | Commit |
 |---|---|---|---|---|---|---|---|
 | throughput | 768 samples per 825 cycles | 768 (`FIGURE samples_per_symbol`) | 768 | 768 | 768 | r06, r12, r15 | 8ac5cfc, 967e4c1, b5b49dc |
 | clamp count | trailer beat 0 bits [22:16]: corrections limited while the frame ran, saturating at 127 | zero | zero | zero | 12 of 12 bench runs pass with every trailer count as the model's; expected 4 and 3 (`workload`), 6 (`clamp_step`), 16, 68 and 19 (`saturation`), 127 (`clamp_count_saturate`), 127 and 0 (`clamp_count_abort`) | r15 | b5b49dc |
+| sticky flag's rules | records unit bench on stepping B: the flag in every trailer, set by dropped symbols, cleared by the trailer and the reset, every mutant caught | bit 23 zero in 15 of 15 trailers | 15 of 15 trailers as expected, 6 of 6 mutants caught | stepping B's RTL | stepping B's logic | r17 | 9fafc07 |
 | clamp count's cycle rules | unit bench: valid term, frame window, clear priority, saturation and reset, every mutant caught | | | | every section passes, 8 of 8 mutants caught | r15 | 850db9b |
 | size | about 33,000 cells, `BOOT_TAPS` 15 to 19 | 43,391 logic cells at 15 taps (planned size corrected) | 43,667 in the patched RTL's synthesis | 38,509 with 692 clock gates | stepping C's cells; 38,965 in the patched RTL's synthesis | r01, r06, r12, r15 | b8765a3, 8ac5cfc, 967e4c1, b5b49dc |
 | setup, every mode and corner | no negative slack | +0.217 ns (func, slow corner) | +0.216 ns | +0.231 ns | +0.238 ns | r06, r14, r15 | 8ac5cfc, 15af5de, b5b49dc |
@@ -83,8 +84,9 @@ passed and sign-off gave SIGNOFF PASS (30 passed, r15), and release 1.3 signed i
 Closed: the specification, the RTL (frozen), the reference model, the testbench (locked), constraints for both
 modes, stepping A's layout from synthesis to GDS, stepping B as a patch in `eco/` with its cases, bench, ECO,
 proof and sign-off, stepping C's flow variant with its proof, checks and sign-off at its own level, stepping C1's
-patch, model, cases, bench, unit bench, ECO and checks, the hand-off views of all four steppings with
-standalone constraints and Liberty views held to flat timing at every port (r09, r12, r14), and the spare maps
+patch, model, cases, bench, unit bench, ECO and checks, stepping B's sticky flag in the records unit bench
+with six mutants (r17), the hand-off views of all four steppings with standalone constraints and Liberty views
+held to flat timing at every port (r09, r12, r14), and the spare maps
 (`doc/spare_map.rst`, `doc/spare_map_c.rst`, `doc/spare_map_c1.rst`). Open and listed: the proofs that two of
 the mutants surviving the top bench change no port, which ended undecided (`make mutant-proofs` fails; unit
 benches catch all four mutants), stepping C's utilization above, and a mutant of stepping C1's count that drops
@@ -95,8 +97,8 @@ the other weaknesses found so far.
 
 The landing check is `make ci`. It runs the model's self-test, checks the committed test cases against their
 generator, runs sign-off's lock, design, bench and mutant checks, the benches of steppings B and C1 on their
-patched copies, the bench in the second simulator, the unit benches with the clamp count's, and the four-state
-reset check, then the flow through detailed placement with its floorplan check, equivalence of the placed netlist
+patched copies, the records unit bench on stepping B's copy with the sticky flag's mutants, the bench in the
+second simulator, the unit benches with the clamp count's, and the four-state reset check, then the flow through detailed placement with its floorplan check, equivalence of the placed netlist
 with the RTL, and sign-off's early checks on the globally placed layout, and for stepping C sign-off's lock and
 design checks, its placement with the floorplan check and sign-off's early checks on the placed layout. Every
 project check there has a fault target that must fail.
@@ -112,6 +114,7 @@ project check there has a fault target that must fail.
 | `make check-floorplan-c`, `make measure-c`, `make clock-report-c`, `make scan-shift-c`, `make equiv-c` | stepping C's layout, clock arrival against stepping A, scan and equivalence checks, each with its fault target |
 | `make check-floorplan`, `make measure`, `make clock-report`, `make scan-shift` | the project's own layout, clock and scan checks (`-b` twins for stepping B) |
 | `make clamp-slack`, `make xor-base`, `make equiv-b` | the clamp reserve, the base-layer XOR of B against A, and B's equivalence proof |
+| `make unit-b` | runs the records unit bench on stepping B's patched copy, with the sticky flag checked in every trailer, and its six mutants of the flag, each of which must fail |
 | `make stepping-c1-sources`, `make unit-c1` | writes stepping C1's patched RTL and bench to `build/stepping_c1` (stepping B's patches, then stepping C1's), and runs the clamp count's unit bench on it with its eight mutants |
 | `make synth-c1`, `make eco-c1`, `make gds-c1` | stepping C1: synthesis of its RTL (the reference of its sign-off and proof), the ECO on stepping C's final database, and its GDS, in `build/stepping_c1` |
 | `make equiv-c1`, `make scan-shift-c1`, `make xor-base-c1`, `make xcheck-final-c1` | stepping C1's equivalence proof against its RTL (fault target `equiv-c1-fault`), scan shift with stepping C's chain lengths, the base-layer XOR against stepping C, and the four-state reset check of its final netlist |
