@@ -620,7 +620,9 @@ Known limits
 
   Equivalence of the mutated RTL with the frozen RTL from reset (``make mutant-proofs``) ended undecided after
   about 11 minutes for the unreset flag and for the open clock gate, so their claim that no port or SRAM pin
-  changes still rests on the argument above. The target fails and is a listed miss.
+  changes still rests on the argument above. Three different attempts ended so, the last with registers that no
+  reset sets chosen after the reset and a budget of 25 minutes (the tool notes in ``tools/``). The target fails
+  and is a listed miss.
 * Stepping C's registers' mean clock arrival meets stepping A's within 20 ps with 6.5 ps to spare at the least,
   for ``clk_fe`` at the slow corner (run record r14). The stage after routing leaves a clock that lies within
   15 ps as it is, so a build may keep as little as 5 ps. Routing moved the arrival by up to 60 ps between builds

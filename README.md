@@ -88,8 +88,8 @@ patch, model, cases, bench, unit bench, ECO and checks, stepping B's sticky flag
 with six mutants (r17), the hand-off views of all four steppings with standalone constraints and Liberty views
 held to flat timing at every port (r09, r12, r14), and the spare maps
 (`doc/spare_map.rst`, `doc/spare_map_c.rst`, `doc/spare_map_c1.rst`). Open and listed: the proofs that two of
-the mutants surviving the top bench change no port, which ended undecided (`make mutant-proofs` fails; unit
-benches catch all four mutants), stepping C's utilization above, and a mutant of stepping C1's count that drops
+the mutants surviving the top bench change no port, which ended undecided in three different attempts
+(`make mutant-proofs` fails; unit benches catch all four mutants), stepping C's utilization above, and a mutant of stepping C1's count that drops
 the frame window, which only the count's unit bench catches. The specification's known limits list these and
 the other weaknesses found so far.
 
