@@ -1,8 +1,7 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-# With --stepping-b the records bench runs on stepping B's patched copy, checks the sticky saturation flag in
-# every trailer, and must then fail on each mutant of the flag in mutants_b.
+# STEPPING
 stepping=a
 if [ "${1:-}" = "--stepping-b" ]; then
   stepping=b
@@ -113,6 +112,7 @@ run_mutant() {
   fi
 }
 
+# Stepping B's copy: the records bench with the sticky flag, then each mutant of the flag, which must fail
 if [ "$stepping" = b ]; then
   run_bench rec_tb "${rec_files[@]}"
   mutants=("$bench"/mutants_b/*.patch)
