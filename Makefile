@@ -135,8 +135,8 @@ power-breakdown-fault:
 	mkdir -p $(POWER_FAULT_DIR)/raised/power $(POWER_FAULT_DIR)/raised/activity
 	cp $(POWER_RUN)/report.json $(POWER_FAULT_DIR)/raised/
 	cp $(POWER_RUN)/activity/activity.tcl $(POWER_FAULT_DIR)/raised/activity/
-	awk -F'\t' -v OFS='\t' '$$1 == "$(POWER_FAULT_CELL)" { $$6 += 0.002 } { print }' \
-	    $(POWER_RUN)/power/instances.tsv > $(POWER_FAULT_DIR)/raised/power/instances.tsv
+	python3 scripts/raise_instance_power.py $(POWER_RUN)/power/instances.tsv \
+	    $(POWER_FAULT_DIR)/raised/power/instances.tsv --instance $(POWER_FAULT_CELL) --amount 0.002
 	! cmp -s $(POWER_RUN)/power/instances.tsv $(POWER_FAULT_DIR)/raised/power/instances.tsv
 	! $(call power_breakdown,$(POWER_FAULT_DIR)/raised) --out $(POWER_FAULT_DIR)/raised.rst \
 	    > $(POWER_FAULT_DIR)/raised.txt
