@@ -122,11 +122,10 @@ define handoff_faults
 ! $(call check_handoff,$(1),$(2),handed) --fast-lib $(2)/tsr_top_slow.lib > $(2)/logs/slow_as_fast.txt
 grep '^FAIL' $(2)/logs/slow_as_fast.txt
 grep -q '^FAIL  corner order' $(2)/logs/slow_as_fast.txt
-awk '/^ *OBS/ { inside = 1 } inside && /^ *LAYER/ { skip = ($$2 == "Metal3") } inside && /^ *END/ { skip = 0 } !skip' \
-    $(2)/tsr_top.lef > $(2)/logs/no_metal3.lef
+python3 $(TSR_ROOT)/scripts/drop_obstruction_layer.py $(2)/tsr_top.lef $(2)/logs/no_metal3.lef --layer Metal3
 sed '0,/\.VSS(VSS)/s//.VSS(VDD)/' $(2)/tsr_top_pg.v > $(2)/logs/vss_on_vdd.v
-awk '$$1 == "set_input_delay" && index($$0, "-max [get_ports {$(FAULT_PORT)}]") { $$2 = sprintf("%.6f", $$2 + 0.010) } 1' \
-    $(2)/tsr_func_slow.sdc > $(2)/logs/raised_func_slow.sdc
+python3 $(TSR_ROOT)/scripts/raise_input_delay.py $(2)/tsr_func_slow.sdc $(2)/logs/raised_func_slow.sdc \
+    --port '$(FAULT_PORT)' --amount 0.010
 ! cmp -s $(2)/tsr_func_slow.sdc $(2)/logs/raised_func_slow.sdc
 PORT_CORNER=slow PORT_NETLIST=$(2)/tsr_top.v PORT_SPEF=$(2)/tsr_top_slow.spef PORT_SDC=$(2)/logs/raised_func_slow.sdc \
     $(HANDOFF_OPENROAD) -threads $(HANDOFF_THREADS) $(TSR_ROOT)/scripts/port_timing.tcl > $(2)/logs/raised_func_slow.log 2>&1
@@ -299,8 +298,8 @@ check-spare-map: $(FINAL_DEF) $(B_FINAL_DEF)
 
 spare-map-fault: $(FINAL_DEF) $(B_FINAL_DEF)
 	mkdir -p $(SPARE_MAP_DIR)
-	awk '$$2 == "spare_7_2" && $$5 == "FIXED" { sub(/FIXED \( [0-9]+/, "FIXED ( " $$7 + 4800) } { print }' \
-	    $(B_FINAL_DEF) > $(SPARE_MAP_DIR)/moved_spare.def
+	python3 $(TSR_ROOT)/scripts/move_instance.py $(B_FINAL_DEF) $(SPARE_MAP_DIR)/moved_spare.def \
+	    --instance spare_7_2 --dx 4800
 	! cmp -s $(B_FINAL_DEF) $(SPARE_MAP_DIR)/moved_spare.def
 	! $(SPARE_MAP) --def-b $(SPARE_MAP_DIR)/moved_spare.def --out $(SPARE_MAP_DIR)/moved_spare.rst \
 	    > $(SPARE_MAP_DIR)/moved_spare.txt

@@ -126,10 +126,7 @@ EAST_DBU := 1580000
 
 # Copies DEF $(1) to $(3) with the clock pins of the flops $(2) moved onto the output of the bootstrap detector's
 # clock gate.
-space := $(subst ,, )
-gate_clocks = gated=$$(awk '/^    - /{ net = $$2 } /\( u_cg_boot\.u_cell GCLK \)/{ print net; exit }' $(1)); \
-    test -n "$$gated" && sed -E -e 's/ \( ($(subst $(space),|,$(strip $(2)))) CLK \)//g' \
-    -e "s/^    - $$gated /&$(foreach flop,$(2),( $(flop) CLK ) )/" $(1) > $(3)
+gate_clocks = python3 $(TSR_ROOT)/scripts/move_clock_pins.py $(1) $(3) --driver u_cg_boot.u_cell GCLK --flops $(2)
 
 .PHONY: spare-map-c check-spare-map-c spare-map-fault-c spare-map-c1 check-spare-map-c1 spare-map-fault-c1
 
@@ -197,15 +194,8 @@ spare-map-fault-c1: $(FINAL_DEF) $(B_FINAL_DEF) $(C_FINAL_DEF) $(C1_SPARE_DEF)
 	grep -q '^FAIL  spare clocks in C1  *eco_count_flop1 is behind the clock gate u_cg_boot\.u_cell' \
 	    $(SPARE_MAP_C1_DIR)/gated_count.txt
 	grep -q '^FAIL  used flops in C1  *eco_count_flop[1-8] on ' $(SPARE_MAP_C1_DIR)/gated_count.txt
-	awk -v east=$(EAST_DBU) 'NR == FNR { if ($$2 ~ /^spare_[0-9]+_flop$$/ && $$4 == "+" && $$7 >= east) { \
-	        split($$2, part, "_"); gone[part[2]] } next } \
-	    $$1 == "-" && $$4 == "+" && $$2 ~ /^spare_[0-9]+_/ { split($$2, part, "_"); if (part[2] in gone) next } \
-	    /\( spare_[0-9]+_/ { kept = ""; rest = $$0; \
-	        while (match(rest, /\( spare_[0-9]+_[a-z0-9]+ [A-Z_0-9]+ \)/)) { term = substr(rest, RSTART, RLENGTH); \
-	            split(term, part, "_"); kept = kept substr(rest, 1, RSTART - 1) ((part[2] in gone) ? "" : term); \
-	            rest = substr(rest, RSTART + RLENGTH) } \
-	        $$0 = kept rest } \
-	    { print }' $(C1_SPARE_DEF) $(C1_SPARE_DEF) > $(SPARE_MAP_C1_DIR)/no_east.def
+	python3 $(TSR_ROOT)/scripts/remove_spare_groups.py $(C1_SPARE_DEF) $(SPARE_MAP_C1_DIR)/no_east.def \
+	    --east-of $(EAST_DBU)
 	! cmp -s $(C1_SPARE_DEF) $(SPARE_MAP_C1_DIR)/no_east.def
 	! $(SPARE_MAP_C1) --def-c1 $(SPARE_MAP_C1_DIR)/no_east.def --out $(SPARE_MAP_C1_DIR)/no_east.rst \
 	    --out-c $(SPARE_MAP_C1_DIR)/no_east_c.rst --out-c1 $(SPARE_MAP_C1_DIR)/no_east_c1.rst \
