@@ -232,3 +232,12 @@ writes it), and sign-off's record check compares each later run with it.
      - not run
      - not run
      - not run
+   * - r18 main rebuilt after release 1.3, fault targets' scripts
+     - e7a931c, dd2f8e6
+     - sign-off of all four steppings, with --release
+     - +0.217, +0.216, +0.231, +0.238
+     - 0
+     - +0.057, +0.057, +0.072, +0.073
+     - 0 after routing
+     - 0
+     - 897,589, 897,589, 867,321, 867,321

@@ -59,7 +59,9 @@ release 1.3 (commit cc176b0, tagged `v1.3`), and r17 the records unit bench on s
 Release 1.3 is commit cc176b0 (tag `v1.3`). From one clean checkout of it, `make signoff SIGNOFF_ARGS=--release`
 gave SIGNOFF PASS for stepping A (30 passed), stepping B (31 passed), stepping C (31 passed) and stepping C1 (31
 passed), with the project's checks on all four and every hand-off view built and checked (r16). Every figure
-repeated the run that recorded it: r06 for steppings A and B, r14 for stepping C and r15 for stepping C1.
+repeated the run that recorded it: r06 for steppings A and B, r14 for stepping C and r15 for stepping C1. Main,
+rebuilt from one clean checkout of commit e7a931c after the release, gave the same four verdicts and figures
+(r18).
 
 Release 1.2 is commit f540ac7 (tag `v1.2`). From one clean checkout of it, `make signoff SIGNOFF_ARGS=--release`
 gave SIGNOFF PASS for stepping A (30 passed), stepping B (31 passed) and stepping C (31 passed), with the
