@@ -18,8 +18,8 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TS
 
 FLOORPLAN_SCRIPTS := $(addprefix $(TSR_ROOT)/flow/,config.mk plan.tcl strict_sdc.tcl tsr_flow.sdc constraint_check.tcl floorplan.tcl \
     pins.tcl tracks.tcl routing_layers.tcl scan_swap.tcl macros.tcl rows.tcl capture.tcl pdn.tcl grid_check.tcl grid_done.tcl)
-GLOBAL_PLACE_SCRIPTS := $(addprefix $(TSR_ROOT)/flow/,regions.tcl after_global_place.tcl spares.tcl scan_stitch.tcl \
-    constraint_check.tcl)
+GLOBAL_PLACE_SCRIPTS := $(addprefix $(TSR_ROOT)/flow/,regions.tcl after_global_place.tcl spares.tcl spare_cells.tcl spare_groups.tcl \
+    scan_stitch.tcl constraint_check.tcl)
 DETAIL_PLACE_SCRIPTS := $(addprefix $(TSR_ROOT)/flow/,place_repair.tcl checks.tcl constraint_check.tcl grid_check.tcl)
 
 .PHONY: synth floorplan global-place place
