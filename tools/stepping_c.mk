@@ -19,11 +19,11 @@ C_SCRIPTS_DIR := $(TSR_ROOT)/flow/stepping_c
 
 synth-c: $(C_SYNTH_DIR)/tsr_top.v
 
-$(C_SYNTH_DIR)/tsr_top.v: $(STEPPING_B_SOURCES) $(TSR_ROOT)/eco/design_b.json $(TSR_ROOT)/tools/synth_c.tcl \
+$(C_SYNTH_DIR)/tsr_top.v: $(STEPPING_B_SOURCES) $(TSR_ROOT)/eco/design_b.json $(TSR_ROOT)/tools/synth.tcl \
     $(C_SYNTH_SDC)
 	mkdir -p $(C_SYNTH_DIR)
-	cd $(TSR_ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) NUM_CORES=$(THREADS) \
-	    $(GATESYN) tools/synth_c.tcl $(C_SYNTH_DIR) $(C_SYNTH_SDC) $(B_RTL_FILES) > $(C_SYNTH_DIR)/synth.log 2>&1 \
+	cd $(TSR_ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) NUM_CORES=$(THREADS) SYNTH_CLOCK_GATES=1 \
+	    $(GATESYN) tools/synth.tcl $(C_SYNTH_DIR) $(C_SYNTH_SDC) $(B_RTL_FILES) > $(C_SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(C_SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '^(logic_cells|registers|clock_gates|buffers|ties|std_cell_area_um2) |SEQ-011' $(C_SYNTH_DIR)/synth.log
 

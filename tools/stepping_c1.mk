@@ -11,11 +11,11 @@ C1_SYNTH_SDC = $(C1_BASE_DIR)/synthesis.sdc
 
 synth-c1: $(C1_SYNTH_DIR)/tsr_top.v
 
-$(C1_SYNTH_DIR)/tsr_top.v: $(STEPPING_C1_SOURCES) $(TSR_ROOT)/eco/design_c1.json $(TSR_ROOT)/tools/synth_c.tcl \
+$(C1_SYNTH_DIR)/tsr_top.v: $(STEPPING_C1_SOURCES) $(TSR_ROOT)/eco/design_c1.json $(TSR_ROOT)/tools/synth.tcl \
     $(C1_SYNTH_SDC)
 	mkdir -p $(C1_SYNTH_DIR)
-	cd $(TSR_ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) NUM_CORES=$(THREADS) \
-	    $(GATESYN) tools/synth_c.tcl $(C1_SYNTH_DIR) $(C1_SYNTH_SDC) $(C1_RTL_FILES) > $(C1_SYNTH_DIR)/synth.log 2>&1 \
+	cd $(TSR_ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) NUM_CORES=$(THREADS) SYNTH_CLOCK_GATES=1 \
+	    $(GATESYN) tools/synth.tcl $(C1_SYNTH_DIR) $(C1_SYNTH_SDC) $(C1_RTL_FILES) > $(C1_SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(C1_SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '^(logic_cells|registers|clock_gates|buffers|ties|std_cell_area_um2) |SEQ-011' $(C1_SYNTH_DIR)/synth.log
 

@@ -1,10 +1,12 @@
 # Usage: gatesyn tools/synth.tcl OUT_DIR SDC RTL_FILES...
+# With SYNTH_CLOCK_GATES=1 (stepping C and C1), the registers' existing load enables become clock gates.
 lassign $argv out_dir sdc_file
 set rtl_files [lrange $argv 2 end]
 set platform $::env(PLATFORM_DIR)
 set sram_dir $::env(SRAM_DIR)
 set macros {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 file mkdir $out_dir
+set clock_gates [expr {[info exists ::env(SYNTH_CLOCK_GATES)] && $::env(SYNTH_CLOCK_GATES)}]
 
 set_thread_count $::env(NUM_CORES)
 
@@ -22,9 +24,14 @@ foreach macro $macros {
 
 # Scan flops are swapped in after the floorplan, so synthesis maps to plain flops only. Latches, tri-state
 # drivers, delay cells and the clock gates stay out of the logic it builds. The clock gates that the RTL
-# instantiates are kept.
-set_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1
-    sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill* sg13g2_decap*}
+# instantiates are kept, and with clock gating on, the gate with a test enable is the only one that synthesis
+# may add.
+set dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_sighold sg13g2_lgcp_1}
+if {!$clock_gates} {
+    lappend dont_use sg13g2_slgcp_1
+}
+lappend dont_use sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill* sg13g2_decap*
+set_dont_use $dont_use
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
 # REGISTERS
@@ -34,6 +41,16 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# CLOCK GATES
+# Each register enable that the RTL already has becomes a clock gate with a test enable, whose test pin the
+# layout ties to scan_en so that shift clocks every register. gatesyn gates a register only where its clear is
+# timed to its clock; the constraints that the make file passes (scripts/synthesis_sdc.py) time the reset ports
+# and test_mode, which select the clears behind the reset synchronizers' bypass. Without that, 245 bits were
+# gated and the rest kept their multiplexers (SEQ-011).
+if {$clock_gates} {
+    set_clock_gating -cells sg13g2_slgcp_1
+}
+
 # DESIGN
 read_slang -top tsr_top {*}$rtl_files
 link_design tsr_top
@@ -42,6 +59,9 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # The inner stages guide the equivalence checker and leave the netlist as it is.
 synthesize -effort medium -stages $out_dir/stages
 write_netlist $out_dir/tsr_top.v
+if {$clock_gates} {
+    write_hints $out_dir/hints
+}
 write_register_record $out_dir/registers.tsv
 
 # REPORTS
@@ -55,6 +75,7 @@ set buffers 0
 set ties 0
 set macro_count 0
 set registers 0
+set gates 0
 set area 0.0
 foreach cell [get_cells *] {
     set ref [get_property $cell ref_name]
@@ -70,11 +91,16 @@ foreach cell [get_cells *] {
     } else {
         incr logic
         if {[string match sg13g2_df* $ref]} { incr registers }
+        if {[string match sg13g2_*lgcp* $ref]} { incr gates }
     }
 }
 set report [open $out_dir/cells.txt w]
-foreach {name value} [list logic_cells $logic registers $registers buffers $buffers ties $ties macros $macro_count \
-        std_cell_area_um2 [format %.1f $area]] {
+set counts [list logic_cells $logic registers $registers]
+if {$clock_gates} {
+    lappend counts clock_gates $gates
+}
+lappend counts buffers $buffers ties $ties macros $macro_count std_cell_area_um2 [format %.1f $area]
+foreach {name value} $counts {
     puts $report "$name $value"
     puts "$name $value"
 }
