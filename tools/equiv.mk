@@ -66,7 +66,8 @@ $(EQUIV_INPUTS)/fault.v: $(EQUIV_INPUTS)/placed.v $(TSR_ROOT)/scripts/invert_pin
 	python3 $(TSR_ROOT)/scripts/invert_pin.py $< $@ --net '$(FAULT_NET)' --driver-pin Q --pin D \
 	    --cell sg13g2_inv_1 --cell-input A --cell-output Y
 
-EQUIV_COMMON := $(EQUIV_INPUTS)/ref.v $(EQUIV_INPUTS)/stages/ladder.txt $(TSR_ROOT)/tools/equiv.py $(TSR_ROOT)/design.json
+EQUIV_COMMON := $(EQUIV_INPUTS)/ref.v $(EQUIV_INPUTS)/stages/ladder.txt $(TSR_ROOT)/tools/equiv.py \
+    $(TSR_ROOT)/tools/eqcheck_job.py $(TSR_ROOT)/design.json
 
 # CHECKS
 equiv: $(EQUIV_COMMON) $(EQUIV_INPUTS)/placed.v
@@ -107,7 +108,7 @@ $(EQUIV_INPUTS)/fault_b.v: $(EQUIV_INPUTS)/final_b.v $(TSR_ROOT)/scripts/invert_
 	python3 $(TSR_ROOT)/scripts/invert_pin.py $< $@ --net '$(FAULT_NET)' --driver-pin Q --pin D \
 	    --cell sg13g2_inv_1 --cell-input A --cell-output Y
 
-EQUIV_B_COMMON := $(EQUIV_INPUTS)/ref_b.v $(EQUIV_INPUTS)/stages_b/ladder.txt $(TSR_ROOT)/tools/equiv.py \
+EQUIV_B_COMMON := $(EQUIV_INPUTS)/ref_b.v $(EQUIV_INPUTS)/stages_b/ladder.txt $(TSR_ROOT)/tools/equiv.py $(TSR_ROOT)/tools/eqcheck_job.py \
     $(TSR_ROOT)/eco/design_b.json
 
 equiv-b: $(EQUIV_B_COMMON) $(EQUIV_INPUTS)/final_b.v

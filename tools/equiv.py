@@ -3,48 +3,18 @@ import json
 import os
 import sys
 
-
-def quoted(text):
-    return "'" + text.replace("'", "''") + "'"
-
-
-def listed(items):
-    return "[" + ", ".join(quoted(item) for item in items) + "]"
+from eqcheck_job import check_inputs, constants_of, design_lines, expected_code, listed, output_lines, read_report
 
 
 # JOB FILE
-# Paths inside the job count from the folder that eqcheck runs in, where every input must lie one folder down
-# and no path may pass a symbolic link. Libraries are named by their real paths for the same reason.
 def write_job(arguments):
-    folder = os.path.realpath(arguments.folder)
-    if folder != os.path.abspath(arguments.folder):
-        sys.exit(f"equiv: the folder {arguments.folder} lies behind a symbolic link, give {folder}")
-    for path in [arguments.golden, arguments.golden + ".boxes", arguments.candidate, arguments.hints]:
-        full = os.path.join(folder, path)
-        if not os.path.exists(full):
-            sys.exit(f"equiv: {full} is missing")
-        if os.path.dirname(os.path.normpath(path)) in ("", "."):
-            sys.exit(f"equiv: {path} must lie in a folder below {folder}")
-    libraries = []
-    for library in arguments.lib:
-        if not os.path.isfile(library):
-            sys.exit(f"equiv: the library {library} is missing")
-        libraries.append(os.path.realpath(library))
-
+    paths = [arguments.golden, arguments.golden + ".boxes", arguments.candidate, arguments.hints]
+    folder, libraries = check_inputs("equiv", arguments, paths)
     design = json.load(open(arguments.design))
     clocks = [clock["port"] for clock in design["clocks"]]
-    constants = {}
-    for constant in arguments.constant:
-        name, value = constant.split("=")
-        constants[name] = int(value)
+    constants = constants_of(arguments)
 
-    lines = [
-        "input_paths:",
-        f"  - {listed([arguments.golden, arguments.golden + '.boxes'])}",
-        f"  - {listed([arguments.candidate, arguments.golden + '.boxes'])}",
-        f"verilog_design1_top: {quoted(design['top'])}",
-        f"verilog_design2_top: {quoted(design['top'])}",
-        f"liberty_files: {listed(libraries)}",
+    lines = design_lines(arguments, design, libraries) + [
         "mode: replace",
         "golden_x: free",
         "coarse_cells: true",
@@ -56,13 +26,8 @@ def write_job(arguments):
         lines.append("control_rule: off")
     if constants:
         lines.append("constants: {" + ", ".join(f"{name}: {value}" for name, value in constants.items()) + "}")
-    lines += [
-        f"hints: {listed([arguments.hints])}",
-        f"report_json: {quoted(os.path.join(arguments.out, 'report.json'))}",
-        f"log_file: {quoted(os.path.join(arguments.out, 'eqcheck.log'))}",
-        f"threads: {arguments.threads}",
-        f"budget_wall_s: {arguments.budget}",
-    ]
+    lines.append(f"hints: {listed([arguments.hints])}")
+    lines += output_lines(arguments)
     # Synthesis names in the head of its hints the settings that a job with them needs, such as the reading
     # of its clock gates as enables.
     with open(os.path.join(folder, arguments.hints, "hints.lec")) as hints:
@@ -74,19 +39,12 @@ def write_job(arguments):
 
 
 # VERDICT
-# Only the expected verdict with its exit code passes. A report that is missing or unreadable, no answer within
-# the budget, or a refused input is a failure whatever was expected.
 def judge(arguments):
-    try:
-        report = json.load(open(arguments.report))
-        verdict = report["verdict"]
-        code = report["exit_code"]
-    except (OSError, ValueError, KeyError) as error:
-        sys.exit(f"equiv: no verdict in {arguments.report} ({error}), eqcheck ended with {arguments.status}")
+    report, verdict, code = read_report("equiv", arguments)
     print(f"equiv: {verdict} (exit {arguments.status}): {report.get('why') or report.get('claim', '')}")
-    expected_code = {"EQUIVALENT": 0, "NOT-EQUIVALENT": 1}[arguments.expect]
-    if verdict != arguments.expect or code != expected_code or arguments.status != expected_code:
-        sys.exit(f"equiv: expected {arguments.expect} (exit {expected_code})")
+    expected = expected_code(arguments)
+    if verdict != arguments.expect or code != expected or arguments.status != expected:
+        sys.exit(f"equiv: expected {arguments.expect} (exit {expected})")
 
 
 parser = argparse.ArgumentParser(description="Equivalence jobs and their verdicts.")

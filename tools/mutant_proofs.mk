@@ -62,7 +62,8 @@ MUTANT_RUN = rm -rf $(MUTANT_PROOF_DIR)/$(1) && mkdir -p $(MUTANT_PROOF_DIR)/$(1
     python3 $(TSR_ROOT)/tools/mutant_proofs.py verdict $(1)/report.json --name $(1) --status $$status --expect $(2); }
 
 mutant-proofs: $(MUTANT_INPUTS)/ref_frozen.v $(MUTANT_INPUTS)/gates_frozen.v \
-    $(foreach mutant,$(MUTANT_PROOFS),$(MUTANT_INPUTS)/gates_$(mutant).v) $(TSR_ROOT)/tools/mutant_proofs.py
+    $(foreach mutant,$(MUTANT_PROOFS),$(MUTANT_INPUTS)/gates_$(mutant).v) $(TSR_ROOT)/tools/mutant_proofs.py \
+    $(TSR_ROOT)/tools/eqcheck_job.py
 	$(call MUTANT_JOB,lowering,frozen)
 	$(call MUTANT_RUN,lowering,EQUIVALENT)
 	failed=0; $(foreach mutant,$(MUTANT_PROOFS),( $(call MUTANT_JOB,$(mutant),$(mutant)) && \
@@ -71,6 +72,6 @@ mutant-proofs: $(MUTANT_INPUTS)/ref_frozen.v $(MUTANT_INPUTS)/gates_frozen.v \
 
 # The proof must find the mutant that moves antenna 3's live read: not equivalent, with exit code 1.
 mutant-proofs-fault: $(MUTANT_INPUTS)/ref_frozen.v $(MUTANT_INPUTS)/gates_$(MUTANT_PROOF_FAULT).v \
-    $(TSR_ROOT)/tools/mutant_proofs.py
+    $(TSR_ROOT)/tools/mutant_proofs.py $(TSR_ROOT)/tools/eqcheck_job.py
 	$(call MUTANT_JOB,$(MUTANT_PROOF_FAULT),$(MUTANT_PROOF_FAULT))
 	$(call MUTANT_RUN,$(MUTANT_PROOF_FAULT),NOT-EQUIVALENT)

@@ -125,7 +125,7 @@ $(EQUIV_INPUTS)/fault_c.v: $(EQUIV_INPUTS)/final_c.v $(TSR_ROOT)/scripts/invert_
 	python3 $(TSR_ROOT)/scripts/invert_pin.py $< $@ --net '$(FAULT_NET)' --driver-pin Q --pin D \
 	    --cell sg13g2_inv_1 --cell-input A --cell-output Y
 
-EQUIV_C_COMMON := $(EQUIV_INPUTS)/ref_b.v $(EQUIV_INPUTS)/hints_c/hints.lec $(TSR_ROOT)/tools/equiv.py \
+EQUIV_C_COMMON := $(EQUIV_INPUTS)/ref_b.v $(EQUIV_INPUTS)/hints_c/hints.lec $(TSR_ROOT)/tools/equiv.py $(TSR_ROOT)/tools/eqcheck_job.py \
     $(TSR_ROOT)/eco/design_b.json
 
 equiv-c: $(EQUIV_C_COMMON) $(EQUIV_INPUTS)/final_c.v

@@ -99,6 +99,7 @@ $(C1_EQUIV_INPUTS)/fault_c1.v: $(C1_EQUIV_INPUTS)/final_c1.v $(TSR_ROOT)/scripts
 	    --cell sg13g2_inv_1 --cell-input A --cell-output Y
 
 EQUIV_C1_COMMON := $(C1_EQUIV_INPUTS)/ref_c1.v $(C1_EQUIV_INPUTS)/hints_c1/hints.lec $(TSR_ROOT)/tools/equiv.py \
+    $(TSR_ROOT)/tools/eqcheck_job.py \
     $(TSR_ROOT)/eco/design_c1.json
 
 equiv-c1 equiv-c1-fault: EQUIV_DIR := $(C1_EQUIV_DIR)
