@@ -1217,7 +1217,7 @@ Sign-off allows twelve bench runs, so the new cases run behind other cases, as s
      - 127, 0
 
 The count's unit bench (``tests/unit/clampcount``, ``make unit-c1``) drives ``rec_clamp_count`` against a cycle model, in
-directed sections and a random run. Eight mutant copies of the module, each with one rule broken, must each
+directed sections and a random run. Eight mutants of the module, each a patch that breaks one rule, must each
 fail the random run and the section that holds the broken rule.
 
 .. list-table:: Unit bench of the count

@@ -37,12 +37,24 @@ sim: $(BUILD)/sim/clampcount_tb
 	grep -q '^clampcount_tb: seed $(SEED), [0-9]* cycles, 0 errors$$' $(BUILD)/sim.log || { cat $(BUILD)/sim.log; exit 1; }
 	grep -E '^(PASS|FAIL|random|clampcount_tb)' $(BUILD)/sim.log
 
+# MUTATED COPIES
+# A patch must apply without fuzz, so that a change of the generated module stops the run.
+.PRECIOUS: $(BUILD)/mutants/%/rec_clamp_count.sv
+
+$(BUILD)/mutants/%/rec_clamp_count.sv: mutant_%.patch $(RTL_FILE) $(BUILD)/sim/rtl_file
+	rm -f $@
+	mkdir -p $(@D)
+	cp $(RTL_FILE) $@.new
+	patch -s --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- $@.new < $< \
+	    || { rm -f $@.new; echo "FAIL mutant_$*.patch does not apply to $(RTL_FILE)"; exit 1; }
+	! cmp -s $(RTL_FILE) $@.new || { rm -f $@.new; echo "FAIL mutant_$*.patch leaves $(RTL_FILE) unchanged"; exit 1; }
+	mv $@.new $@
+
 # MUTANTS
-# Each mutant is a copy of the module with one rule broken. The bench must end with errors on every one, in
+# Each mutant is the module with one rule broken by its patch. The bench must end with errors on every one, in
 # the random run as well as in the directed section that holds the broken rule.
-$(BUILD)/mutants/%/clampcount_tb: mutant_%.sv clampcount_tb.sv
-	mkdir -p $(BUILD)/mutants/$*
-	verilator $(SIM_FLAGS) --top-module clampcount_tb -Mdir $(BUILD)/mutants/$* -o clampcount_tb mutant_$*.sv \
+$(BUILD)/mutants/%/clampcount_tb: $(BUILD)/mutants/%/rec_clamp_count.sv clampcount_tb.sv
+	verilator $(SIM_FLAGS) --top-module clampcount_tb -Mdir $(BUILD)/mutants/$* -o clampcount_tb $< \
 	    clampcount_tb.sv > $(BUILD)/mutants/$*/build.log 2>&1 || { cat $(BUILD)/mutants/$*/build.log; exit 1; }
 
 fails: $(foreach mutant,$(MUTANTS),$(BUILD)/mutants/$(mutant)/clampcount_tb)
