@@ -63,7 +63,8 @@ $(PLACED_DEF): $(FLOW_RESULTS)/3_place.odb
 
 # CLOCK TREE, ROUTING AND GDS
 # Each stage also writes DEF, and final.def and final.gds are what sign-off reads.
-CTS_SCRIPTS := $(addprefix $(TSR_ROOT)/flow/,cts_prepare.tcl after_cts.tcl port_buffers.tcl stepping_b.sdc constraint_check.tcl grid_check.tcl tsr_flow.sdc)
+CTS_SCRIPTS := $(addprefix $(TSR_ROOT)/flow/,cts_prepare.tcl after_cts.tcl sram_branch.tcl port_buffers.tcl stepping_b.sdc \
+    constraint_check.tcl grid_check.tcl tsr_flow.sdc)
 GLOBAL_ROUTE_SCRIPTS := $(addprefix $(TSR_ROOT)/flow/,before_global_route.tcl after_global_route.tcl routing_layers.tcl)
 ROUTE_SCRIPTS := $(addprefix $(TSR_ROOT)/flow/,after_detail_route.tcl after_fill.tcl)
 FINAL_DEF := $(FLOW_DIR)/final.def
