@@ -1,12 +1,8 @@
+source [file join [file dirname [info script]] timing_common.tcl]
 set macros {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 set required [expr {[info exists ::env(CLAMP_REQUIRED)] ? $::env(CLAMP_REQUIRED) : 3.0}]
 set spef [expr {[info exists ::env(CLAMP_SPEF)] ? $::env(CLAMP_SPEF) : ""}]
 set shown 5
-
-proc fail {message} {
-    puts "FAIL  $message"
-    exit 1
-}
 
 # DESIGN
 # Slow corner only, as the reserve is a setup figure.
@@ -17,15 +13,7 @@ if {[catch {
     set def $::env(CLAMP_DEF)
     set sdc $::env(CLAMP_SDC)
     file mkdir $out_dir
-    read_lef $platform/lef/sg13g2_tech.lef
-    read_lef $platform/lef/sg13g2_stdcell.lef
-    foreach macro $macros {
-        read_lef $sram_dir/lef/$macro.lef
-    }
-    read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-    foreach macro $macros {
-        read_liberty $sram_dir/lib/${macro}_slow_1p08V_125C.lib
-    }
+    read_libraries $platform $sram_dir $macros {*}[dict get $corners slow]
     read_def $def
 } message]} {
     fail "cannot read the design: $message"
@@ -43,14 +31,7 @@ source $platform/setRC.tcl
 
 # PARASITICS
 # Without a SPEF the layout is extracted with the single model of the rules file, as the clock report does.
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getWire] ne "NULL"} {
-        set routed 1
-        break
-    }
-}
-if {!$routed} {
+if {![is_routed]} {
     fail "$def has no routed nets"
 }
 if {$spef eq ""} {
@@ -66,37 +47,8 @@ if {[catch {read_spef $spef} message]} {
     fail "cannot read $spef: $message"
 }
 
-# Spare gates and unused SRAM outputs drive nets without loads, which carry no parasitics. Every other driver
-# must have them, or the slack comes out too large.
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-set bare {}
-set listed 0
-set found 0
-foreach line [split $annotation "\n"] {
-    if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line -> count]} {
-        incr found $count
-    }
-    if {![regexp {^\s+(\S+)$} $line -> name]} {
-        continue
-    }
-    incr listed
-    set driver [sta::find_pin $name]
-    if {$driver eq "NULL"} {
-        lappend bare $name
-        continue
-    }
-    set net [$driver net]
-    if {$net ne "NULL" && [llength [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
-            [get_ports -quiet -of_objects $net -filter "direction == output"]]]} {
-        lappend bare $name
-    }
-}
-if {$listed != $found} {
-    fail "the annotation report lists $listed of the $found drivers it counts"
-}
-if {[llength $bare]} {
-    fail "[llength $bare] loaded nets have no parasitics in $view: [lrange $bare 0 4]"
-}
+# A loaded net without parasitics makes the slack come out too large.
+check_annotation $view
 
 # START FLOPS
 set starts {}

@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] timing_common.tcl]
 set platform $::env(PLATFORM_DIR)
 set sram_dir $::env(SRAM_DIR)
 set corner $::env(CLOCK_CORNER)
@@ -8,31 +9,11 @@ set lead_limit 1.1
 set skew_limit 0.3
 
 # DESIGN
-set corners {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
-lassign [dict get $corners $corner] cell_corner sram_corner
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-foreach macro $macros {
-    read_lef $sram_dir/lef/$macro.lef
-}
-read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
-foreach macro $macros {
-    read_liberty $sram_dir/lib/${macro}_$sram_corner.lib
-}
-read_def $::env(CLOCK_DEF)
-set ::clock_tree_built 1
-read_sdc $::env(CLOCK_SDC)
-source $platform/setRC.tcl
+read_layout $platform $sram_dir $macros $corner $::env(CLOCK_DEF) $::env(CLOCK_SDC)
 
 # PARASITICS
 # A routed layout is extracted; a placed one gets estimates.
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getWire] ne "NULL"} {
-        set routed 1
-        break
-    }
-}
+set routed [is_routed]
 if {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -44,16 +25,6 @@ if {$routed} {
 }
 
 # ARRIVALS
-# Each pin's arrival is midway between its early and late arrival, as sign-off takes it.
-proc arrival {pin} {
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    if {![string is double -strict $early] || ![string is double -strict $late]} {
-        error "no clock arrival at [get_full_name $pin]"
-    }
-    return [expr {($early + $late) / 2.0}]
-}
-
 proc summary {values} {
     set sorted [lsort -real $values]
     set mean [expr {[tcl::mathop::+ {*}$sorted] / [llength $sorted]}]
@@ -70,10 +41,10 @@ foreach clock {clk_core clk_fe} {
     foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
         if {[get_property [$pin instance] ref_name] in $macros} {
             if {[get_full_name [get_property $pin clocks]] eq $clock} {
-                dict set sram_pins [get_full_name $pin] [list $clock [arrival $pin]]
+                dict set sram_pins [get_full_name $pin] [list $clock [midway_arrival $pin]]
             }
         } else {
-            lappend registers [arrival $pin]
+            lappend registers [midway_arrival $pin]
         }
     }
     if {![llength $registers]} {

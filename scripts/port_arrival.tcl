@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] timing_common.tcl]
 set platform $::env(PLATFORM_DIR)
 set sram_dir $::env(SRAM_DIR)
 set corner $::env(ARRIVAL_CORNER)
@@ -7,21 +8,7 @@ set macros {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_I
 set limit 0.020
 
 # DESIGN
-set corners {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
-lassign [dict get $corners $corner] cell_corner sram_corner
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-foreach macro $macros {
-    read_lef $sram_dir/lef/$macro.lef
-}
-read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
-foreach macro $macros {
-    read_liberty $sram_dir/lib/${macro}_$sram_corner.lib
-}
-read_def $::env(ARRIVAL_DEF)
-set ::clock_tree_built 1
-read_sdc $::env(ARRIVAL_SDC)
-source $platform/setRC.tcl
+read_layout $platform $sram_dir $macros $corner $::env(ARRIVAL_DEF) $::env(ARRIVAL_SDC)
 
 # PARASITICS
 # One extraction with the kit's nominal rules, its capacitance scaled to the corner as sign-off scales it.
@@ -40,19 +27,10 @@ read_spef $spef
 # chip's paths meet. Macros and clock gates are no registers here.
 source $::env(PORT_REGISTERS_TCL)
 
-proc midway {pin} {
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    if {![string is double -strict $early] || ![string is double -strict $late]} {
-        error "no clock arrival at [get_full_name $pin]"
-    }
-    return [expr {($early + $late) / 2.0}]
-}
-
 proc mean_of {pins} {
     set total 0.0
     foreach pin $pins {
-        set total [expr {$total + [midway $pin]}]
+        set total [expr {$total + [midway_arrival $pin]}]
     }
     return [expr {$total / [llength $pins]}]
 }

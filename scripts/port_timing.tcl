@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] timing_common.tcl]
 set platform $::env(PLATFORM_DIR)
 set sram_dir $::env(SRAM_DIR)
 set corner $::env(PORT_CORNER)
@@ -5,12 +6,6 @@ set sdc $::env(PORT_SDC)
 set view [expr {[info exists ::env(PORT_VIEW)] ? $::env(PORT_VIEW) : ""}]
 set resolved [expr {[info exists ::env(PORT_RESOLVED_SDC)] ? $::env(PORT_RESOLVED_SDC) : ""}]
 set macros {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
-set corners {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
-
-proc fail {message} {
-    puts "FAIL  $message"
-    exit 1
-}
 
 # DESIGN
 if {![dict exists $corners $corner]} {
@@ -23,53 +18,14 @@ proc read_flat {platform sram_dir macros cell_corner sram_corner} {
     set netlist $::env(PORT_NETLIST)
     set spef $::env(PORT_SPEF)
     if {[catch {
-        read_lef $platform/lef/sg13g2_tech.lef
-        read_lef $platform/lef/sg13g2_stdcell.lef
-        foreach macro $macros {
-            read_lef $sram_dir/lef/$macro.lef
-        }
-        read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
-        foreach macro $macros {
-            read_liberty $sram_dir/lib/${macro}_$sram_corner.lib
-        }
+        read_libraries $platform $sram_dir $macros $cell_corner $sram_corner
         read_verilog $netlist
         link_design tsr_top
         read_spef $spef
     } message]} {
         fail "cannot read the design: $message"
     }
-
-    # Spare gates and unused SRAM outputs drive nets without loads, which carry no parasitics. Every other driver
-    # must have them.
-    with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-    set bare {}
-    set listed 0
-    set found 0
-    foreach line [split $annotation "\n"] {
-        if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line -> count]} {
-            incr found $count
-        }
-        if {![regexp {^\s+(\S+)$} $line -> name]} {
-            continue
-        }
-        incr listed
-        set driver [sta::find_pin $name]
-        if {$driver eq "NULL"} {
-            lappend bare $name
-            continue
-        }
-        set net [$driver net]
-        if {$net ne "NULL" && [llength [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
-                [get_ports -quiet -of_objects $net -filter "direction == output"]]]} {
-            lappend bare $name
-        }
-    }
-    if {$listed != $found} {
-        fail "the annotation report lists $listed of the $found drivers it counts"
-    }
-    if {[llength $bare]} {
-        fail "[llength $bare] loaded nets have no parasitics in $spef: [lrange $bare 0 4]"
-    }
+    check_annotation $spef
 }
 
 # The view is the block's LEF and Liberty as the chip reads them, one instance in a wrapper whose ports carry
