@@ -60,7 +60,8 @@ check-floorplan-fault-c: $(PLACED_DEF)
 measure-c: $(C_FINAL_DEF)
 	$(MEASURE) --def $(C_FINAL_DEF) --no-eco-clusters
 
-$(C_CHECKS_DIR)/arrival_a.txt: $(FINAL_DEF) $(TSR_ROOT)/scripts/port_arrival.tcl $(TSR_ROOT)/flow/stepping_c/port_registers.tcl
+$(C_CHECKS_DIR)/arrival_a.txt: $(FINAL_DEF) $(TSR_ROOT)/scripts/port_arrival.tcl $(TSR_ROOT)/scripts/timing_common.tcl \
+    $(TSR_ROOT)/flow/stepping_c/port_registers.tcl
 	mkdir -p $(C_CHECKS_DIR)
 	for corner in slow fast; do \
 	    ARRIVAL_CORNER=$$corner ARRIVAL_DEF=$(FINAL_DEF) ARRIVAL_OUT=$(C_CHECKS_DIR)/arrival_a_$$corner.txt $(PORT_ARRIVAL) \
