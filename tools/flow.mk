@@ -139,8 +139,8 @@ HANDOFF_THREADS ?= 4
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow fast
 HANDOFF_RESETS := rst_core_n rst_fe_n
-HANDOFF_INPUTS := $(addprefix $(TSR_ROOT)/scripts/,handoff_layout.tcl port_timing.tcl view_arcs.tcl lump_port_nets.py \
-    merge_view_arcs.py) $(TSR_ROOT)/constraints/tsr_func.sdc $(TSR_ROOT)/constraints/tsr_shift.sdc
+HANDOFF_INPUTS := $(addprefix $(TSR_ROOT)/scripts/,handoff_layout.tcl port_timing.tcl timing_common.tcl view_arcs.tcl \
+    lump_port_nets.py merge_view_arcs.py) $(TSR_ROOT)/constraints/tsr_func.sdc $(TSR_ROOT)/constraints/tsr_shift.sdc
 HANDOFF_OPENROAD = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) openroad -exit -no_init
 HANDOFF_VIEW_ARCS = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) TSR_ROOT=$(TSR_ROOT) \
     $(LAYPNR) -exit -no_init -threads $(HANDOFF_THREADS) $(TSR_ROOT)/scripts/view_arcs.tcl

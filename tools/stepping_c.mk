@@ -73,7 +73,7 @@ route-c: $(C_RESULTS)/5_route.odb
 C_ARRIVAL_DIR := $(STEPPING_C_DIR)/arrival
 
 $(C_RESULTS)/5_route.odb: $(C_RESULTS)/5_1_grt.odb $(ROUTE_SCRIPTS) $(C_SCRIPTS_DIR)/arrival.tcl \
-    $(STEPPING_C_DIR)/checks/arrival_a.txt $(TSR_ROOT)/scripts/port_arrival.tcl
+    $(STEPPING_C_DIR)/checks/arrival_a.txt $(TSR_ROOT)/scripts/port_arrival.tcl $(TSR_ROOT)/scripts/timing_common.tcl
 	$(ORFS_C) do-5_2_route
 	rm -rf $(C_ARRIVAL_DIR)
 	mkdir -p $(C_ARRIVAL_DIR)
