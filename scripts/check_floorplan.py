@@ -7,6 +7,8 @@ import sys
 
 import numpy
 
+from layout_files import Failure, def_section, placed_component, read_lefs, unescape
+
 # TARGETS
 # Placement stands before the clock tree and hold repair, so its utilization may lie up to a fifth below the
 # target but never above it. Channels may differ from the plan by one row, as the SRAMs stand on whole rows.
@@ -28,43 +30,7 @@ UPRIGHT = "N"
 MIRRORED = "FS"
 
 
-class Failure(Exception):
-    pass
-
-
-def unescape(name):
-    return name.replace("\\", "")
-
-
-# LEF
-def read_lefs(paths):
-    masters = {}
-    for path in paths:
-        with open(path) as handle:
-            text = handle.read()
-        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
-            name, body = match.group(1), match.group(2)
-            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
-            kind = re.search(r"CLASS\s+(\w+)", body)
-            if not size or not kind:
-                raise Failure(f"{path}: macro {name} has no SIZE or CLASS")
-            pins = {}
-            for pin in re.finditer(r"PIN (\S+)(.*?)END \1", body, re.S):
-                direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
-                pins[pin.group(1)] = direction.group(1) if direction else "INPUT"
-            masters[name] = {"width": float(size.group(1)), "height": float(size.group(2)),
-                             "class": kind.group(1), "pins": pins}
-    return masters
-
-
 # DEF
-def section(text, name):
-    match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
-    if not match:
-        raise Failure(f"the DEF has no {name} section")
-    return match.group(1)
-
-
 def read_def(path):
     with open(path) as handle:
         text = handle.read()
@@ -84,22 +50,16 @@ def read_def(path):
     design["rows"] = rows
 
     components = {}
-    for entry in section(text, "COMPONENTS").split(";"):
+    for entry in def_section(text, "COMPONENTS").split(";"):
         match = re.match(r"\s*- (\S+) (\S+)", entry)
         if not match:
             continue
         placed = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", entry)
-        components[unescape(match.group(1))] = {
-            "master": match.group(2),
-            "status": placed.group(1) if placed else "UNPLACED",
-            "x": int(placed.group(2)) / scale if placed else None,
-            "y": int(placed.group(3)) / scale if placed else None,
-            "orient": placed.group(4) if placed else None,
-        }
+        components[unescape(match.group(1))] = placed_component(match.group(2), placed, scale)
     design["components"] = components
 
     pins = {}
-    for entry in section(text, "PINS").split(";"):
+    for entry in def_section(text, "PINS").split(";"):
         match = re.match(r"\s*- (\S+) \+ NET (\S+)", entry)
         if not match:
             continue
@@ -114,7 +74,7 @@ def read_def(path):
     design["pins"] = pins
 
     nets = {}
-    for entry in section(text, "NETS").split(";\n"):
+    for entry in def_section(text, "NETS").split(";\n"):
         match = re.match(r"\s*- (\S+)", entry)
         if not match:
             continue
@@ -123,14 +83,14 @@ def read_def(path):
         nets[unescape(match.group(1))] = {"terms": terms, "layers": layers}
     design["nets"] = nets
 
-    special = section(text, "SPECIALNETS")
+    special = def_section(text, "SPECIALNETS")
     design["supply_wires"] = re.findall(r"(?:ROUTED|NEW) (\S+) ([1-9]\d*) ", special)
     design["supply_layers"] = set(re.findall(r"(?:ROUTED|NEW) (\S+) ", special))
     design["supply_vias"] = set(re.findall(r"\) (\S+)\s*$", special, re.M))
 
     regions = {}
     if re.search(r"^REGIONS", text, re.M):
-        for match in re.finditer(r"- (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section(text, "REGIONS")):
+        for match in re.finditer(r"- (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", def_section(text, "REGIONS")):
             regions[match.group(1)] = [int(value) / scale for value in match.groups()[1:]]
     design["regions"] = regions
     return design

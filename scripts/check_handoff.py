@@ -5,6 +5,8 @@ import re
 import sys
 from collections import defaultdict
 
+from layout_files import Failure, def_section, unescape
+
 # TARGETS
 # Each data port is timed against the clock of its interface. Delays from the clocks must be shorter in the
 # fast view than in the slow one, since a view written with both corners loaded takes the slow delays for
@@ -38,14 +40,6 @@ ORIENTATIONS = {
     "FE": lambda x, y: (-y, -x),
     "FW": lambda x, y: (y, x),
 }
-
-
-class Failure(Exception):
-    pass
-
-
-def unescape(name):
-    return name.replace("\\", "")
 
 
 def orient_rect(orientation, x0, y0, x1, y1, owner):
@@ -100,13 +94,6 @@ def read_tech_lef(path, scale):
 
 
 # DEF
-def def_section(text, name, path):
-    section = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
-    if not section:
-        raise Failure(f"{path}: no {name} section")
-    return section.group(1)
-
-
 def read_def(path):
     with open(path) as handle:
         text = handle.read()

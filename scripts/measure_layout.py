@@ -4,7 +4,8 @@ import argparse
 import re
 import sys
 
-from check_floorplan import Failure, Report, check_spares, connectivity, read_def, read_lefs
+from check_floorplan import Report, check_spares, connectivity, read_def
+from layout_files import Failure, read_lefs
 
 # TARGETS
 # The specification plans 53 % utilization and leaves the routed figure to be fixed at RTL freeze, so the

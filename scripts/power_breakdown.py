@@ -11,6 +11,8 @@ import textwrap
 import time
 from collections import Counter, defaultdict
 
+from layout_files import Failure, lef_macros, report, unescape
+
 TOLERANCE_PCT = 1.0
 SECOND_LEVEL = re.compile(r"(u_trk|u_rec|u_boot|u_cmd|u_ing_\w+)$")
 SPARE = re.compile(r"spare_\d+_")
@@ -35,17 +37,6 @@ RECONCILE = [("power_mw", "total", [name for name, _ in GROUPS]),
              ("pad_power_mw", "total", [])]
 
 
-class Failure(Exception):
-    def __init__(self, check, detail):
-        super().__init__(detail)
-        self.check = check
-
-
-def report(check, passed, detail):
-    print(f"{'PASS' if passed else 'FAIL'}  {check:<24} {detail}")
-    return passed
-
-
 def some(items, count=3):
     items = sorted(items)
     more = f" and {len(items) - count} more" if len(items) > count else ""
@@ -53,26 +44,23 @@ def some(items, count=3):
 
 
 # LEF
+# Sizes are not read, and a pin without DIRECTION is refused rather than taken as an input.
 def read_lefs(paths):
     masters = {}
-    for path in paths:
-        with open(path) as handle:
-            text = handle.read()
-        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
-            name, body = match.group(1), match.group(2)
-            kind = re.search(r"CLASS\s+(\w+)", body)
-            if not kind:
-                raise Failure("inputs", f"{path}: macro {name} has no CLASS")
-            pins = {}
-            for pin in re.finditer(r"PIN (\S+)(.*?)END \1", body, re.S):
-                use = re.search(r"USE\s+(\w+)", pin.group(2))
-                if use and use.group(1) in ("POWER", "GROUND"):
-                    continue
-                direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
-                if not direction:
-                    raise Failure("inputs", f"{path}: pin {name}/{pin.group(1)} has no DIRECTION")
-                pins[pin.group(1)] = direction.group(1)
-            masters[name] = {"class": kind.group(1), "pins": pins}
+    for path, name, body in lef_macros(paths):
+        kind = re.search(r"CLASS\s+(\w+)", body)
+        if not kind:
+            raise Failure(f"{path}: macro {name} has no CLASS", "inputs")
+        pins = {}
+        for pin in re.finditer(r"PIN (\S+)(.*?)END \1", body, re.S):
+            use = re.search(r"USE\s+(\w+)", pin.group(2))
+            if use and use.group(1) in ("POWER", "GROUND"):
+                continue
+            direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
+            if not direction:
+                raise Failure(f"{path}: pin {name}/{pin.group(1)} has no DIRECTION", "inputs")
+            pins[pin.group(1)] = direction.group(1)
+        masters[name] = {"class": kind.group(1), "pins": pins}
     return masters
 
 
@@ -118,7 +106,7 @@ def read_liberty(paths):
                 elif closed == "pin":
                     pin = None
             if depth < 0:
-                raise Failure("inputs", f"{path}: unbalanced braces")
+                raise Failure(f"{path}: unbalanced braces", "inputs")
     return {name: sort_cell(name, cell) for name, cell in cells.items()}
 
 
@@ -130,12 +118,12 @@ def sort_cell(name, cell):
         clock = [pin for pin, item in pins.items() if item.get("clock_gate_clock_pin") == "true"]
         gated = [pin for pin, item in pins.items() if item.get("clock_gate_out_pin") == "true"]
         if len(clock) != 1 or len(gated) != 1:
-            raise Failure("inputs", f"clock gate {name} has no single clock and gated clock pin")
+            raise Failure(f"clock gate {name} has no single clock and gated clock pin", "inputs")
         return {"kind": "clock gate", "clock": clock[0], "gated": gated[0]}
     if cell["storage"]:
         unknown = cell["clock_pins"] - set(pins)
         if not cell["clock_pins"] or unknown:
-            raise Failure("inputs", f"register {name} has no clock pin in its Liberty")
+            raise Failure(f"register {name} has no clock pin in its Liberty", "inputs")
         return {"kind": "register", "clocks": cell["clock_pins"], "outputs": outputs}
     if len(inputs) == 1 and len(outputs) == 1:
         function = re.sub(r"[\s()]", "", pins[outputs[0]].get("function", ""))
@@ -152,10 +140,6 @@ COMPONENT = re.compile(r"    - (\S+) (\S+)[ ;]")
 PORT = re.compile(r"    - (\S+) \+ NET (\S+).*?\+ DIRECTION (\w+)")
 TERM = re.compile(r"\( (\S+) (\S+) \)")
 USE = re.compile(r"\+ USE (\w+)")
-
-
-def unescape(name):
-    return name.replace("\\", "")
 
 
 def read_def(path):
@@ -177,14 +161,14 @@ def read_def(path):
                 if line.startswith("    - "):
                     match = COMPONENT.match(line)
                     if not match:
-                        raise Failure("inputs", f"{path}:{number}: component not understood")
+                        raise Failure(f"{path}:{number}: component not understood", "inputs")
                     components[unescape(match.group(1))] = match.group(2)
                 continue
             if section == "PINS":
                 if line.startswith("    - "):
                     match = PORT.match(line)
                     if not match:
-                        raise Failure("inputs", f"{path}:{number}: pin not understood")
+                        raise Failure(f"{path}:{number}: pin not understood", "inputs")
                     if "+ SPECIAL" not in line:
                         ports[unescape(match.group(1))] = match.group(3)
                 continue
@@ -203,7 +187,7 @@ def read_def(path):
             if line.rstrip().endswith(";"):
                 net = None
     if not components or not nets:
-        raise Failure("inputs", f"{path} lacks components or nets")
+        raise Failure(f"{path} lacks components or nets", "inputs")
     return components, ports, nets
 
 
@@ -222,7 +206,7 @@ class Netlist:
         self.cell = {}
         unknown = {master for master in components.values() if master not in masters}
         if unknown:
-            raise Failure("inputs", f"no LEF for {some(unknown)}")
+            raise Failure(f"no LEF for {some(unknown)}", "inputs")
         for inst, master in components.items():
             if masters[master]["class"] == "BLOCK":
                 self.kind[inst] = "macro"
@@ -230,23 +214,23 @@ class Netlist:
                 self.cell[inst] = cells[master]
                 self.kind[inst] = cells[master]["kind"]
             else:
-                raise Failure("inputs", f"no Liberty for {master}")
+                raise Failure(f"no Liberty for {master}", "inputs")
         for name, net in nets.items():
             self.use[name] = net["use"]
             for inst, pin in net["terms"]:
                 if inst == "PIN":
                     if pin not in ports:
-                        raise Failure("inputs", f"net {name} names a missing port {pin}")
+                        raise Failure(f"net {name} names a missing port {pin}", "inputs")
                     if ports[pin] == "INPUT":
                         self.set_driver(name, ("PIN", pin))
                     else:
                         self.loads[name].append(("PIN", pin))
                     continue
                 if inst not in components:
-                    raise Failure("inputs", f"net {name} names a missing instance {inst}")
+                    raise Failure(f"net {name} names a missing instance {inst}", "inputs")
                 direction = masters[components[inst]]["pins"].get(pin)
                 if direction is None:
-                    raise Failure("inputs", f"net {name} names pin {pin} that {components[inst]} lacks")
+                    raise Failure(f"net {name} names pin {pin} that {components[inst]} lacks", "inputs")
                 self.pin_net[(inst, pin)] = name
                 if direction == "OUTPUT":
                     self.set_driver(name, (inst, pin))
@@ -254,14 +238,14 @@ class Netlist:
                 elif direction == "INPUT":
                     self.loads[name].append((inst, pin))
                 else:
-                    raise Failure("inputs", f"{inst}/{pin} is {direction}, which is not handled")
+                    raise Failure(f"{inst}/{pin} is {direction}, which is not handled", "inputs")
 
     def has_output(self, inst):
         return "OUTPUT" in self.masters[self.master[inst]]["pins"].values()
 
     def set_driver(self, net, term):
         if net in self.driver:
-            raise Failure("inputs", f"net {net} has two drivers, {'/'.join(self.driver[net])} and {'/'.join(term)}")
+            raise Failure(f"net {net} has two drivers, {'/'.join(self.driver[net])} and {'/'.join(term)}", "inputs")
         self.driver[net] = term
 
     def is_clock_pin(self, inst, pin):
@@ -279,7 +263,7 @@ def clock_nets(netlist):
                    and any(netlist.use.get(net) == "CLOCK" for net, term in netlist.driver.items()
                            if term == ("PIN", port)))
     if not roots:
-        raise Failure("clock", "no input port drives a net of use CLOCK")
+        raise Failure("no input port drives a net of use CLOCK", "clock")
     reached = {net for net, use in netlist.use.items() if use == "CLOCK"}
     frontier = [net for net, term in netlist.driver.items() if term[0] == "PIN" and term[1] in roots]
     while frontier:
@@ -299,10 +283,10 @@ def trace_clock(netlist, inst, pin, activity):
     net = netlist.pin_net.get((inst, pin))
     for _ in range(10000):
         if net is None:
-            raise Failure("clock", f"{inst}/{pin} is on no net")
+            raise Failure(f"{inst}/{pin} is on no net", "clock")
         driver = netlist.driver.get(net)
         if driver is None:
-            raise Failure("clock", f"the clock of {inst}/{pin} stops at net {net}, which has no driver")
+            raise Failure(f"the clock of {inst}/{pin} stops at net {net}, which has no driver", "clock")
         source, source_pin = driver
         if source == "PIN":
             return source_pin, share, gates
@@ -313,13 +297,13 @@ def trace_clock(netlist, inst, pin, activity):
             gate = netlist.cell[source]
             clock_rate = activity.rate(f"{source}.{gate['clock']}")
             if clock_rate <= 0:
-                raise Failure("clock", f"clock gate {source} has no toggling clock input")
+                raise Failure(f"clock gate {source} has no toggling clock input", "clock")
             share *= activity.rate(f"{source}.{gate['gated']}") / clock_rate
             gates.append(source)
             net = netlist.pin_net.get((source, gate["clock"]))
         else:
-            raise Failure("clock", f"the clock of {inst}/{pin} comes from {source}/{source_pin} ({kind})")
-    raise Failure("clock", f"the clock of {inst}/{pin} loops")
+            raise Failure(f"the clock of {inst}/{pin} comes from {source}/{source_pin} ({kind})", "clock")
+    raise Failure(f"the clock of {inst}/{pin} loops", "clock")
 
 
 # ACTIVITY
@@ -339,32 +323,32 @@ class Activity:
                         code_from = number
                     continue
                 if code_from is not None:
-                    raise Failure("activity", f"{path}:{number}: an activity after the session's code at line "
-                                              f"{code_from}")
+                    raise Failure(f"{path}:{number}: an activity after the session's code at line "
+                                  f"{code_from}", "activity")
                 match = ACTIVITY.match(line)
                 if not match:
-                    raise Failure("activity", f"{path}:{number}: not understood: {line[:80]}")
+                    raise Failure(f"{path}:{number}: not understood: {line[:80]}", "activity")
                 name = re.sub(r"\\(.)", r"\1", match.group(1))
                 try:
                     rate, duty = float(match.group(2)), float(match.group(3))
                 except ValueError:
-                    raise Failure("activity", f"{path}:{number}: {name} has no numeric rate and duty")
+                    raise Failure(f"{path}:{number}: {name} has no numeric rate and duty", "activity")
                 if not (math.isfinite(rate) and rate >= 0 and 0 <= duty <= 1):
-                    raise Failure("activity", f"{path}:{number}: {name} has rate {rate} and duty {duty}")
+                    raise Failure(f"{path}:{number}: {name} has rate {rate} and duty {duty}", "activity")
                 if name in self.pins:
-                    raise Failure("activity", f"{path}:{number}: {name} is set twice")
+                    raise Failure(f"{path}:{number}: {name} is set twice", "activity")
                 if name not in netlist.ports:
                     inst, dot, pin = name.rpartition(".")
                     master = netlist.master.get(inst)
                     if not dot or master is None or pin not in masters[master]["pins"]:
-                        raise Failure("activity", f"{path}:{number}: {name} is neither a port nor a pin of the DEF")
+                        raise Failure(f"{path}:{number}: {name} is neither a port nor a pin of the DEF", "activity")
                 self.pins[name] = rate
         if not self.pins:
-            raise Failure("activity", f"{path} sets no activity")
+            raise Failure(f"{path} sets no activity", "activity")
 
     def rate(self, name):
         if name not in self.pins:
-            raise Failure("activity", f"{self.path} has no activity for {name}")
+            raise Failure(f"{self.path} has no activity for {name}", "activity")
         return self.pins[name]
 
 
@@ -374,26 +358,26 @@ def read_instances(path, netlist):
     with open(path) as handle:
         header = handle.readline().rstrip("\n").split("\t")
         if header != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
-            raise Failure("instances", f"{path}: unexpected header {header}")
+            raise Failure(f"{path}: unexpected header {header}", "instances")
         for number, line in enumerate(handle, 2):
             fields = line.rstrip("\n").split("\t")
             if len(fields) != 6:
-                raise Failure("instances", f"{path}:{number}: {len(fields)} fields, not 6")
+                raise Failure(f"{path}:{number}: {len(fields)} fields, not 6", "instances")
             inst, master = fields[0], fields[1]
             try:
                 values = [float(value) for value in fields[2:]]
             except ValueError:
-                raise Failure("instances", f"{path}:{number}: {inst} has a value that is not a number")
+                raise Failure(f"{path}:{number}: {inst} has a value that is not a number", "instances")
             if not all(math.isfinite(value) for value in values):
-                raise Failure("instances", f"{path}:{number}: {inst} has a value that is not finite")
+                raise Failure(f"{path}:{number}: {inst} has a value that is not finite", "instances")
             if inst in power:
-                raise Failure("instances", f"{path}:{number}: {inst} is listed twice")
+                raise Failure(f"{path}:{number}: {inst} is listed twice", "instances")
             if netlist.master.get(inst) != master:
-                raise Failure("instances", f"{path}:{number}: {inst} {master} is not in the DEF as such")
+                raise Failure(f"{path}:{number}: {inst} {master} is not in the DEF as such", "instances")
             power[inst] = dict(zip(COLUMNS, (value * 1e3 for value in values)))
     missing = set(netlist.master) - set(power)
     if missing:
-        raise Failure("instances", f"{path} lacks {len(missing)} instances of the DEF, such as {some(missing, 1)}")
+        raise Failure(f"{path} lacks {len(missing)} instances of the DEF, such as {some(missing, 1)}", "instances")
     return power
 
 
@@ -520,7 +504,7 @@ def main():
         missing = [path for path in [report_path, instances_path, activity_path, arguments.def_path]
                    + arguments.lef + arguments.liberty if not os.path.isfile(path)]
         if missing:
-            raise Failure("inputs", f"missing {', '.join(missing)}")
+            raise Failure(f"missing {', '.join(missing)}", "inputs")
         with open(report_path) as handle:
             run = json.load(handle)
         figures = run.get("figures", {})
@@ -528,8 +512,8 @@ def main():
             digest = hashlib.sha256(handle.read()).hexdigest()
         read_defs = {path: value for path, value in run.get("inputs", {}).items() if path.endswith(".def")}
         if digest not in read_defs.values():
-            raise Failure("inputs", f"{arguments.def_path} is none of the DEFs that the run read "
-                                    f"({', '.join(sorted(read_defs)) or 'none listed'})")
+            raise Failure(f"{arguments.def_path} is none of the DEFs that the run read "
+                          f"({', '.join(sorted(read_defs)) or 'none listed'})", "inputs")
         masters = read_lefs(arguments.lef)
         netlist = Netlist(*read_def(arguments.def_path), masters, read_liberty(arguments.liberty))
         power = read_instances(instances_path, netlist)
@@ -559,22 +543,22 @@ def main():
                 continue
             cell = netlist.cell[inst]
             if len(cell["clocks"]) != 1:
-                raise Failure("clock", f"{inst} has {len(cell['clocks'])} clock pins")
+                raise Failure(f"{inst} has {len(cell['clocks'])} clock pins", "clock")
             port, share, gates = trace_clock(netlist, inst, next(iter(cell["clocks"])), activity)
             if port not in roots:
-                raise Failure("clock", f"{inst} is clocked from port {port}, which drives no clock net")
+                raise Failure(f"{inst} is clocked from port {port}, which drives no clock net", "clock")
             cycle_rate = activity.rate(port) / 2
             if cycle_rate <= 0:
-                raise Failure("clock", f"clock port {port} does not toggle in the workload")
+                raise Failure(f"clock port {port} does not toggle in the workload", "clock")
             if not cell["outputs"]:
-                raise Failure("clock", f"{inst} has no output pin")
+                raise Failure(f"{inst} has no output pin", "clock")
             changes = max(activity.rate(f"{inst}.{pin}") for pin in cell["outputs"]) / cycle_rate
             registers[inst] = {"port": port, "clocked": share, "changes": changes, "gates": gates}
         for inst in netlist.kind:
             if netlist.kind[inst] == "clock gate":
                 port, _, _ = trace_clock(netlist, inst, netlist.cell[inst]["clock"], activity)
                 if port not in roots:
-                    raise Failure("clock", f"clock gate {inst} is clocked from port {port}, which drives no clock net")
+                    raise Failure(f"clock gate {inst} is clocked from port {port}, which drives no clock net", "clock")
     except Failure as error:
         report(error.check, False, str(error))
         return 1

@@ -8,6 +8,8 @@ import sys
 import textwrap
 import time
 
+from layout_files import Failure, placed_component, read_lefs, report, unescape
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SPARE = re.compile(r"(spare_\d+|eco_clamp|eco_sticky|eco_limit|eco_count)_(\w+)$")
 TIE_NET = re.compile(r"(spare_\d+|eco_clamp|eco_sticky|eco_limit|eco_count)_low\d+$")
@@ -35,45 +37,6 @@ CLUSTERS_C1 = {
 FLOP_SERVICE_PINS = {"CLK", "RESET_B", "SCE", "SCD"}
 
 
-class Failure(Exception):
-    def __init__(self, check, detail):
-        super().__init__(detail)
-        self.check = check
-
-
-def report(check, passed, detail):
-    print(f"{'PASS' if passed else 'FAIL'}  {check:<24} {detail}")
-    return passed
-
-
-def unescape(name):
-    return name.replace("\\", "")
-
-
-# LEF
-def read_lefs(paths):
-    masters = {}
-    for path in paths:
-        with open(path) as handle:
-            text = handle.read()
-        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
-            name, body = match.group(1), match.group(2)
-            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
-            kind = re.search(r"CLASS\s+(\w+)", body)
-            if not size or not kind:
-                raise Failure("inputs", f"{path}: macro {name} has no SIZE or CLASS")
-            pins = {}
-            for pin in re.finditer(r"PIN (\S+)(.*?)END \1", body, re.S):
-                use = re.search(r"USE\s+(\w+)", pin.group(2))
-                if use and use.group(1) in ("POWER", "GROUND"):
-                    continue
-                direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
-                pins[pin.group(1)] = direction.group(1) if direction else "INPUT"
-            masters[name] = {"width": float(size.group(1)), "height": float(size.group(2)),
-                             "class": kind.group(1), "pins": pins}
-    return masters
-
-
 # DEF
 # Only the rows, the components and the nets' connections are read. Wiring lines are skipped unread.
 ROW = re.compile(r"ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0")
@@ -97,7 +60,7 @@ def read_def(path):
                 elif line.startswith("ROW "):
                     match = ROW.match(line)
                     if not match or scale is None:
-                        raise Failure("inputs", f"{path}:{number}: row not understood")
+                        raise Failure(f"{path}:{number}: row not understood", "inputs")
                     x, y, count, step = (int(value) for value in match.groups())
                     rows.append((x / scale, y / scale, (x + count * step) / scale))
                 elif line.startswith(("COMPONENTS ", "NETS ")):
@@ -110,15 +73,9 @@ def read_def(path):
             if section == "COMPONENTS":
                 match = COMPONENT.match(line)
                 if not match:
-                    raise Failure("inputs", f"{path}:{number}: component not understood")
+                    raise Failure(f"{path}:{number}: component not understood", "inputs")
                 placed = PLACEMENT.search(match.group(3))
-                components[unescape(match.group(1))] = {
-                    "master": match.group(2),
-                    "status": placed.group(1) if placed else "UNPLACED",
-                    "x": int(placed.group(2)) / scale if placed else None,
-                    "y": int(placed.group(3)) / scale if placed else None,
-                    "orient": placed.group(4) if placed else None,
-                }
+                components[unescape(match.group(1))] = placed_component(match.group(2), placed, scale)
                 continue
             if line.startswith("    - "):
                 head = line[6:]
@@ -134,7 +91,7 @@ def read_def(path):
             if plus or connections.rstrip().endswith(";"):
                 terms = None
     if scale is None or not rows or not components or not nets:
-        raise Failure("inputs", f"{path} lacks units, rows, components or nets")
+        raise Failure(f"{path} lacks units, rows, components or nets", "inputs")
     return {"rows": rows, "components": components, "nets": nets}
 
 
@@ -149,7 +106,7 @@ class Netlist:
         self.port_net = {}
         unknown = sorted({c["master"] for c in self.components.values() if c["master"] not in masters})
         if unknown:
-            raise Failure("inputs", f"no LEF for {', '.join(unknown[:3])}")
+            raise Failure(f"no LEF for {', '.join(unknown[:3])}", "inputs")
         for net, terms in self.terms.items():
             for inst, pin in terms:
                 self.net_of[(inst, pin)] = net
@@ -157,7 +114,7 @@ class Netlist:
                     self.port_net[pin] = net
                     continue
                 if inst not in self.components:
-                    raise Failure("inputs", f"net {net} names a missing instance {inst}")
+                    raise Failure(f"net {net} names a missing instance {inst}", "inputs")
                 if self.direction(inst, pin) == "OUTPUT":
                     self.driver[net] = (inst, pin)
         self.port_of = {net: port for port, net in self.port_net.items()}
@@ -245,27 +202,27 @@ class Netlist:
                 if net not in self.driver:
                     if net in self.port_of:
                         return ("PIN", self.port_of[net])
-                    raise Failure("scan chains", f"net {net} has no driver")
+                    raise Failure(f"net {net} has no driver", "scan chains")
                 inst, pin = self.driver[net]
                 if not re.match(THROUGH, self.master(inst)):
                     return (inst, pin)
                 net = self.net_of.get((inst, "A"))
-            raise Failure("scan chains", f"no source within 64 buffers of {net}")
+            raise Failure(f"no source within 64 buffers of {net}", "scan chains")
 
         positions = {}
         for index in range(CHAINS):
             if f"scan_out[{index}]" not in self.port_net:
-                raise Failure("scan chains", f"no net on scan_out[{index}]")
+                raise Failure(f"no net on scan_out[{index}]", "scan chains")
             members = []
             source = source_of(self.port_net[f"scan_out[{index}]"])
             while source[0] != "PIN":
                 inst, pin = source
                 if pin != "Q" or (inst, "SCD") not in self.net_of or len(members) > len(self.components):
-                    raise Failure("scan chains", f"chain {index} passes {inst}/{pin}")
+                    raise Failure(f"chain {index} passes {inst}/{pin}", "scan chains")
                 members.append(inst)
                 source = source_of(self.net_of[(inst, "SCD")])
             if source[1] != f"scan_in[{index}]":
-                raise Failure("scan chains", f"chain {index} starts at {source[1]}")
+                raise Failure(f"chain {index} starts at {source[1]}", "scan chains")
             members.reverse()
             for position, inst in enumerate(members, 1):
                 positions[inst] = (index, position, len(members))
@@ -283,24 +240,24 @@ def read_eco_table(path):
     for name in ECO_TABLES:
         starts = [index for index, line in enumerate(lines) if re.match(rf"set {name} \[list \\$", line)]
         if len(starts) != 1:
-            raise Failure("ECO table", f"{path} sets {name} {len(starts)} times, not once")
+            raise Failure(f"{path} sets {name} {len(starts)} times, not once", "ECO table")
         count = 0
         for line in lines[starts[0] + 1:]:
             if line.strip() == "]":
                 break
             match = ENTRY.match(line)
             if not match:
-                raise Failure("ECO table", f"{name} line not understood: {line.strip()}")
+                raise Failure(f"{name} line not understood: {line.strip()}", "ECO table")
             inst, function, pins = match.groups()
             words = pins.split()
             if len(words) % 2 or inst in table:
-                raise Failure("ECO table", f"{name} entry of {inst} not understood or repeated")
+                raise Failure(f"{name} entry of {inst} not understood or repeated", "ECO table")
             table[inst] = {"function": function, "pins": words[0::2]}
             count += 1
         else:
-            raise Failure("ECO table", f"{name} is not closed")
+            raise Failure(f"{name} is not closed", "ECO table")
         if not count:
-            raise Failure("ECO table", f"{name} is empty")
+            raise Failure(f"{name} is empty", "ECO table")
     return table
 
 
@@ -318,12 +275,12 @@ def read_eco_log(path):
                 continue
             match = LOG_ENTRY.match(line.rstrip())
             if not match or match.group(1) in table:
-                raise Failure("ECO table", f"{path}:{number}: entry not understood or repeated: {line.strip()}")
+                raise Failure(f"{path}:{number}: entry not understood or repeated: {line.strip()}", "ECO table")
             inst, cell, function, pins = match.groups()
             table[inst] = {"function": function, "cell": cell,
                            "pins": re.findall(r"\{[^}]*\}|\S+", pins)[0::2]}
     if not table:
-        raise Failure("ECO table", f"{path} reports no spare cell")
+        raise Failure(f"{path} reports no spare cell", "ECO table")
     return table
 
 
@@ -483,15 +440,57 @@ def cell_table(netlist, groups, positions, to_run=None):
     return simple_table(headers + (["To run"] if to_run else []), rows)
 
 
+def area_of(netlist, cells):
+    return sum(netlist.area(inst) for inst in cells)
+
+
+# Area and share of the cell area, as two table columns
+def area_columns(netlist, cells, cell_area):
+    area = area_of(netlist, cells)
+    return [f"{area:,.0f}", f"{100 * area / cell_area:.2f}"]
+
+
 def share_rows(netlist, groups, cell_area):
     def row(title, where, cells):
-        area = sum(netlist.area(inst) for inst in cells)
-        return [title, where, f"{len(cells):,}", f"{area:,.0f}", f"{100 * area / cell_area:.2f}"]
+        return [title, where, f"{len(cells):,}"] + area_columns(netlist, cells, cell_area)
 
     general = [group for group in groups if group.startswith("spare_")]
     rows = [row("general groups", f"{len(general)} groups", [inst for group in general for inst in groups[group]])]
     rows += [row(CLUSTERS[group], literal(group + "_*"), groups[group]) for group in groups if group in CLUSTERS]
     return rows + [row("all spares", "", [inst for cells in groups.values() for inst in cells])]
+
+
+def used_table(netlist, used, table):
+    rows = []
+    for inst in sorted(used, key=lambda name: (group_key(SPARE.match(name).group(1)), cell_key(name))):
+        pins = sorted((pin for pin, _ in used[inst]), key=lambda pin: (netlist.direction(inst, pin) == "OUTPUT", pin))
+        rows.append([literal(inst), netlist.master(inst), group_name(SPARE.match(inst).group(1)),
+                     table[inst]["function"], " ".join(pins)])
+    return simple_table(["Instance", "Cell", "Group", "Function", "Pins wired"], rows)
+
+
+def reach_table(figures_first, figures_second, first, second):
+    rows = []
+    for (kind, _, a), (_, _, b) in zip(figures_first, figures_second):
+        row = [kind]
+        for figure in (a, b):
+            row += [f"{figure[0]:.1f}", f"{um(figure[1])}, {um(figure[2])}"] if figure else ["none free", ""]
+        rows.append(row + [literal(b[3]) if b else ""])
+    return simple_table(["Free spare", f"{first} (um)", f"{first} at (x, y)", f"{second} (um)", f"{second} at (x, y)",
+                         f"Nearest in {second}"], rows)
+
+
+def left_table(netlist, groups, free, touched):
+    rows = []
+    for group in touched:
+        cells = [inst for inst in groups[group] if inst in free and not is_tie(inst)]
+        kinds = {}
+        for inst in cells:
+            kinds.setdefault(netlist.master(inst), []).append(SPARE.match(inst).group(2))
+        ties = sum(1 for inst in groups[group] if inst in free and is_tie(inst))
+        names = ", ".join(f"{master} ({' '.join(numbers)})" for master, numbers in sorted(kinds.items()))
+        rows.append([group_name(group), len(cells), ties, names or "none"])
+    return simple_table(["Group", "Cells left", "Ties left", "Cells (instance numbers)"], rows)
 
 
 def stepping_c_sections(c, figures_a):
@@ -501,12 +500,6 @@ def stepping_c_sections(c, figures_a):
     gates = sum(1 for inst in spares if not is_tie(inst))
     flops = [inst for inst in spares if is_flop(netlist, inst)]
     used = sum(1 for inst in spares if not is_tie(inst) and inst not in c["free"])
-
-    def area_of(cells):
-        return sum(netlist.area(inst) for inst in cells)
-
-    def share(cells):
-        return f"{100 * area_of(cells) / c['cell_area']:.2f}"
 
     lines = ["Area and reach", "--------------", ""]
     text = (f"Stepping C carries {len(general)} general groups and the limit and count clusters that stepping C1 "
@@ -520,7 +513,7 @@ def stepping_c_sections(c, figures_a):
     text += "None of the spare cells is used." if not used else f"{used} of the spare cells are used."
     lines += [wrap(text), ""]
 
-    lines += [wrap(f"The spare cells take {area_of(spares):,.0f} um\\ :sup:`2` of the {c['cell_area']:,.0f} "
+    lines += [wrap(f"The spare cells take {area_of(netlist, spares):,.0f} um\\ :sup:`2` of the {c['cell_area']:,.0f} "
                    "um\\ :sup:`2` of cell area, counted as for stepping A, with the clusters included."), ""]
     lines += simple_table(["Spares", "Where", "Cells", "Area (um\\ :sup:`2`)", "Share (%)"],
                           share_rows(netlist, groups, c["cell_area"]))
@@ -529,8 +522,8 @@ def stepping_c_sections(c, figures_a):
     present = {netlist.master(inst) for inst in spares}
     for master in [name for name in order if name in present] + sorted(present - set(order)):
         cells = [inst for inst in spares if netlist.master(inst) == master]
-        rows.append([master, f"{len(cells):,}", f"{area_of(cells):,.0f}", share(cells)])
-    rows.append(["all spares", f"{len(spares):,}", f"{area_of(spares):,.0f}", share(spares)])
+        rows.append([master, f"{len(cells):,}"] + area_columns(netlist, cells, c["cell_area"]))
+    rows.append(["all spares", f"{len(spares):,}"] + area_columns(netlist, spares, c["cell_area"]))
     lines += simple_table(["Cell", "Cells", "Area (um\\ :sup:`2`)", "Share (%)"], rows)
 
     lines += [wrap("Reach is measured on stepping C's own rows as it is for stepping A, and the clusters count as "
@@ -563,12 +556,6 @@ def write_document(path, path_c, netlist, groups, positions, table, used, free, 
     gates = sum(1 for inst in spares if not is_tie(inst))
     flops = sum(1 for inst in spares if is_flop(netlist, inst))
 
-    def area_of(cells):
-        return sum(netlist.area(inst) for inst in cells)
-
-    def share(cells):
-        return f"{100 * area_of(cells) / cell_area:.2f}"
-
     lines = [".. Generated by scripts/spare_map.py from the final DEFs of both steppings. Do not edit.", "",
              "Spare cells", "===========", ""]
     lines += [wrap(
@@ -593,17 +580,17 @@ def write_document(path, path_c, netlist, groups, positions, table, used, free, 
     # AREA AND REACH
     left = [inst for inst in spares if inst in free]
     lines += ["Area and reach", "--------------", ""]
-    lines += [wrap(f"The spare cells take {area_of(spares):,.0f} um\\ :sup:`2` of the {cell_area:,.0f} "
-                   f"um\\ :sup:`2` of cell area, and {area_of(left):,.0f} um\\ :sup:`2` of them is left free "
+    lines += [wrap(f"The spare cells take {area_of(netlist, spares):,.0f} um\\ :sup:`2` of the {cell_area:,.0f} "
+                   f"um\\ :sup:`2` of cell area, and {area_of(netlist, left):,.0f} um\\ :sup:`2` of them is left free "
                    "after stepping B."), ""]
     general_cells = [inst for group in general for inst in groups[group]]
-    rows = [["general groups", "A", f"{len(general)} groups", f"{area_of(general_cells):,.0f}", share(general_cells)]]
+    rows = [["general groups", "A", f"{len(general)} groups"] + area_columns(netlist, general_cells, cell_area)]
     for group, title in CLUSTERS.items():
         if group in groups:
-            rows.append([title, "A", literal(group + "_*"), f"{area_of(groups[group]):,.0f}", share(groups[group])])
-    rows.append(["all spares", "A", f"{len(spares):,} cells", f"{area_of(spares):,.0f}", share(spares)])
-    rows.append(["used", "B", f"{len(used):,} cells", f"{area_of(used):,.0f}", share(used)])
-    rows.append(["left", "B", f"{len(left):,} cells", f"{area_of(left):,.0f}", share(left)])
+            rows.append([title, "A", literal(group + "_*")] + area_columns(netlist, groups[group], cell_area))
+    rows.append(["all spares", "A", f"{len(spares):,} cells"] + area_columns(netlist, spares, cell_area))
+    rows.append(["used", "B", f"{len(used):,} cells"] + area_columns(netlist, used, cell_area))
+    rows.append(["left", "B", f"{len(left):,} cells"] + area_columns(netlist, left, cell_area))
     lines += simple_table(["Spares", "Stepping", "Where", "Area (um\\ :sup:`2`)", "Share (%)"], rows)
 
     lines += [wrap(
@@ -611,13 +598,7 @@ def write_document(path, path_c, netlist, groups, positions, table, used, free, 
         "5 um along each row and measured to the nearest edge of a cell, as the specification's spare reach is, and "
         "a scan flop is reached through the cells of its group. The last column names the free spare nearest to "
         "stepping B's farthest point."), ""]
-    rows = []
-    for (kind, _, a), (_, _, b) in zip(figures_a, figures_b):
-        row = [kind]
-        for figure in (a, b):
-            row += [f"{figure[0]:.1f}", f"{um(figure[1])}, {um(figure[2])}"] if figure else ["none free", ""]
-        rows.append(row + [literal(b[3]) if b else ""])
-    lines += simple_table(["Free spare", "A (um)", "A at (x, y)", "B (um)", "B at (x, y)", "Nearest in B"], rows)
+    lines += reach_table(figures_a, figures_b, "A", "B")
 
     # STEPPING B
     lines += ["Stepping B", "----------", ""]
@@ -628,29 +609,13 @@ def write_document(path, path_c, netlist, groups, positions, table, used, free, 
     text += f", and cells of {len(used_general)} general groups." if used_general else ", and no general spare."
     lines += [wrap(text + " The functions are those of the ECO table, and the pins listed are those on nets other "
                    "than spare ties."), ""]
-    rows = []
-    for inst in sorted(used, key=lambda name: (group_key(SPARE.match(name).group(1)), cell_key(name))):
-        pins = sorted((pin for pin, _ in used[inst]), key=lambda pin: (netlist.direction(inst, pin) == "OUTPUT", pin))
-        rows.append([literal(inst), netlist.master(inst), group_name(SPARE.match(inst).group(1)),
-                     table[inst]["function"], " ".join(pins)])
-    lines += simple_table(["Instance", "Cell", "Group", "Function", "Pins wired"], rows)
+    lines += used_table(netlist, used, table)
 
     whole = [group for group in general if all(inst in free for inst in groups[group])]
     text = f"All {len(general)} general groups" if len(whole) == len(general) else \
         f"{len(whole)} of the {len(general)} general groups"
     lines += [wrap(text + " are left whole. What is left of the other groups follows."), ""]
-    rows = []
-    for group in groups:
-        if group in whole:
-            continue
-        cells = [inst for inst in groups[group] if inst in free and not is_tie(inst)]
-        kinds = {}
-        for inst in cells:
-            kinds.setdefault(netlist.master(inst), []).append(SPARE.match(inst).group(2))
-        ties = sum(1 for inst in groups[group] if inst in free and is_tie(inst))
-        names = ", ".join(f"{master} ({' '.join(numbers)})" for master, numbers in sorted(kinds.items()))
-        rows.append([group_name(group), len(cells), ties, names or "none"])
-    lines += simple_table(["Group", "Cells left", "Ties left", "Cells (instance numbers)"], rows)
+    lines += left_table(netlist, groups, free, [group for group in groups if group not in whole])
 
     # STEPPING A
     lines += ["Spare cells of stepping A", "-------------------------", ""]
@@ -683,12 +648,6 @@ def write_c1_document(path, c, c1, table):
     used = c1["used"]
     left = [inst for inst in spares if inst in free]
 
-    def area_of(cells):
-        return sum(netlist.area(inst) for inst in cells)
-
-    def share(cells):
-        return f"{100 * area_of(cells) / c1['cell_area']:.2f}"
-
     lines = [".. Generated by scripts/spare_map.py from the final DEFs of steppings C and C1. Do not edit.", "",
              "Spare cells of stepping C1", "==========================", ""]
     by_group = {}
@@ -714,12 +673,7 @@ def write_c1_document(path, c, c1, table):
     lines += ["Cells used", "----------", ""]
     lines += [wrap("The functions are those of the ECO's table, and the pins listed are those on nets other than "
                    "spare ties. A flop's clock, reset and scan pins are never listed."), ""]
-    rows = []
-    for inst in sorted(used, key=lambda name: (group_key(SPARE.match(name).group(1)), cell_key(name))):
-        pins = sorted((pin for pin, _ in used[inst]), key=lambda pin: (netlist.direction(inst, pin) == "OUTPUT", pin))
-        rows.append([literal(inst), netlist.master(inst), group_name(SPARE.match(inst).group(1)),
-                     table[inst]["function"], " ".join(pins)])
-    lines += simple_table(["Instance", "Cell", "Group", "Function", "Pins wired"], rows)
+    lines += used_table(netlist, used, table)
 
     flops = [inst for inst in sorted(used, key=cell_key) if is_flop(netlist, inst)]
     if flops:
@@ -733,37 +687,22 @@ def write_c1_document(path, c, c1, table):
 
     # SPARES LEFT
     lines += ["Spares left", "-----------", ""]
-    lines += [wrap(f"The spare cells left after stepping C1 take {area_of(left):,.0f} um\\ :sup:`2` of the "
+    lines += [wrap(f"The spare cells left after stepping C1 take {area_of(netlist, left):,.0f} um\\ :sup:`2` of the "
                    f"{c1['cell_area']:,.0f} um\\ :sup:`2` of cell area, counted as for stepping C. A tie cell counts "
                    "as left while its net still ties an input of a free cell."), ""]
-    rows = [["all spares", "C", f"{len(spares):,} cells", f"{area_of(spares):,.0f}", share(spares)],
-            ["used", "C1", f"{len(used):,} cells", f"{area_of(used):,.0f}", share(used)],
-            ["left", "C1", f"{len(left):,} cells", f"{area_of(left):,.0f}", share(left)]]
+    rows = [["all spares", "C", f"{len(spares):,} cells"] + area_columns(netlist, spares, c1["cell_area"]),
+            ["used", "C1", f"{len(used):,} cells"] + area_columns(netlist, used, c1["cell_area"]),
+            ["left", "C1", f"{len(left):,} cells"] + area_columns(netlist, left, c1["cell_area"])]
     lines += simple_table(["Spares", "Stepping", "Where", "Area (um\\ :sup:`2`)", "Share (%)"], rows)
 
     lines += [wrap("Reach is measured as in the map of stepping C, on the free spares alone. The last column names "
                    "the free spare nearest to stepping C1's farthest point."), ""]
-    rows = []
-    for (kind, _, a), (_, _, b) in zip(c["figures"], c1["figures"]):
-        row = [kind]
-        for figure in (a, b):
-            row += [f"{figure[0]:.1f}", f"{um(figure[1])}, {um(figure[2])}"] if figure else ["none free", ""]
-        rows.append(row + [literal(b[3]) if b else ""])
-    lines += simple_table(["Free spare", "C (um)", "C at (x, y)", "C1 (um)", "C1 at (x, y)", "Nearest in C1"], rows)
+    lines += reach_table(c["figures"], c1["figures"], "C", "C1")
 
     touched = [group for group in groups if not all(inst in free for inst in groups[group])]
     lines += [wrap(f"Stepping C1 leaves {len(groups) - len(touched)} of the {len(groups)} groups whole. What is "
                    "left of the others follows."), ""]
-    rows = []
-    for group in touched:
-        cells = [inst for inst in groups[group] if inst in free and not is_tie(inst)]
-        kinds = {}
-        for inst in cells:
-            kinds.setdefault(netlist.master(inst), []).append(SPARE.match(inst).group(2))
-        ties = sum(1 for inst in groups[group] if inst in free and is_tie(inst))
-        names = ", ".join(f"{master} ({' '.join(numbers)})" for master, numbers in sorted(kinds.items()))
-        rows.append([group_name(group), len(cells), ties, names or "none"])
-    lines += simple_table(["Group", "Cells left", "Ties left", "Cells (instance numbers)"], rows)
+    lines += left_table(netlist, groups, free, touched)
 
     with open(path, "w") as handle:
         handle.write("\n".join(lines).rstrip() + "\n")
@@ -824,6 +763,15 @@ def listed(faults):
     return "; ".join(faults[:3]) + (f" and {len(faults) - 3} more" if len(faults) > 3 else "")
 
 
+# The reach of the groups with a free scan flop, the first of the reach figures
+def report_reach(check, figures):
+    reach = figures[0][2]
+    return report(check, reach is not None and reach[0] <= REACH_C_UM,
+                  f"farthest row point {reach[0]:.1f} um from a group with a free scan flop, at {um(reach[1])} "
+                  f"{um(reach[2])}, required {REACH_C_UM:.0f} um at most" if reach else
+                  "no group with a free scan flop")
+
+
 # STEPPING C
 # Stepping C's own checks. Each reports on its own, and the figures come back only when all of them pass.
 def check_stepping_c(netlist, stepping_a):
@@ -867,11 +815,7 @@ def check_stepping_c(netlist, stepping_a):
 
     free = free_cells(netlist, groups)
     figures = reach_figures(netlist, groups, free, netlist.rows)
-    reach = figures[0][2]
-    passed &= report("spare reach in C", reach is not None and reach[0] <= REACH_C_UM,
-                     f"farthest row point {reach[0]:.1f} um from a group with a free scan flop, at {um(reach[1])} "
-                     f"{um(reach[2])}, required {REACH_C_UM:.0f} um at most" if reach else
-                     "no group with a free scan flop")
+    passed &= report_reach("spare reach in C", figures)
 
     flops = [inst for inst in spares if is_flop(netlist, inst)]
     faults, leaves = clock_faults(netlist, flops)
@@ -953,11 +897,7 @@ def check_stepping_c1(netlist, c, table):
                      f"required {100 * SHARE_C1:.0f} % at least")
 
     figures = reach_figures(netlist, groups, free, netlist.rows)
-    reach = figures[0][2]
-    passed &= report("spare reach after C1", reach is not None and reach[0] <= REACH_C_UM,
-                     f"farthest row point {reach[0]:.1f} um from a group with a free scan flop, at {um(reach[1])} "
-                     f"{um(reach[2])}, required {REACH_C_UM:.0f} um at most" if reach else
-                     "no group with a free scan flop")
+    passed &= report_reach("spare reach after C1", figures)
     if not passed:
         return None
     return {"netlist": netlist, "groups": groups, "positions": positions, "free": free, "figures": figures,
@@ -982,13 +922,13 @@ def main():
 
     try:
         if arguments.def_c1 and not arguments.def_c:
-            raise Failure("inputs", "stepping C1's map needs stepping C's final DEF too")
+            raise Failure("stepping C1's map needs stepping C's final DEF too", "inputs")
         inputs = [arguments.def_a, arguments.def_b, arguments.def_c, arguments.eco] + arguments.lef
         inputs += [arguments.def_c1, arguments.eco_c1] if arguments.def_c1 else []
         missing = [path for path in inputs if path is not None and not os.path.isfile(path)]
         if missing:
-            raise Failure("inputs", f"missing {', '.join(missing)}")
-        masters = read_lefs(arguments.lef)
+            raise Failure(f"missing {', '.join(missing)}", "inputs")
+        masters = read_lefs(arguments.lef, "inputs", supply_pins=False)
         stepping_a = Netlist(read_def(arguments.def_a), masters)
         stepping_b = Netlist(read_def(arguments.def_b), masters)
         table = read_eco_table(arguments.eco)
