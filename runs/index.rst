@@ -241,3 +241,12 @@ writes it), and sign-off's record check compares each later run with it.
      - 0 after routing
      - 0
      - 897,589, 897,589, 867,321, 867,321
+   * - r19 shared scripts, main rebuilt
+     - e1a8545
+     - sign-off of all four steppings, with --release
+     - +0.217, +0.216, +0.231, +0.238
+     - 0
+     - +0.057, +0.057, +0.072, +0.073
+     - 0 after routing
+     - 0
+     - 897,589, 897,589, 867,321, 867,321

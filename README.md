@@ -61,7 +61,8 @@ gave SIGNOFF PASS for stepping A (30 passed), stepping B (31 passed), stepping C
 passed), with the project's checks on all four and every hand-off view built and checked (r16). Every figure
 repeated the run that recorded it: r06 for steppings A and B, r14 for stepping C and r15 for stepping C1. Main,
 rebuilt from one clean checkout of commit e7a931c after the release, gave the same four verdicts and figures
-(r18).
+(r18), and so did commit e1a8545, whose flow, synthesis, check and test scripts share their repeated pieces,
+with every final DEF byte for byte as before (r19).
 
 Release 1.2 is commit f540ac7 (tag `v1.2`). From one clean checkout of it, `make signoff SIGNOFF_ARGS=--release`
 gave SIGNOFF PASS for stepping A (30 passed), stepping B (31 passed) and stepping C (31 passed), with the
