@@ -1,4 +1,4 @@
-source $::env(FLOW_SCRIPTS)plan.tcl
+source $::env(TSR_PLAN)
 
 # CAPTURE FLOPS
 # The first stage stands at the north end of the corridor under cap_in and the second at the south end over

@@ -33,6 +33,7 @@ export TSR_CORE_MARGIN = 10
 # The outline frozen at RTL freeze: 53 % of the core on the first routed design, die 1.6 times as wide as tall
 export TSR_DIE_WIDTH = 2269.76
 export TSR_DIE_HEIGHT = 1418.60
+export TSR_PLAN = $(FLOW_SCRIPTS)plan.tcl
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)pins.tcl
 export MAKE_TRACKS = $(FLOW_SCRIPTS)tracks.tcl

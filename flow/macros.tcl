@@ -1,4 +1,4 @@
-source $::env(FLOW_SCRIPTS)plan.tcl
+source $::env(TSR_PLAN)
 
 # FIND THE SRAMS
 # Each SRAM wrapper holds its macro as u_macro.

@@ -1,4 +1,4 @@
-source $::env(FLOW_SCRIPTS)plan.tcl
+source $::env(TSR_PLAN)
 
 # PIN ROWS
 # Pins on the west and east edges sit on Metal3 every second or third track, centred on a given height, so that

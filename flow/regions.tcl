@@ -1,4 +1,4 @@
-source $::env(FLOW_SCRIPTS)plan.tcl
+source $::env(TSR_PLAN)
 
 # UNITS OF CELLS
 # Flattened synthesis keeps the unit's path on registers only. Each register takes the unit of its path, and

@@ -1,4 +1,4 @@
-source $::env(FLOW_SCRIPTS)plan.tcl
+source $::env(TSR_PLAN)
 
 # DOMAINS
 # A flop belongs to the clock port that its clock pin reaches back to, through clock gates and buffers.

@@ -1,4 +1,4 @@
-source $::env(FLOW_SCRIPTS)plan.tcl
+source $::env(TSR_PLAN)
 
 # SPARE CELLS
 # A general group is one scan flop and six gates. Its flop is reset with the core and joins a scan chain, with
