@@ -16,7 +16,7 @@ RTL_FILES ?= $(shell cd $(TSR_ROOT) && if [ -f design.json ]; then python3 -c 'i
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TSR_ROOT)/flow/config.mk \
     WORK_HOME=$(FLOW_DIR) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
 
-FLOORPLAN_SCRIPTS := $(addprefix $(TSR_ROOT)/flow/,config.mk plan.tcl strict_sdc.tcl tsr_flow.sdc constraint_check.tcl floorplan.tcl \
+FLOORPLAN_SCRIPTS := $(addprefix $(TSR_ROOT)/flow/,config.mk plan.tcl plan_base.tcl strict_sdc.tcl tsr_flow.sdc constraint_check.tcl floorplan.tcl \
     pins.tcl tracks.tcl routing_layers.tcl scan_swap.tcl macros.tcl rows.tcl capture.tcl pdn.tcl grid_check.tcl grid_done.tcl)
 GLOBAL_PLACE_SCRIPTS := $(addprefix $(TSR_ROOT)/flow/,regions.tcl after_global_place.tcl spares.tcl spare_cells.tcl spare_groups.tcl \
     scan_stitch.tcl constraint_check.tcl)
@@ -63,7 +63,7 @@ $(PLACED_DEF): $(FLOW_RESULTS)/3_place.odb
 
 # CLOCK TREE, ROUTING AND GDS
 # Each stage also writes DEF, and final.def and final.gds are what sign-off reads.
-CTS_SCRIPTS := $(addprefix $(TSR_ROOT)/flow/,cts_prepare.tcl after_cts.tcl sram_branch.tcl port_buffers.tcl stepping_b.sdc \
+CTS_SCRIPTS := $(addprefix $(TSR_ROOT)/flow/,cts_prepare.tcl after_cts.tcl sram_branch.tcl sram_lead.tcl port_buffers.tcl stepping_b.sdc \
     constraint_check.tcl grid_check.tcl tsr_flow.sdc)
 GLOBAL_ROUTE_SCRIPTS := $(addprefix $(TSR_ROOT)/flow/,before_global_route.tcl after_global_route.tcl routing_layers.tcl)
 ROUTE_SCRIPTS := $(addprefix $(TSR_ROOT)/flow/,after_detail_route.tcl after_fill.tcl)

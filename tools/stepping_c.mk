@@ -57,7 +57,7 @@ $(C_PLACED_DEF): $(C_RESULTS)/3_place.odb
 
 cts-c: $(C_RESULTS)/4_cts.odb
 
-$(C_RESULTS)/4_cts.odb: $(C_RESULTS)/3_place.odb $(CTS_SCRIPTS) $(addprefix $(C_SCRIPTS_DIR)/,after_cts.tcl port_registers.tcl)
+$(C_RESULTS)/4_cts.odb: $(C_RESULTS)/3_place.odb $(CTS_SCRIPTS) $(addprefix $(C_SCRIPTS_DIR)/,after_cts.tcl gated_repair.tcl port_registers.tcl)
 	$(ORFS_C) do-4_1_cts do-4_cts
 
 global-route-c: $(C_RESULTS)/5_1_grt.odb
