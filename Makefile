@@ -1,13 +1,14 @@
 # TARGETS
 # make ci is the landing check; make signoff rebuilds to GDS and runs the whole sign-off.
 .PHONY: all ci design-c cases check-cases selftest bench bench-b bench-c1 unit-b unit-c1 mutants sim unit picture xcheck xcheck-fault xcheck-final xcheck-final-b \
-    xcheck-final-c xcheck-final-c1
+    xcheck-final-c xcheck-final-c1 xcheck-final-d design-d
 
 all: bench place
 
 include flow/flow.mk
 include flow/stepping_c.mk
 include flow/stepping_c1.mk
+include flow/derivative_d.mk
 
 SIGNOFF := signoff run signoff/tsr.toml
 JOBS ?= 8
@@ -81,10 +82,14 @@ xcheck-final-c: $(C_FINAL_DEF)
 xcheck-final-c1: $(C1_FINAL_DEF)
 	tools/xcheck.sh --out build/stepping_c1/xcheck_final $(C1_RESULTS)/6_final.v
 
+xcheck-final-d: $(D_FINAL_DEF)
+	tools/xcheck.sh --out build/derivative_d/xcheck_final $(D_RESULTS)/6_final.v
+
 signoff-a: xcheck-final
 signoff-b: xcheck-final-b bench-b unit-b
 signoff-c: xcheck-final-c bench-b
 signoff-c1: xcheck-final-c1 bench-c1 unit-c1
+signoff-d: xcheck-final-d bench-c1
 
 # LANDING CHECK
 ci: selftest check-cases mutants bench-b unit-b bench-c1 unit-c1 sim unit xcheck xcheck-fault place check-floorplan check-floorplan-fault equiv equiv-fault \
@@ -95,6 +100,10 @@ ci: selftest check-cases mutants bench-b unit-b bench-c1 unit-c1 sim unit xcheck
 # Stepping C's description is stepping B's, under its own configuration with the power goal.
 design-c: stepping-b-sources
 	signoff run signoff/tsr_c.toml --only lock,design --out build/signoff/design_c -j $(JOBS)
+
+# Derivative D's description is stepping C1's, under its own configuration with its outline band.
+design-d: stepping-c1-sources
+	signoff run signoff/tsr_d.toml --only lock,design --out build/signoff/design_d -j $(JOBS)
 
 # LAYOUT PICTURE
 # doc/layout.png is generated: make picture PICTURE_DEF=<layout DEF>, and doc/layout_c.png with
