@@ -57,12 +57,13 @@ check-floorplan-fault: $(PLACED_DEF)
 # measure holds the final DEF to the layout targets that sign-off does not judge, and measure-fault shows
 # that it fails on a copy in which one capture bit's second stage has lost its data input. clock-report gives
 # the trees' insertion delay and skew and the SRAM lead at both corners, and fails on a short lead or a wide
-# skew.
+# skew. clock-report-unclocked-fault must see it name the registers that no clock reaches, on a copy in which
+# one clock gate's enable and two spare flops' clock pins are on spare groups' low ties.
 MEASURE := python3 $(TSR_ROOT)/scripts/measure_layout.py $(addprefix --lef ,$(FLOORPLAN_LEFS))
 SCAN_CHAINS := python3 $(TSR_ROOT)/scripts/scan_chains.py $(addprefix --lef ,$(FLOORPLAN_LEFS))
 SIGNOFF_JOBS ?= 8
 
-.PHONY: measure measure-fault clock-report clock-report-fault signoff
+.PHONY: measure measure-fault clock-report clock-report-fault clock-report-unclocked-fault signoff
 
 measure: $(FINAL_DEF)
 	$(MEASURE) --def $(FINAL_DEF)
@@ -89,6 +90,25 @@ clock-report-fault: $(PLACED_DEF)
 	    $(TSR_ROOT)/scripts/clock_tree_report.tcl > $(FLOW_DIR)/clocks_placed.log 2>&1
 	sed -n '/^CLOCKS AT/,$$p' $(FLOW_DIR)/clocks_placed.log
 	grep -q '^FAIL  clk_core registers .* apart' $(FLOW_DIR)/clocks_placed.log
+
+# The copy has a folder of its own because the report writes its SPEF beside the DEF it reads.
+UNCLOCKED_DIR := $(FLOW_DIR)/unclocked
+
+clock-report-unclocked-fault: $(FINAL_DEF)
+	mkdir -p $(UNCLOCKED_DIR)
+	python3 $(TSR_ROOT)/scripts/move_clock_pins.py $(FINAL_DEF) $(UNCLOCKED_DIR)/tied_gate.def \
+	    --driver spare_1_tie1 L_LO --flops 'g_ant_gate\[0\].u_cg_ant.u_cell' --clock-pin GATE
+	python3 $(TSR_ROOT)/scripts/move_clock_pins.py $(UNCLOCKED_DIR)/tied_gate.def $(UNCLOCKED_DIR)/final.def \
+	    --driver spare_2_tie1 L_LO --flops spare_2_flop spare_3_flop
+	! CLOCK_CORNER=slow CLOCK_DEF=$(UNCLOCKED_DIR)/final.def CLOCK_SDC=$(TSR_ROOT)/constraints/tsr_func.sdc \
+	    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) openroad -exit -no_init -threads $(THREADS) \
+	    $(TSR_ROOT)/scripts/clock_tree_report.tcl > $(UNCLOCKED_DIR)/clocks_slow.log 2>&1
+	sed -n '/^CLOCKS AT/,$$p' $(UNCLOCKED_DIR)/clocks_slow.log
+	grep -q '^FAIL  [0-9]* register clock pins have no clock arrival$$' $(UNCLOCKED_DIR)/clocks_slow.log
+	grep -q '^FAIL  [0-9]* where the clock stops at g_ant_gate\[0\]\.u_cg_ant\.u_cell .* GATE and SCE held at 0 by constants: ' \
+	    $(UNCLOCKED_DIR)/clocks_slow.log
+	grep -q '^FAIL  2 where no clock reaches the pin, which L_LO of spare_2_tie1 .* constant 0: spare_2_flop/CLK spare_3_flop/CLK$$' \
+	    $(UNCLOCKED_DIR)/clocks_slow.log
 
 # HAND-OFF VIEW CHECK
 # check-handoff holds each stepping's views to its final layout and netlist, and times the handed netlist, SPEF
@@ -204,7 +224,7 @@ clock-report-b: $(B_FINAL_DEF)
 
 signoff: signoff-a signoff-b
 
-signoff-a: $(FINAL_GDS) measure clock-report scan-shift check-floorplan check-handoff check-handoff-fault \
+signoff-a: $(FINAL_GDS) measure clock-report clock-report-unclocked-fault scan-shift check-floorplan check-handoff check-handoff-fault \
     clamp-slack clamp-slack-fault
 	cd $(TSR_ROOT) && signoff run signoff/tsr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 

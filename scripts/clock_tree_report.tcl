@@ -31,6 +31,67 @@ proc summary {values} {
     return [list [llength $sorted] [lindex $sorted 0] $mean [lindex $sorted end]]
 }
 
+# A pin that no clock reaches arrives at INF early and -INF late, which pass as numbers, so the times must be
+# finite.
+proc has_arrival {pin} {
+    foreach property {arrival_min_rise arrival_max_rise} {
+        set time [get_property $pin $property]
+        if {![string is double -strict $time] || !(abs($time) < Inf)} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Walks back from a clock pin through buffers and inverters to the cell or port where the clock is lost.
+proc clock_stop {pin} {
+    for {set step 0} {$step < 100} {incr step} {
+        set net [$pin net]
+        if {$net eq "NULL"} {
+            return "no clock reaches the pin, which is on no net"
+        }
+        set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+        if {$driver eq ""} {
+            set port [lindex [get_ports -quiet -of_objects $net -filter "direction == input"] 0]
+            if {$port eq ""} {
+                return "no clock reaches the pin, whose net has no driver"
+            }
+            return "no clock reaches the pin, which port [get_full_name $port] drives"
+        }
+        set instance [$driver instance]
+        set cell [$instance liberty_cell]
+        set clocked 0
+        set held {}
+        foreach input [get_pins -of_objects $instance -filter "direction == input"] {
+            if {[llength [get_property $input clocks]]} {
+                set clocked 1
+            }
+            set value [sta::pin_sim_logic_value $input]
+            if {$value eq "0" || $value eq "1"} {
+                dict lappend held $value [get_property $input lib_pin_name]
+            }
+        }
+        set name "[get_full_name $instance] ([get_property $instance ref_name])"
+        if {$clocked && [dict size $held]} {
+            set inputs [lmap value [lsort [dict keys $held]] {
+                format "%s held at %s" [join [dict get $held $value] " and "] $value
+            }]
+            return "the clock stops at $name with [join $inputs { and }] by constants"
+        }
+        if {$clocked} {
+            return "the clock stops at $name"
+        }
+        if {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])} {
+            set pin [lindex [get_pins -of_objects $instance -filter "direction == input"] 0]
+            continue
+        }
+        set value [sta::pin_sim_logic_value $driver]
+        set constant [expr {$value eq "0" || $value eq "1" ? " at constant $value" : ""}]
+        return "no clock reaches the pin, which [get_property $driver lib_pin_name] of $name drives$constant"
+    }
+    return "no clock reaches the pin within $step buffers back"
+}
+
 set failed 0
 set skew_faults {}
 puts [format "CLOCKS AT THE %s CORNER (%s)" [string toupper $corner] [expr {$routed ? "extracted" : "estimated"}]]
@@ -39,6 +100,9 @@ set sram_pins {}
 foreach clock {clk_core clk_fe} {
     set registers {}
     foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        if {![has_arrival $pin]} {
+            continue
+        }
         if {[get_property [$pin instance] ref_name] in $macros} {
             if {[get_full_name [get_property $pin clocks]] eq $clock} {
                 dict set sram_pins [get_full_name $pin] [list $clock [midway_arrival $pin]]
@@ -59,6 +123,26 @@ foreach clock {clk_core clk_fe} {
         lappend skew_faults [format "%s registers %.3f ns apart, over %.1f ns" $clock [expr {$high - $low}] $skew_limit]
     }
 }
+
+# UNCLOCKED REGISTERS
+set stops {}
+set unclocked 0
+foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {![has_arrival $pin]} {
+        dict lappend stops [clock_stop $pin] [get_full_name $pin]
+        incr unclocked
+    }
+}
+if {$unclocked} {
+    puts "FAIL  $unclocked register clock pins have no clock arrival"
+    incr failed
+}
+foreach reason [lsort [dict keys $stops]] {
+    set names [lsort [dict get $stops $reason]]
+    set more [expr {[llength $names] > 5 ? " and [expr {[llength $names] - 5}] more" : ""}]
+    puts "FAIL  [llength $names] where $reason: [join [lrange $names 0 4]]$more"
+}
+
 foreach fault $skew_faults {
     puts "FAIL  $fault"
     incr failed
