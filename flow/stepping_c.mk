@@ -117,7 +117,6 @@ check-handoff-fault-c: $(C_HANDOFF_DIR)/logs/handed.done
 # east of x = 1,580 um.
 SPARE_MAP_C_DIR := $(STEPPING_C_DIR)/spare_map
 SPARE_MAP_C := $(SPARE_MAP) --def-b $(B_FINAL_DEF)
-LOST_GROUPS := spare_\([1-9]\|[1-4][0-9]\|50\)_
 C1_SPARE_DEF := $(TSR_ROOT)/build/stepping_c1/flow/final.def
 C1_ECO_LOG := $(TSR_ROOT)/build/stepping_c1/flow/eco/edit.log
 SPARE_MAP_C1_DIR := $(TSR_ROOT)/build/stepping_c1/spare_map
@@ -143,8 +142,8 @@ check-spare-map-c: $(FINAL_DEF) $(B_FINAL_DEF) $(C_FINAL_DEF)
 spare-map-fault-c: $(FINAL_DEF) $(B_FINAL_DEF) $(C_FINAL_DEF)
 	mkdir -p $(SPARE_MAP_C_DIR)
 	rm -f $(SPARE_MAP_C_DIR)/no_flop*.rst $(SPARE_MAP_C_DIR)/few_groups*.rst $(SPARE_MAP_C_DIR)/gated_flop*.rst
-	sed -e '/^    - \(spare_47_flop\|eco_count_flop8\) /d' -e 's/ ( \(spare_47_flop\|eco_count_flop8\) [A-Z_]* )//g' \
-	    $(C_FINAL_DEF) > $(SPARE_MAP_C_DIR)/no_flop.def
+	python3 $(TSR_ROOT)/scripts/remove_spare_groups.py $(C_FINAL_DEF) $(SPARE_MAP_C_DIR)/no_flop.def \
+	    --instances spare_47_flop eco_count_flop8
 	! grep -q 'spare_47_flop \|eco_count_flop8 ' $(SPARE_MAP_C_DIR)/no_flop.def
 	! $(SPARE_MAP_C) --def-c $(SPARE_MAP_C_DIR)/no_flop.def --out $(SPARE_MAP_C_DIR)/no_flop.rst \
 	    --out-c $(SPARE_MAP_C_DIR)/no_flop_c.rst > $(SPARE_MAP_C_DIR)/no_flop.txt
@@ -153,8 +152,7 @@ spare-map-fault-c: $(FINAL_DEF) $(B_FINAL_DEF) $(C_FINAL_DEF)
 	grep -q '^FAIL  spare groups in C  *spare_47 lacks its scan flop$$' $(SPARE_MAP_C_DIR)/no_flop.txt
 	grep -q '^FAIL  C1 clusters in C  *eco_count has 7 sg13g2_sdfrbpq_1, not 8$$' $(SPARE_MAP_C_DIR)/no_flop.txt
 	grep -q '^FAIL  spare reach in C  *farthest row point 1[0-9][0-9]\.[0-9] um ' $(SPARE_MAP_C_DIR)/no_flop.txt
-	sed -e '/^    - $(LOST_GROUPS)[a-z0-9]* /d' -e 's/ ( $(LOST_GROUPS)[a-z0-9]* [A-Z_0-9]* )//g' $(C_FINAL_DEF) \
-	    > $(SPARE_MAP_C_DIR)/few_groups.def
+	python3 $(TSR_ROOT)/scripts/remove_spare_groups.py $(C_FINAL_DEF) $(SPARE_MAP_C_DIR)/few_groups.def --groups 1 50
 	! grep -q '( spare_50_' $(SPARE_MAP_C_DIR)/few_groups.def
 	! $(SPARE_MAP_C) --def-c $(SPARE_MAP_C_DIR)/few_groups.def --out $(SPARE_MAP_C_DIR)/few_groups.rst \
 	    --out-c $(SPARE_MAP_C_DIR)/few_groups_c.rst > $(SPARE_MAP_C_DIR)/few_groups.txt
