@@ -2,12 +2,13 @@
 
 import argparse
 import math
+import os
 import re
 import sys
 
 import numpy
 
-from layout_files import Failure, def_section, placed_component, read_lefs, unescape
+from layout_files import Failure, def_section, lef_macros, placed_component, read_lefs, unescape
 
 # TARGETS
 # Placement stands before the clock tree and hold repair, so its utilization may lie up to a fifth below the
@@ -29,6 +30,23 @@ CHIP_LAYERS = {"TopMetal2", "TopVia2"}
 UPRIGHT = "N"
 MIRRORED = "FS"
 
+# DERIVATIVE D
+# Derivative D's outline was fixed at its first placement for the utilization target on the routed layout,
+# which the measurement of the final layout holds within half a point. The placed layout stands before the
+# clock tree and hold repair, so it takes stepping A's rule. Its SRAMs keep their Metal4 supply stripes
+# vertical, as the grid's Metal5 straps run horizontally across them.
+TALL_RATIO = 1.25
+RATIO_TOLERANCE = 0.001
+UTILIZATION_SLACK_D = 0.005
+STRIPE_LAYER = "Metal4"
+STRIPE_ORIENTS = ("N", "FS", "FN", "S")
+CLUSTER_REACH_UM = 60.0
+CLUSTER_CELLS = {"sg13g2_sdfrbpq_1": 6, "sg13g2_xor2_1": 6, "sg13g2_mux2_1": 4, "sg13g2_a21o_1": 4,
+                 "sg13g2_nand2_1": 6, "sg13g2_inv_1": 4, "sg13g2_buf_2": 1}
+TIE = "sg13g2_tielo"
+TIE_LOADS = 7
+EARLIER_CLUSTERS = ("eco_clamp", "eco_sticky", "eco_limit", "eco_count")
+
 
 # DEF
 def read_def(path):
@@ -39,7 +57,7 @@ def read_def(path):
     if not units or not die:
         raise Failure("the DEF has no UNITS or DIEAREA")
     scale = float(units.group(1))
-    design = {"die": [int(value) / scale for value in die.groups()]}
+    design = {"die": [int(value) / scale for value in die.groups()], "scale": scale}
 
     rows = []
     for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M):
@@ -96,14 +114,66 @@ def read_def(path):
     return design
 
 
-def read_settings(path):
-    settings = {}
+# SETTINGS
+# The make variables of a config.mk and of the files it includes, in make's order, so that a later assignment
+# replaces an earlier one. Values stay as written but for a variable set with := to the folder of its own file,
+# which becomes that folder. Only include paths are expanded, from the variables assigned before them.
+HERE = "$(dir $(abspath $(lastword $(MAKEFILE_LIST))))"
+
+
+def read_settings(path, settings=None, depth=0):
+    settings = {} if settings is None else settings
+    if depth > 8:
+        raise Failure(f"{path}: includes nest deeper than 8 files")
     with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
+        lines = handle.read().replace("\\\n", " ").splitlines()
+    for number, line in enumerate(lines, 1):
+        include = re.match(r"\s*include\s+(.*?)\s*$", line)
+        if include:
+            read_settings(os.path.normpath(expand(include.group(1), settings, path, number)), settings, depth + 1)
+            continue
+        match = re.match(r"\s*(?:export\s+)?(\w+)\s*([:?+]?)=\s*(.*?)\s*$", line)
+        if not match:
+            continue
+        name, kind, value = match.groups()
+        if kind == ":" and value == HERE:
+            value = os.path.dirname(os.path.abspath(path)) + "/"
+        if kind == "?" and name in settings:
+            continue
+        if kind == "+" and name in settings:
+            value = f"{settings[name]} {value}"
+        settings[name] = value
     return settings
+
+
+def expand(text, settings, path, number):
+    def value(match):
+        if match.group(1) not in settings:
+            raise Failure(f"{path}:{number}: include names {match.group(1)}, which is not set before it")
+        return expand(settings[match.group(1)], settings, path, number)
+
+    expanded = re.sub(r"\$\((\w+)\)", value, text)
+    if "$" in expanded:
+        raise Failure(f"{path}:{number}: cannot read the include path {text}")
+    return expanded
+
+
+# The Metal4 rectangles of each macro's supply pins, as width and height in the macro's own frame.
+def supply_stripes(paths):
+    stripes = {}
+    for path, name, body in lef_macros(paths):
+        found = []
+        for pin in re.finditer(r"PIN (\S+)(.*?)END \1", body, re.S):
+            if not re.search(r"USE\s+(POWER|GROUND)", pin.group(2)):
+                continue
+            for layer in re.finditer(r"LAYER (\S+) ;(.*?)(?=LAYER|END)", pin.group(2), re.S):
+                if layer.group(1) != STRIPE_LAYER:
+                    continue
+                for rect in re.finditer(r"RECT\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)", layer.group(2)):
+                    x0, y0, x1, y1 = (float(value) for value in rect.groups())
+                    found.append((abs(x1 - x0), abs(y1 - y0)))
+        stripes[name] = found
+    return stripes
 
 
 # CHECKS
@@ -130,7 +200,7 @@ def gap(first, second):
     return math.hypot(dx, dy)
 
 
-def check(design, settings, masters, report, eco_clusters=True):
+def check(design, settings, masters, report, eco_clusters=True, plan="a", stripes=None):
     components = design["components"]
     die_x0, die_y0, die_x1, die_y1 = design["die"]
     width, height = die_x1 - die_x0, die_y1 - die_y0
@@ -159,8 +229,11 @@ def check(design, settings, masters, report, eco_clusters=True):
                  f"TSR_UTILIZATION {settings.get('TSR_UTILIZATION')}, target {UTILIZATION}")
     report.check("utilization placed", UTILIZATION * 0.8 <= utilization <= UTILIZATION + 0.005,
                  f"{100 * utilization:.1f} % of the core before clock tree and hold repair, target {100 * UTILIZATION:.0f} %")
-    report.check("aspect", abs(width / height - ASPECT) <= 0.005 * ASPECT,
-                 f"die {width:.2f} x {height:.2f} um, {width / height:.3f}:1")
+    if plan == "d":
+        check_tall_outline(design, settings, report)
+    else:
+        report.check("aspect", abs(width / height - ASPECT) <= 0.005 * ASPECT,
+                     f"die {width:.2f} x {height:.2f} um, {width / height:.3f}:1")
 
     # MACROS
     found = {}
@@ -188,14 +261,21 @@ def check(design, settings, masters, report, eco_clusters=True):
                 channel = found[a][3][1] - found[b][3][3]
                 if abs(channel - CHANNEL_UM[kind]) > CHANNEL_SLACK_UM:
                     faults.append(f"{a}/{b} channel {channel:.1f} um, not {CHANNEL_UM[kind]:.0f}")
-    for wrapper, corner in (("u_frb_sram0", "north-east"), ("u_frb_sram1", "south-east")):
-        if wrapper in found:
-            box = found[wrapper][3]
-            y_edge = core[3] - box[3] if corner == "north-east" else box[1] - core[1]
-            if core[2] - box[2] > row_height or y_edge > row_height:
-                faults.append(f"{wrapper} not in the {corner} corner")
-    report.check("macro orientation", not faults, "; ".join(faults) or
-                 "pairs face their channels, frame buffers in the east corners, all fixed")
+    if plan == "d":
+        faults += tall_plan_faults(found, core, row_height)
+        placed_as = ("pairs face their channels, ingress pairs behind the corridor and timestamp logs on the east "
+                     "edge at north and south, frame buffers facing each other between the ingress pairs, all fixed")
+    else:
+        for wrapper, corner in (("u_frb_sram0", "north-east"), ("u_frb_sram1", "south-east")):
+            if wrapper in found:
+                box = found[wrapper][3]
+                y_edge = core[3] - box[3] if corner == "north-east" else box[1] - core[1]
+                if core[2] - box[2] > row_height or y_edge > row_height:
+                    faults.append(f"{wrapper} not in the {corner} corner")
+        placed_as = "pairs face their channels, frame buffers in the east corners, all fixed"
+    report.check("macro orientation", not faults, "; ".join(faults) or placed_as)
+    if plan == "d":
+        check_stripes(macros, stripes, report)
 
     # KEEP-OUTS
     boxes = [found[name][3] for name in found]
@@ -294,7 +374,7 @@ def check(design, settings, masters, report, eco_clusters=True):
     check_chains(design, masters, report)
 
     # SPARES
-    check_spares(design, masters, cells, cell_area, report, eco_clusters)
+    check_spares(design, masters, cells, cell_area, report, eco_clusters, plan)
 
     # REGIONS
     densities = []
@@ -304,6 +384,77 @@ def check(design, settings, masters, report, eco_clusters=True):
         densities.append((name, area / ((x1 - x0) * (y1 - y0))))
     report.check("region density", densities and all(d <= REGION_DENSITY for _, d in densities),
                  ", ".join(f"{n} {100 * d:.0f} %" for n, d in densities) or "no regions in the DEF")
+
+
+# DERIVATIVE D PLAN
+# The die must be the settings' outline to the database unit, 1.25 times as tall as it is wide, and TSR_ASPECT
+# must give the same ratio as width over height.
+def check_tall_outline(design, settings, report):
+    die_x0, die_y0, die_x1, die_y1 = design["die"]
+    width, height = die_x1 - die_x0, die_y1 - die_y0
+    planned = (float(settings.get("TSR_DIE_WIDTH", "nan")), float(settings.get("TSR_DIE_HEIGHT", "nan")))
+    exact = all(abs(size - wanted) * design["scale"] < 1.0 for size, wanted in zip((width, height), planned))
+    report.check("outline", exact, f"die {width:.2f} x {height:.2f} um, TSR_DIE_WIDTH {settings.get('TSR_DIE_WIDTH')} "
+                                   f"x TSR_DIE_HEIGHT {settings.get('TSR_DIE_HEIGHT')}")
+    aspect = float(settings.get("TSR_ASPECT", "nan"))
+    tall = abs(height / width - TALL_RATIO) <= RATIO_TOLERANCE * TALL_RATIO
+    matched = abs(aspect - width / height) <= RATIO_TOLERANCE * width / height
+    report.check("aspect", tall and matched,
+                 f"height {height / width:.4f} times the width, target {TALL_RATIO} within {100 * RATIO_TOLERANCE:.1f} %, "
+                 f"TSR_ASPECT {settings.get('TSR_ASPECT')} for width over height {width / height:.4f}")
+
+
+# Ingress pairs against the north and south core edges one keep-out east of the corridor's, timestamp-log pairs
+# against the east edge at north and south, and the frame buffers under the north ingress pair and over the south
+# one, each one keep-out from it. Positions may lie one row or site off the plan, as the plan rounds to them.
+def tall_plan_faults(found, core, row_height):
+    box = {name: entry[3] for name, entry in found.items()}
+    behind = core[0] + CORRIDOR_UM + 2.0 * HALO_UM
+    faults = []
+
+    def near(distance):
+        return -1e-3 <= distance <= row_height
+
+    for name in ("u_ing_sram0", "u_ing_sram1", "u_ing_sram2", "u_ing_sram3", "u_frb_sram0", "u_frb_sram1"):
+        if name in box and not near(box[name][0] - behind):
+            faults.append(f"{name} at x {box[name][0]:.2f}, not behind the corridor at {behind:.2f}")
+    for name in ("u_tsl_sram0", "u_tsl_sram1", "u_tsl_sram2", "u_tsl_sram3"):
+        if name in box and not near(core[2] - box[name][2]):
+            faults.append(f"{name} not on the east core edge")
+    for name in ("u_ing_sram0", "u_tsl_sram0"):
+        if name in box and not near(core[3] - box[name][3]):
+            faults.append(f"{name} not on the north core edge")
+    for name in ("u_ing_sram3", "u_tsl_sram3"):
+        if name in box and not near(box[name][1] - core[1]):
+            faults.append(f"{name} not on the south core edge")
+    if "u_frb_sram0" in box and "u_ing_sram1" in box and \
+            not near(box["u_ing_sram1"][1] - box["u_frb_sram0"][3] - 2.0 * HALO_UM):
+        faults.append("u_frb_sram0 not under the north ingress pair")
+    if "u_frb_sram1" in box and "u_ing_sram2" in box and \
+            not near(box["u_frb_sram1"][1] - box["u_ing_sram2"][3] - 2.0 * HALO_UM):
+        faults.append("u_frb_sram1 not over the south ingress pair")
+    return faults
+
+
+# An orientation that turns a macro by a quarter makes its vertical stripes horizontal.
+def check_stripes(macros, stripes, report):
+    faults = []
+    orients = {}
+    count = 0
+    for name, component in sorted(macros.items()):
+        orients[component["orient"]] = orients.get(component["orient"], 0) + 1
+        shapes = (stripes or {}).get(component["master"], [])
+        if not shapes:
+            faults.append(f"{component['master']} has no {STRIPE_LAYER} supply stripes in its LEF")
+            continue
+        turned = component["orient"] in ("E", "W", "FE", "FW")
+        vertical = sum(1 for width, height in shapes if (height > width) != turned)
+        count += vertical
+        if component["orient"] not in STRIPE_ORIENTS or vertical != len(shapes):
+            faults.append(f"{name} {component['orient']} has {len(shapes) - vertical} of {len(shapes)} stripes horizontal")
+    found = ", ".join(f"{orient} {orients[orient]}" for orient in sorted(orients))
+    report.check("SRAM supply stripes", bool(macros) and not faults,
+                 "; ".join(faults[:4]) or f"orientations {found}, all {count} {STRIPE_LAYER} supply stripes vertical")
 
 
 def connectivity(design, masters):
@@ -403,17 +554,30 @@ def check_chains(design, masters, report):
                  f" {inverting} links inverted by repair")
 
 
-def check_spares(design, masters, cells, cell_area, report, eco_clusters=True):
+def check_spares(design, masters, cells, cell_area, report, eco_clusters=True, plan="a"):
+    clusters = "eco_clamp|eco_sticky|eco_limit|eco_count" + ("|eco_loop|eco_record" if plan == "d" else "")
     groups = {}
+    spare_flops = []
     for name, component in cells.items():
-        match = re.match(r"(spare_\d+|eco_clamp|eco_sticky|eco_limit|eco_count)_", name)
+        match = re.match(rf"(spare_\d+|{clusters})_", name)
         if match:
             groups.setdefault(match.group(1), []).append(box_of(component, masters) + (component["master"],))
+            if "CLK" in masters[component["master"]]["pins"]:
+                spare_flops.append(name)
     general = {name: boxes for name, boxes in groups.items() if name.startswith("spare_")}
-    area = sum((b[2] - b[0]) * (b[3] - b[1]) for boxes in general.values() for b in boxes)
-    share = area / cell_area if cell_area else 0.0
-    report.check("spare share", SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
-                 f"{len(general)} groups, {area:.0f} um2, {100 * share:.2f} % of {cell_area:.0f} um2 of cells")
+    # Derivative D's share counts its two clusters with the general groups.
+    if plan == "d":
+        counted = [boxes for name, boxes in groups.items() if name.startswith("spare_") or name in ("eco_loop", "eco_record")]
+        area = sum((b[2] - b[0]) * (b[3] - b[1]) for boxes in counted for b in boxes)
+        share = area / cell_area if cell_area else 0.0
+        report.check("spare share", SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
+                     f"{len(general)} groups and {len(counted) - len(general)} clusters, {area:.0f} um2, "
+                     f"{100 * share:.2f} % of {cell_area:.0f} um2 of cells")
+    else:
+        area = sum((b[2] - b[0]) * (b[3] - b[1]) for boxes in general.values() for b in boxes)
+        share = area / cell_area if cell_area else 0.0
+        report.check("spare share", SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
+                     f"{len(general)} groups, {area:.0f} um2, {100 * share:.2f} % of {cell_area:.0f} um2 of cells")
 
     kinds = {"sg13g2_mux2_1", "sg13g2_nand2_1", "sg13g2_nor2_1", "sg13g2_inv_1", "sg13g2_xor2_1", "sg13g2_a21oi_1"}
     incomplete = [name for name, boxes in general.items()
@@ -442,6 +606,17 @@ def check_spares(design, masters, cells, cell_area, report, eco_clusters=True):
               if re.match(r".*u_loop\..*loop_corr\[\d+\]", name) and "SCD" in masters[c["master"]]["pins"]]
     clamp = groups.get("eco_clamp", [])
     sticky = groups.get("eco_sticky", [])
+    # Derivative D carries the changes of steppings B and C1 in its RTL and clusters of its own.
+    if plan == "d":
+        earlier = [len(groups.get(name, [])) for name in EARLIER_CLUSTERS]
+        report.check("no earlier clusters", not any(earlier) and len(anchor) == 12,
+                     f"{earlier[0]} clamp, {earlier[1]} sticky-flag, {earlier[2]} limit and {earlier[3]} count cluster "
+                     f"cells, {len(anchor)} loop_corr flops")
+        check_spare_clocks(design, masters, spare_flops, report)
+        builder = [box_of(c, masters) for name, c in cells.items() if name.startswith("u_rec.u_builder.")]
+        check_tall_clusters(groups, {"eco_loop": ("loop_corr", anchor), "eco_record": ("u_rec.u_builder", builder)},
+                            len(anchor), masters, report)
+        return
     # Stepping C carries the clamp and the flag in its RTL, so it must have neither of stepping B's clusters. It
     # carries stepping C1's two clusters instead.
     if not eco_clusters:
@@ -485,21 +660,95 @@ def check_c1_clusters(groups, anchor, report):
                  f"{len(count)} cells with {flops} flops, each with a _2 driver")
 
 
+# Each spare flop's clock is followed back through buffers and inverters to its root, and a clock gate or any
+# other cell on the way is a fault.
+def check_spare_clocks(design, masters, flops, report):
+    components = design["components"]
+    driver, net_of, port_net = connectivity(design, masters)
+    port_of = {net: port for port, net in port_net.items()}
+    faults = []
+    leaves = set()
+    for flop in sorted(flops):
+        net = net_of.get((flop, "CLK"))
+        leaves.add(net)
+        inverted = False
+        fault = "has more than 64 stages of clock tree"
+        for _ in range(64):
+            if net is None:
+                fault = "has no clock"
+                break
+            if net not in driver:
+                port = port_of.get(net)
+                fault = (f"is clocked from {port or net}" if port != "clk_core" else
+                         "is on an inverted clk_core leaf" if inverted else None)
+                break
+            inst, _ = driver[net]
+            master = components[inst]["master"]
+            if re.match(r"sg13g2_(buf|inv)_", master):
+                inverted ^= master.startswith("sg13g2_inv_")
+                net = net_of.get((inst, "A"))
+            else:
+                fault = f"is behind the clock gate {inst}" if "GCLK" in masters[master]["pins"] else \
+                    f"is clocked by {inst} ({master})"
+                break
+        if fault:
+            faults.append(f"{flop} {fault}")
+    report.check("spare clocks", bool(flops) and not faults, "; ".join(faults[:3]) +
+                 (f" and {len(faults) - 3} more" if len(faults) > 3 else "") or
+                 f"{len(flops)} spare flops on ungated clk_core leaves, {len(leaves)} "
+                 f"{'net' if len(leaves) == 1 else 'nets'} in all")
+
+
+# Each cluster's cells, and one tie for every seven of its flops' data inputs and gate inputs, as the spares
+# script ties them. The nearest cell must stand within reach of its anchor's centre.
+def check_tall_clusters(groups, anchors, loop_flops, masters, report):
+    flops = sum(count for master, count in CLUSTER_CELLS.items() if "CLK" in masters[master]["pins"])
+    inputs = flops + sum(count * sum(1 for direction in masters[master]["pins"].values() if direction == "INPUT")
+                         for master, count in CLUSTER_CELLS.items() if "CLK" not in masters[master]["pins"])
+    wanted = dict(CLUSTER_CELLS, **{TIE: math.ceil(inputs / TIE_LOADS)})
+    faults = [] if loop_flops == 12 else [f"{loop_flops} loop_corr flops, not 12"]
+    reaches = []
+    for cluster, (label, boxes) in anchors.items():
+        cells = groups.get(cluster, [])
+        made = {}
+        for cell in cells:
+            made[cell[4]] = made.get(cell[4], 0) + 1
+        for master in sorted(set(wanted) | set(made)):
+            if made.get(master, 0) != wanted.get(master, 0):
+                faults.append(f"{cluster} has {made.get(master, 0)} {master}, not {wanted.get(master, 0)}")
+        if not boxes or not cells:
+            faults.append(f"{cluster} has no cells" if boxes else f"no cells of {label}")
+            continue
+        centre = (sum(b[0] + b[2] for b in boxes) / 2.0 / len(boxes), sum(b[1] + b[3] for b in boxes) / 2.0 / len(boxes))
+        reach = min(gap(cell[:4], centre + centre) for cell in cells)
+        reaches.append(f"{cluster} {len(cells)} cells, nearest {reach:.1f} um from the centre of {label}")
+        if reach > CLUSTER_REACH_UM:
+            faults.append(f"{cluster} {reach:.1f} um from {label}, over {CLUSTER_REACH_UM:.0f}")
+    report.check("derivative D clusters", not faults, "; ".join(faults[:4]) or
+                 "; ".join(reaches) + f"; each {flops} scan flops, {sum(CLUSTER_CELLS.values()) - flops} gates "
+                 f"and {wanted[TIE]} ties")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed DEF and the layout settings to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
-    parser.add_argument("--settings", required=True, help="the layout flow's config.mk")
+    parser.add_argument("--settings", required=True, help="the layout flow's config.mk, read with the files it includes")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEFs")
     parser.add_argument("--no-eco-clusters", action="store_true",
                         help="stepping C, whose RTL holds stepping B's change: no stepping B cluster, and stepping "
                              "C1's two clusters")
+    parser.add_argument("--plan", choices=["a", "d"], default="a",
+                        help="a, the wide plan of steppings A to C1, or d, derivative D's tall plan with its own clusters")
     arguments = parser.parse_args()
+    if arguments.plan == "d" and arguments.no_eco_clusters:
+        parser.error("derivative D's plan has clusters of its own, so --no-eco-clusters does not apply")
     report = Report()
     try:
         masters = read_lefs(arguments.lef)
         design = read_def(arguments.def_file)
         settings = read_settings(arguments.settings)
-        check(design, settings, masters, report, not arguments.no_eco_clusters)
+        stripes = supply_stripes(arguments.lef) if arguments.plan == "d" else None
+        check(design, settings, masters, report, not arguments.no_eco_clusters, arguments.plan, stripes)
     except (Failure, OSError, ValueError, KeyError) as error:
         print(f"FAIL  {'check could not run':<24} {error}")
         return 1

@@ -4,18 +4,21 @@ import argparse
 import re
 import sys
 
-from check_floorplan import Report, check_spares, connectivity, read_def
+from check_floorplan import (UTILIZATION_SLACK_D, Report, check_spares, check_tall_outline, connectivity, read_def,
+                             read_settings)
 from layout_files import Failure, read_lefs
 
 # TARGETS
 # The specification plans 53 % utilization and leaves the routed figure to be fixed at RTL freeze, so the
-# routed layout may lie two points either side of it.
+# routed layout may lie two points either side of it. Derivative D's outline was sized for the target on the
+# routed cell area, so its routed layout must come within half a point.
 UTILIZATION = 0.53
 UTILIZATION_SLACK = 0.02
 ASPECT = 1.6
 CAPTURE_BITS = 146
 SIGNAL_PINS = 545
 BUFFERS = r"sg13g2_(buf_|dlygate)"
+INVERTERS = r"sg13g2_inv_"
 CLOCK_CELLS = r"sg13g2_(buf_|inv_|slgcp_|lgcp_|dlygate)"
 SIDES = [
     (r"(fe_data\[|fe_valid$|clk_fe$|rst_fe_n$)", "west"),
@@ -32,6 +35,7 @@ class Netlist:
         self.driver, self.net_of, self.port_net = connectivity(design, masters)
         self.port_of = {net: port for port, net in self.port_net.items()}
         self.terms = {name: net["terms"] for name, net in design["nets"].items()}
+        self.inverters_seen = False
 
     def master(self, inst):
         return self.components[inst]["master"]
@@ -42,27 +46,32 @@ class Netlist:
     def is_diode(self, inst):
         return self.master(inst) == "sg13g2_antennanp"
 
-    # The pins and output ports that a net reaches through buffers, antenna diodes left out.
+    # The pins and output ports that a net reaches through buffers and inverters, antenna diodes left out. A pin
+    # reached through an odd number of inverters is named with the suffix " inverted".
     def loads(self, net):
         found = []
-        work = [net]
+        work = [(net, False)]
         seen = set()
         while work:
-            current = work.pop()
-            if current is None or current in seen:
+            current, inverted = work.pop()
+            if current is None or (current, inverted) in seen:
                 continue
-            seen.add(current)
+            seen.add((current, inverted))
             for inst, pin in self.terms.get(current, []):
                 if inst == "PIN":
                     if current in self.driver:
-                        found.append(("PIN", pin))
+                        found.append(("PIN", pin + (" inverted" if inverted else "")))
                     continue
                 if self.direction(inst, pin) == "OUTPUT" or self.is_diode(inst):
                     continue
                 if re.match(BUFFERS, self.master(inst)) and pin == "A":
-                    work.append(self.net_of.get((inst, "X")))
+                    work.append((self.net_of.get((inst, "X")), inverted))
                     continue
-                found.append((inst, pin))
+                if re.match(INVERTERS, self.master(inst)) and pin == "A":
+                    self.inverters_seen = True
+                    work.append((self.net_of.get((inst, "Y")), not inverted))
+                    continue
+                found.append((inst, pin + (" inverted" if inverted else "")))
         return found
 
     # The input port that a clock pin's net comes from, through the clock tree's buffers and gates.
@@ -90,7 +99,7 @@ def core_of(design, masters):
             max(r[2] for r in design["rows"]), max(r[1] for r in design["rows"]) + row_height)
 
 
-def measure(design, masters, report, eco_clusters=True):
+def measure(design, masters, report, eco_clusters=True, plan="a", settings=None):
     components = design["components"]
     unknown = sorted({c["master"] for c in components.values() if c["master"] not in masters})
     if unknown:
@@ -108,16 +117,24 @@ def measure(design, masters, report, eco_clusters=True):
     cell_area = sum(masters[c["master"]]["width"] * masters[c["master"]]["height"] for c in cells.values())
     macro_area = sum(masters[c["master"]]["width"] * masters[c["master"]]["height"] for c in macros.values())
     utilization = (cell_area + macro_area) / core_area
-    report.check("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_SLACK,
-                 f"{100 * utilization:.1f} % of {core_area:.0f} um2 of core: cells {cell_area:.0f} um2, "
-                 f"SRAMs {macro_area:.0f} um2, target {100 * UTILIZATION:.0f} % within {100 * UTILIZATION_SLACK:.0f} points")
+    if plan == "d":
+        report.check("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_SLACK_D,
+                     f"{100 * utilization:.2f} % of {core_area:.0f} um2 of core: cells {cell_area:.0f} um2, SRAMs "
+                     f"{macro_area:.0f} um2, target {100 * UTILIZATION:.0f} % within {100 * UTILIZATION_SLACK_D:.1f} points")
+    else:
+        report.check("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_SLACK,
+                     f"{100 * utilization:.1f} % of {core_area:.0f} um2 of core: cells {cell_area:.0f} um2, "
+                     f"SRAMs {macro_area:.0f} um2, target {100 * UTILIZATION:.0f} % within {100 * UTILIZATION_SLACK:.0f} points")
     die_x0, die_y0, die_x1, die_y1 = design["die"]
     width, height = die_x1 - die_x0, die_y1 - die_y0
-    report.check("aspect", abs(width / height - ASPECT) <= 0.005 * ASPECT,
-                 f"die {width:.2f} x {height:.2f} um, {width / height:.3f}:1, target {ASPECT}:1")
+    if plan == "d":
+        check_tall_outline(design, settings, report)
+    else:
+        report.check("aspect", abs(width / height - ASPECT) <= 0.005 * ASPECT,
+                     f"die {width:.2f} x {height:.2f} um, {width / height:.3f}:1, target {ASPECT}:1")
 
     # SPARES
-    check_spares(design, masters, cells, cell_area, report, eco_clusters)
+    check_spares(design, masters, cells, cell_area, report, eco_clusters, plan)
 
     # CAPTURE STAGES
     netlist = Netlist(design, masters)
@@ -145,7 +162,8 @@ def measure(design, masters, report, eco_clusters=True):
             if ends != [("PIN", port_out)]:
                 faults.append(f"{flops[1]} reaches {', '.join('/'.join(l) for l in ends) or 'nothing'}, not only {port_out}")
     report.check("capture stages", not faults, "; ".join(faults[:3]) + (f" and {len(faults) - 3} more" if len(faults) > 3 else "")
-                 or f"{CAPTURE_BITS} bits, each cap_in through two clk_core flops and buffers alone to its cap_out")
+                 or f"{CAPTURE_BITS} bits, each cap_in through two clk_core flops and "
+                 + ("buffers and inverter pairs" if netlist.inverters_seen else "buffers alone") + " to its cap_out")
 
     # SCAN ENABLE TREE
     # The enable reaches every scan flop and clock gate through buffers and inverters, eight loads to a net at most.
@@ -195,12 +213,20 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEFs")
     parser.add_argument("--no-eco-clusters", action="store_true",
                         help="a full-layer stepping whose RTL holds stepping B's change, which must carry no ECO cluster")
+    parser.add_argument("--plan", choices=["a", "d"], default="a",
+                        help="a, the wide plan of steppings A to C1, or d, derivative D's tall plan with its own clusters")
+    parser.add_argument("--settings", help="the layout flow's config.mk, whose outline derivative D's plan is held to")
     arguments = parser.parse_args()
+    if arguments.plan == "d" and arguments.no_eco_clusters:
+        parser.error("derivative D's plan has clusters of its own, so --no-eco-clusters does not apply")
+    if arguments.plan == "d" and not arguments.settings:
+        parser.error("derivative D's plan needs --settings for its outline")
     report = Report()
     try:
         masters = read_lefs(arguments.lef)
         design = read_def(arguments.def_file)
-        measure(design, masters, report, not arguments.no_eco_clusters)
+        settings = read_settings(arguments.settings) if arguments.settings else None
+        measure(design, masters, report, not arguments.no_eco_clusters, arguments.plan, settings)
     except (Failure, OSError, ValueError, KeyError) as error:
         print(f"FAIL  {'measure could not run':<24} {error}")
         return 1
