@@ -11,12 +11,12 @@ import time
 from layout_files import Failure, placed_component, read_lefs, report, unescape
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-SPARE = re.compile(r"(spare_\d+|eco_clamp|eco_sticky|eco_limit|eco_count)_(\w+)$")
-TIE_NET = re.compile(r"(spare_\d+|eco_clamp|eco_sticky|eco_limit|eco_count)_low\d+$")
+SPARE = re.compile(r"(spare_\d+|eco_clamp|eco_sticky|eco_limit|eco_count|eco_loop|eco_record)_(\w+)$")
+TIE_NET = re.compile(r"(spare_\d+|eco_clamp|eco_sticky|eco_limit|eco_count|eco_loop|eco_record)_low\d+$")
 GATES = [("mux2", "sg13g2_mux2_1"), ("nand2", "sg13g2_nand2_1"), ("nor2", "sg13g2_nor2_1"),
          ("inv", "sg13g2_inv_1"), ("xor2", "sg13g2_xor2_1"), ("a21oi", "sg13g2_a21oi_1")]
 CLUSTERS = {"eco_clamp": "clamp cluster", "eco_sticky": "flag cluster", "eco_limit": "limit cluster",
-            "eco_count": "count cluster"}
+            "eco_count": "count cluster", "eco_loop": "loop cluster", "eco_record": "record cluster"}
 ECO_TABLES = ("clamp_map", "sticky_map")
 THROUGH = r"sg13g2_(buf_|inv_|dlygate)"
 CHAINS = 8
@@ -24,6 +24,9 @@ STEP_UM = 5.0
 SHARE_C = (0.02, 0.03)
 REACH_C_UM = 100.0
 SHARE_C1 = 0.02
+SHARE_D = (0.02, 0.03)
+REACH_D_UM = 100.0
+TIE_LOADS = 7
 
 # Cells of stepping C's two clusters for stepping C1, ties left out
 CLUSTERS_C1 = {
@@ -32,6 +35,12 @@ CLUSTERS_C1 = {
     "eco_count": {"sg13g2_sdfrbpq_1": 8, "sg13g2_and2_1": 14, "sg13g2_nand2_1": 2, "sg13g2_nor2_1": 10,
                   "sg13g2_xnor2_1": 8, "sg13g2_a21o_1": 8, "sg13g2_inv_1": 2, "sg13g2_buf_2": 3},
 }
+
+# Cells of each of derivative D's clusters, ties left out, and the registers that each stands beside
+CLUSTER_D = {"sg13g2_sdfrbpq_1": 6, "sg13g2_xor2_1": 6, "sg13g2_mux2_1": 4, "sg13g2_a21o_1": 4,
+             "sg13g2_nand2_1": 6, "sg13g2_inv_1": 4, "sg13g2_buf_2": 1}
+ANCHORS_D = {"eco_loop": ("u_trk.u_loop.u_update.loop_corr", r"u_trk\.u_loop\.u_update\.loop_corr\[\d+\]", 12),
+             "eco_record": ("u_rec.u_builder", r"u_rec\.u_builder\.", None)}
 
 # Every spare flop has these from stepping A on, so they never mark it as used.
 FLOP_SERVICE_PINS = {"CLK", "RESET_B", "SCE", "SCD"}
@@ -46,7 +55,7 @@ TERM = re.compile(r"\( (\S+) (\S+) \)")
 
 
 def read_def(path):
-    scale = None
+    scale = die = None
     rows = []
     components = {}
     nets = {}
@@ -57,6 +66,9 @@ def read_def(path):
             if section is None:
                 if line.startswith("UNITS DISTANCE MICRONS"):
                     scale = float(line.split()[3])
+                elif line.startswith("DIEAREA ") and scale is not None:
+                    corners = [int(value) / scale for value in re.findall(r"-?\d+", line)]
+                    die = (corners[2] - corners[0], corners[3] - corners[1]) if len(corners) == 4 else None
                 elif line.startswith("ROW "):
                     match = ROW.match(line)
                     if not match or scale is None:
@@ -92,13 +104,14 @@ def read_def(path):
                 terms = None
     if scale is None or not rows or not components or not nets:
         raise Failure(f"{path} lacks units, rows, components or nets", "inputs")
-    return {"rows": rows, "components": components, "nets": nets}
+    return {"rows": rows, "components": components, "nets": nets, "die": die}
 
 
 class Netlist:
     def __init__(self, design, masters):
         self.components = design["components"]
         self.rows = design["rows"]
+        self.die = design["die"]
         self.masters = masters
         self.terms = design["nets"]
         self.net_of = {}
@@ -418,7 +431,7 @@ def group_name(group):
     return CLUSTERS.get(group, group)
 
 
-def cell_table(netlist, groups, positions, to_run=None):
+def cell_table(netlist, groups, positions, to_run=None, leaf_buffers=False):
     rows = []
     for group, cells in groups.items():
         for inst in cells:
@@ -428,7 +441,9 @@ def cell_table(netlist, groups, positions, to_run=None):
             row = [literal(inst), netlist.master(inst), group_name(group), um(component["x"]), um(component["y"])]
             if is_flop(netlist, inst):
                 chain, position, length = positions[inst]
-                row += [netlist.net_of.get((inst, "CLK"), "none"), chain, f"{position} of {length}"]
+                leaf = netlist.net_of.get((inst, "CLK"), "none")
+                row += [leaf] + ([leaf_driver(netlist, leaf)] if leaf_buffers else [])
+                row += [chain, f"{position} of {length}"]
                 row += [to_run[inst]] if to_run else []
             rows.append(row)
         ties = [inst for inst in cells if is_tie(inst)]
@@ -436,8 +451,14 @@ def cell_table(netlist, groups, positions, to_run=None):
             first = netlist.components[ties[0]]
             rows.append([literal(f"{group}_tie*"), f"{len(ties)} x sg13g2_tielo", group_name(group),
                          um(first["x"]), um(first["y"])])
-    headers = ["Instance", "Cell", "Group", "x", "y", "Clock leaf", "Chain", "Position"]
-    return simple_table(headers + (["To run"] if to_run else []), rows)
+    headers = ["Instance", "Cell", "Group", "x", "y", "Clock leaf"] + (["Leaf buffer"] if leaf_buffers else [])
+    return simple_table(headers + ["Chain", "Position"] + (["To run"] if to_run else []), rows)
+
+
+def leaf_driver(netlist, leaf):
+    if leaf in netlist.driver:
+        return literal(netlist.driver[leaf][0])
+    return f"port {netlist.port_of[leaf]}" if leaf in netlist.port_of else "none"
 
 
 def area_of(netlist, cells):
@@ -493,6 +514,18 @@ def left_table(netlist, groups, free, touched):
     return simple_table(["Group", "Cells left", "Ties left", "Cells (instance numbers)"], rows)
 
 
+# Area and share of each kind of spare cell
+def kind_table(netlist, spares, cell_area):
+    rows = []
+    order = ["sg13g2_sdfrbpq_1"] + [master for _, master in GATES] + ["sg13g2_tielo"]
+    present = {netlist.master(inst) for inst in spares}
+    for master in [name for name in order if name in present] + sorted(present - set(order)):
+        cells = [inst for inst in spares if netlist.master(inst) == master]
+        rows.append([master, f"{len(cells):,}"] + area_columns(netlist, cells, cell_area))
+    rows.append(["all spares", f"{len(spares):,}"] + area_columns(netlist, spares, cell_area))
+    return simple_table(["Cell", "Cells", "Area (um\\ :sup:`2`)", "Share (%)"], rows)
+
+
 def stepping_c_sections(c, figures_a):
     netlist, groups = c["netlist"], c["groups"]
     spares = [inst for cells in groups.values() for inst in cells]
@@ -517,14 +550,7 @@ def stepping_c_sections(c, figures_a):
                    "um\\ :sup:`2` of cell area, counted as for stepping A, with the clusters included."), ""]
     lines += simple_table(["Spares", "Where", "Cells", "Area (um\\ :sup:`2`)", "Share (%)"],
                           share_rows(netlist, groups, c["cell_area"]))
-    rows = []
-    order = ["sg13g2_sdfrbpq_1"] + [master for _, master in GATES] + ["sg13g2_tielo"]
-    present = {netlist.master(inst) for inst in spares}
-    for master in [name for name in order if name in present] + sorted(present - set(order)):
-        cells = [inst for inst in spares if netlist.master(inst) == master]
-        rows.append([master, f"{len(cells):,}"] + area_columns(netlist, cells, c["cell_area"]))
-    rows.append(["all spares", f"{len(spares):,}"] + area_columns(netlist, spares, c["cell_area"]))
-    lines += simple_table(["Cell", "Cells", "Area (um\\ :sup:`2`)", "Share (%)"], rows)
+    lines += kind_table(netlist, spares, c["cell_area"])
 
     lines += [wrap("Reach is measured on stepping C's own rows as it is for stepping A, and the clusters count as "
                    "stepping A's do. The column of stepping A repeats its figures from the map of steppings A and B. "
@@ -708,6 +734,81 @@ def write_c1_document(path, c, c1, table):
         handle.write("\n".join(lines).rstrip() + "\n")
 
 
+def write_d_document(path, d):
+    netlist, groups, free = d["netlist"], d["groups"], d["free"]
+    spares = [inst for cells in groups.values() for inst in cells]
+    general = [group for group in groups if group.startswith("spare_")]
+    gates = sum(1 for inst in spares if not is_tie(inst))
+    flops = [inst for inst in spares if is_flop(netlist, inst)]
+    used = sum(1 for inst in spares if not is_tie(inst) and inst not in free)
+    cluster_flops = CLUSTER_D["sg13g2_sdfrbpq_1"]
+    width, height = netlist.die
+
+    lines = [".. Generated by scripts/spare_map.py from the final DEF of derivative D. Do not edit.", "",
+             "Spare cells of derivative D", "===========================", ""]
+    lines += [wrap(
+        f"Derivative D is laid out anew on an outline of its own, {width:,.2f} by {height:,.2f} um, with general "
+        "groups at places of its own and two clusters for later changes. Its spare cells must take "
+        f"{100 * SHARE_D[0]:.0f} to {100 * SHARE_D[1]:.0f}% of its cell area, every general group must hold a scan "
+        "flop, the six gates and their ties, and each cluster its own cells. Each cluster must stand within "
+        f"{REACH_D_UM:.0f} um of its anchor register's centre, every spare flop must be on an ungated {literal('clk_core')} "
+        f"leaf and in a scan chain, and no row point may lie farther than {REACH_D_UM:.0f} um from a general group "
+        "with a free scan flop. The script writes nothing when one of these fails. Places, clock leaves and scan "
+        "positions are given as in the map of steppings A and B."), ""]
+
+    # AREA AND REACH
+    lines += ["Area and reach", "--------------", ""]
+    text = (f"Derivative D carries {len(general)} general groups and the loop and record clusters, {gates:,} spare "
+            "cells besides their ties. The loop cluster is placed beside the loop unit's correction register "
+            f"({literal('u_trk.u_loop.u_update.loop_corr')}) and the record cluster beside the record builder "
+            f"({literal('u_rec.u_builder')}). Each cluster has {cluster_flops} scan flops and "
+            f"{sum(CLUSTER_D.values()) - cluster_flops} gates, enough for a small counter or a few flags and their "
+            "qualification. ")
+    text += "None of the spare cells is used." if not used else f"{used} of the spare cells are used."
+    lines += [wrap(text), ""]
+
+    lines += [wrap(f"The spare cells take {area_of(netlist, spares):,.0f} um\\ :sup:`2` of the "
+                   f"{d['cell_area']:,.0f} um\\ :sup:`2` of cell area, counted as in the other maps, with the "
+                   "clusters included."), ""]
+    lines += simple_table(["Spares", "Where", "Cells", "Area (um\\ :sup:`2`)", "Share (%)"],
+                          share_rows(netlist, groups, d["cell_area"]))
+    lines += kind_table(netlist, spares, d["cell_area"])
+
+    lines += [wrap("Reach is measured on derivative D's own rows as in the other maps, from the general groups "
+                   "alone, since the rule counts only those. The last column names the free spare nearest to the "
+                   "farthest point."), ""]
+    rows = []
+    for kind, _, figure in d["figures"]:
+        rows.append([kind, f"{figure[0]:.1f}", f"{um(figure[1])}, {um(figure[2])}", literal(figure[3])]
+                    if figure else [kind, "none free"])
+    lines += simple_table(["Free spare", "D (um)", "D at (x, y)", "Nearest in D"], rows)
+
+    lines += [wrap("A cluster's distance is taken from the centre of its anchor register, the mean of its flops' "
+                   "centres, to the nearest edge of the cluster's nearest cell."), ""]
+    rows = []
+    for group, figure in d["distances"].items():
+        centre = figure["centre"]
+        rows.append([group_name(group), literal(figure["anchor"]), figure["registers"],
+                     f"{um(centre[0])}, {um(centre[1])}", literal(figure["nearest"]), f"{figure['distance']:.1f}"])
+    lines += simple_table(["Cluster", "Anchor", "Flops", "Centre (x, y)", "Nearest cell", "Distance (um)"], rows)
+
+    # GROUPS AND CELLS
+    leaves = d["leaves"]
+    lines += ["Groups and cells", "----------------", ""]
+    lines += [wrap(
+        f"Every spare flop is on an ungated {literal('clk_core')} leaf, a net of the {literal('clk_core')} tree "
+        f"that passes no clock gate, and the leaf buffer is the cell that drives that net. The {len(flops)} spare "
+        f"flops hang on {len(leaves)} leaves, at most {max(leaves.values())} to a leaf. A change that uses one "
+        "leaves its clock, reset and scan pins as they are and connects its D and Q, which the last column repeats "
+        "for each flop. Each group lists its scan flops first, and its tie cells share one line at the place of "
+        "the first. Locations are the lower-left corners of the cells, in um, and position 1 is the flop next to "
+        f"{literal('scan_in')}."), ""]
+    lines += cell_table(netlist, groups, d["positions"], d["to_run"], leaf_buffers=True)
+
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines).rstrip() + "\n")
+
+
 # SHARED CHECKS
 def same_cell_faults(cells_a, cells_b, first, second):
     only_a = sorted(set(cells_a) - set(cells_b))
@@ -764,11 +865,11 @@ def listed(faults):
 
 
 # The reach of the groups with a free scan flop, the first of the reach figures
-def report_reach(check, figures):
+def report_reach(check, figures, limit=REACH_C_UM):
     reach = figures[0][2]
-    return report(check, reach is not None and reach[0] <= REACH_C_UM,
+    return report(check, reach is not None and reach[0] <= limit,
                   f"farthest row point {reach[0]:.1f} um from a group with a free scan flop, at {um(reach[1])} "
-                  f"{um(reach[2])}, required {REACH_C_UM:.0f} um at most" if reach else
+                  f"{um(reach[2])}, required {limit:.0f} um at most" if reach else
                   "no group with a free scan flop")
 
 
@@ -904,10 +1005,129 @@ def check_stepping_c1(netlist, c, table):
             "cell_area": cell_area, "used": used}
 
 
+# DERIVATIVE D
+# Derivative D is laid out anew on an outline of its own, so its spares are held to its own layout alone: the
+# groups' and clusters' make-up, the clusters' distance from their anchors, the share, the reach and the clocks.
+# One tie for every seven tied inputs, a flop's data input and all of a gate's, as the spares script ties them
+def with_ties(netlist, cells):
+    inputs = 0
+    for master, count in cells.items():
+        pins = netlist.masters[master]["pins"]
+        inputs += count if "SCD" in pins else count * sum(1 for direction in pins.values() if direction == "INPUT")
+    return dict(cells, sg13g2_tielo=math.ceil(inputs / TIE_LOADS))
+
+
+def make_up_faults(netlist, group, cells, wanted):
+    found = {}
+    for inst in cells:
+        found[netlist.master(inst)] = found.get(netlist.master(inst), 0) + 1
+    return [f"{group} has {found.get(master, 0)} {master}, not {wanted.get(master, 0)}"
+            for master in sorted(set(wanted) | set(found)) if found.get(master, 0) != wanted.get(master, 0)]
+
+
+def is_register(netlist, inst):
+    pins = netlist.masters[netlist.master(inst)]["pins"]
+    return "CLK" in pins and "GCLK" not in pins
+
+
+# Each cluster's distance from the centre of its anchor's registers to the nearest edge of its nearest cell
+def cluster_distances(netlist, groups):
+    distances, faults = {}, []
+    for group, (anchor, pattern, registers) in ANCHORS_D.items():
+        flops = [inst for inst in netlist.components if re.match(pattern, inst) and is_register(netlist, inst)]
+        if not flops or registers and len(flops) != registers:
+            faults.append(f"{len(flops)} registers in {anchor}" + (f", not {registers}" if registers else ""))
+            continue
+        boxes = [netlist.box(inst) for inst in flops]
+        centre = (sum(b[0] + b[2] for b in boxes) / 2.0 / len(boxes),
+                  sum(b[1] + b[3] for b in boxes) / 2.0 / len(boxes))
+        if not groups.get(group):
+            faults.append(f"{group} has no cells")
+            continue
+        distance, nearest = min((gap(netlist.box(inst), *centre), inst) for inst in groups[group])
+        distances[group] = {"anchor": anchor, "registers": len(flops), "centre": centre, "nearest": nearest,
+                            "distance": distance}
+        if distance > REACH_D_UM:
+            faults.append(f"{group} {distance:.1f} um from the centre of {anchor}")
+    return distances, faults
+
+
+def check_derivative_d(netlist):
+    passed = True
+    if netlist.die is None:
+        report("inputs of D", False, "the DEF has no DIEAREA")
+        return None
+    groups = spares_of(netlist)
+    spares = [inst for cells in groups.values() for inst in cells]
+    general = {group: cells for group, cells in groups.items() if group.startswith("spare_")}
+
+    wanted = with_ties(netlist, dict({"sg13g2_sdfrbpq_1": 1}, **{master: 1 for _, master in GATES}))
+    faults = [fault for group, cells in general.items() for fault in make_up_faults(netlist, group, cells, wanted)]
+    passed &= report("spare groups in D", bool(general) and not faults, listed(faults) if faults else
+                     f"{len(general)} groups, each with a scan flop, {', '.join(kind for kind, _ in GATES)} and "
+                     f"{wanted['sg13g2_tielo']} ties" if general else "no spare group")
+
+    wanted = with_ties(netlist, CLUSTER_D)
+    faults = [f"{group} is not a cluster of derivative D" for group in groups
+              if not group.startswith("spare_") and group not in ANCHORS_D]
+    for group in ANCHORS_D:
+        faults += make_up_faults(netlist, group, groups.get(group, []), wanted)
+    flops = CLUSTER_D["sg13g2_sdfrbpq_1"]
+    passed &= report("clusters in D", not faults, listed(faults) or
+                     f"{' and '.join(ANCHORS_D)}, each {flops} scan flops, {sum(CLUSTER_D.values()) - flops} gates "
+                     f"and {wanted['sg13g2_tielo']} ties")
+
+    distances, faults = cluster_distances(netlist, groups)
+    measured = [f"{group} {figure['distance']:.1f} um from the centre of {figure['anchor']}"
+                for group, figure in distances.items()]
+    passed &= report("cluster reach in D", not faults, "; ".join(faults or measured) +
+                     f", required {REACH_D_UM:.0f} um at most")
+
+    cell_area = cell_area_of(netlist)
+    spare_area = sum(netlist.area(inst) for inst in spares)
+    passed &= report("spare share in D", SHARE_D[0] <= spare_area / cell_area <= SHARE_D[1],
+                     f"{spare_area:.0f} um2, {100 * spare_area / cell_area:.2f} % of {cell_area:.0f} um2 of cells, "
+                     f"required {100 * SHARE_D[0]:.0f} to {100 * SHARE_D[1]:.0f} %")
+
+    # The rule counts the general groups alone, so the clusters are left out of the reach.
+    free = free_cells(netlist, groups)
+    figures = reach_figures(netlist, general, free, netlist.rows)
+    passed &= report_reach("spare reach in D", figures, REACH_D_UM)
+
+    flops = [inst for inst in spares if is_flop(netlist, inst)]
+    faults, leaves = clock_faults(netlist, flops)
+    passed &= report("spare clocks in D", bool(flops) and not faults, listed(faults) or
+                     f"{len(flops)} spare flops on {len(leaves)} ungated clk_core leaves, "
+                     f"{min(leaves.values(), default=0)} to {max(leaves.values(), default=0)} to a leaf")
+
+    try:
+        positions = netlist.scan_positions()
+    except Failure as error:
+        report(f"{error.check} in D", False, str(error))
+        return None
+    unchained = [inst for inst in flops if inst not in positions]
+    passed &= report("spare flops in D chains", not unchained,
+                     f"{', '.join(unchained[:3])} in no chain" if unchained else f"{len(flops)} spare flops")
+    if not passed:
+        return None
+    return {"netlist": netlist, "groups": groups, "positions": positions, "free": free, "figures": figures,
+            "cell_area": cell_area, "leaves": leaves, "distances": distances,
+            "to_run": {inst: "connect D and Q" if inst in free else "in use" for inst in flops}}
+
+
+def print_d_figures(d):
+    for kind, title, figure in d["figures"]:
+        print(f"farthest from a {title} in derivative D: " +
+              (f"{figure[0]:.1f} um at {um(figure[1])} {um(figure[2])}" if figure else "none free"))
+    for group, figure in d["distances"].items():
+        print(f"{group_name(group)} of derivative D: {figure['distance']:.1f} um from the centre of "
+              f"{figure['anchor']}, nearest cell {figure['nearest']}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Maps the spare cells of the steppings and writes the maps.")
-    parser.add_argument("--def-a", required=True, help="stepping A's final DEF")
-    parser.add_argument("--def-b", required=True, help="stepping B's final DEF")
+    parser.add_argument("--def-a", help="stepping A's final DEF, needed for every map but derivative D's")
+    parser.add_argument("--def-b", help="stepping B's final DEF, needed with stepping A's")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEFs")
     parser.add_argument("--def-c", help="stepping C's final DEF, for a map of its own")
     parser.add_argument("--out-c", default=os.path.join(ROOT, "doc", "spare_map_c.rst"), help="stepping C's map")
@@ -917,21 +1137,29 @@ def main():
     parser.add_argument("--out-c1", default=os.path.join(ROOT, "doc", "spare_map_c1.rst"), help="stepping C1's map")
     parser.add_argument("--eco", default=os.path.join(ROOT, "flow", "eco_stepping_b.tcl"), help="stepping B's ECO script")
     parser.add_argument("--out", default=os.path.join(ROOT, "doc", "spare_map.rst"), help="document to write")
+    parser.add_argument("--def-d", help="derivative D's final DEF, for a map of its own")
+    parser.add_argument("--out-d", default=os.path.join(ROOT, "doc", "spare_map_d.rst"), help="derivative D's map")
     arguments = parser.parse_args()
     started = time.monotonic()
 
+    # Derivative D's map alone reads no stepping's layout. Every other map needs steppings A and B.
+    steppings = bool(arguments.def_a or arguments.def_b or arguments.def_c or not arguments.def_d)
     try:
         if arguments.def_c1 and not arguments.def_c:
             raise Failure("stepping C1's map needs stepping C's final DEF too", "inputs")
-        inputs = [arguments.def_a, arguments.def_b, arguments.def_c, arguments.eco] + arguments.lef
+        if steppings and not (arguments.def_a and arguments.def_b):
+            raise Failure("the map of steppings A and B needs the final DEFs of both", "inputs")
+        inputs = [arguments.def_a, arguments.def_b, arguments.def_c] + ([arguments.eco] if steppings else [])
+        inputs += arguments.lef + [arguments.def_d]
         inputs += [arguments.def_c1, arguments.eco_c1] if arguments.def_c1 else []
         missing = [path for path in inputs if path is not None and not os.path.isfile(path)]
         if missing:
             raise Failure(f"missing {', '.join(missing)}", "inputs")
         masters = read_lefs(arguments.lef, "inputs", supply_pins=False)
-        stepping_a = Netlist(read_def(arguments.def_a), masters)
-        stepping_b = Netlist(read_def(arguments.def_b), masters)
-        table = read_eco_table(arguments.eco)
+        stepping_d = Netlist(read_def(arguments.def_d), masters) if arguments.def_d else None
+        stepping_a = Netlist(read_def(arguments.def_a), masters) if steppings else None
+        stepping_b = Netlist(read_def(arguments.def_b), masters) if steppings else None
+        table = read_eco_table(arguments.eco) if steppings else None
         stepping_c = Netlist(read_def(arguments.def_c), masters) if arguments.def_c else None
         stepping_c1 = Netlist(read_def(arguments.def_c1), masters) if arguments.def_c1 else None
         table_c1 = read_eco_log(arguments.eco_c1) if arguments.def_c1 else None
@@ -942,6 +1170,18 @@ def main():
         report("inputs", False, f"could not be read: {error}")
         return 1
     passed = True
+
+    # DERIVATIVE D
+    summary_d = None
+    if stepping_d:
+        summary_d = check_derivative_d(stepping_d)
+        if summary_d is None:
+            return 1
+        if not steppings:
+            write_d_document(arguments.out_d, summary_d)
+            print_d_figures(summary_d)
+            print(f"wrote {arguments.out_d} in {time.monotonic() - started:.0f} s")
+            return 0
 
     # SAME CELLS
     cells_a, cells_b = stepping_a.components, stepping_b.components
@@ -1002,6 +1242,9 @@ def main():
     if summary_c1:
         write_c1_document(arguments.out_c1, summary_c, summary_c1, table_c1)
         written.append(arguments.out_c1)
+    if summary_d:
+        write_d_document(arguments.out_d, summary_d)
+        written.append(arguments.out_d)
     for stepping, summary in (("B", {"figures": figures_b}), ("C", summary_c), ("C1", summary_c1)):
         for kind, title, figure in summary["figures"] if summary else []:
             print(f"farthest from a {title} in stepping {stepping}: " +
@@ -1012,6 +1255,8 @@ def main():
         tally = [(sum(1 for number in leaves.values() if number == count), count) for count in counts]
         print("spare flops of stepping C by clock leaf: " + ", ".join(
             f"{number} {'leaf' if number == 1 else 'leaves'} with {count}" for number, count in tally))
+    if summary_d:
+        print_d_figures(summary_d)
     print(f"wrote {', '.join(written[:-1])} and {written[-1]}" if len(written) > 1 else f"wrote {written[0]}",
           f"in {time.monotonic() - started:.0f} s")
     return 0
