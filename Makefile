@@ -93,9 +93,10 @@ signoff-d: xcheck-final-d bench-c1
 
 # LANDING CHECK
 ci: selftest check-cases mutants bench-b unit-b bench-c1 unit-c1 sim unit xcheck xcheck-fault place check-floorplan check-floorplan-fault equiv equiv-fault \
-    design-c synthesis-sdc-fault-c check-floorplan-c check-floorplan-fault-c
+    design-c synthesis-sdc-fault-c check-floorplan-c check-floorplan-fault-c design-d check-floorplan-d check-floorplan-fault-d
 	$(MAKE) early EARLY_DEF=$(GLOBAL_PLACED_DEF)
 	$(MAKE) early-c
+	$(MAKE) early-d
 
 # Stepping C's description is stepping B's, under its own configuration with the power goal.
 design-c: stepping-b-sources

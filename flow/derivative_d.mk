@@ -5,13 +5,33 @@ DERIVATIVE_D_DIR := $(TSR_ROOT)/build/derivative_d
 
 include $(TSR_ROOT)/tools/derivative_d.mk
 
-# LAYOUT CHECKS
-# The routed-layout checks of stepping A run on derivative D's final DEF, with their output beside it. D has no
-# drop-in bound on its clock arrival, so the clock report gives its trees' insertion delay, skew and SRAM lead
-# as for stepping A.
+# FLOORPLAN CHECK
+# Derivative D's placed layout is held to its own plan and outline: the die exactly as its settings give it and
+# 1.25 times as tall as wide, its SRAMs' places and orientations, and its two ECO clusters beside their anchors.
+# The check must fail on a copy of the placed layout whose die is given stepping A's width and height.
+CHECK_FLOORPLAN_D := python3 $(TSR_ROOT)/scripts/check_floorplan.py --settings $(TSR_ROOT)/flow/derivative_d/config.mk \
+    $(addprefix --lef ,$(FLOORPLAN_LEFS)) --plan d
 D_CHECKS_DIR := $(DERIVATIVE_D_DIR)/checks
 
-.PHONY: clock-report-d
+.PHONY: check-floorplan-d check-floorplan-fault-d measure-d clock-report-d
+
+check-floorplan-d: $(D_PLACED_DEF)
+	$(CHECK_FLOORPLAN_D) --def $(D_PLACED_DEF)
+
+check-floorplan-fault-d: $(D_PLACED_DEF)
+	mkdir -p $(D_CHECKS_DIR)
+	python3 $(TSR_ROOT)/scripts/resize_die.py $(D_PLACED_DEF) $(D_CHECKS_DIR)/wide.def --size 2269.76 1418.60
+	! $(CHECK_FLOORPLAN_D) --def $(D_CHECKS_DIR)/wide.def > $(D_CHECKS_DIR)/wide.txt
+	cat $(D_CHECKS_DIR)/wide.txt
+	grep -q '^FAIL  aspect  *height 0\.6250 times the width' $(D_CHECKS_DIR)/wide.txt
+	grep -q '^FAIL  outline  *die 2269\.76 x 1418\.60 um' $(D_CHECKS_DIR)/wide.txt
+
+# LAYOUT CHECKS
+# The routed-layout checks of stepping A run on derivative D's final DEF, with their output beside it, and the
+# measurement holds D's routed utilization to 53 % within half a point. D has no drop-in bound on its clock
+# arrival, so the clock report gives its trees' insertion delay, skew and SRAM lead as for stepping A.
+measure-d: $(D_FINAL_DEF)
+	$(MEASURE) --def $(D_FINAL_DEF) --plan d --settings $(TSR_ROOT)/flow/derivative_d/config.mk
 
 clock-report-d: $(D_FINAL_DEF)
 	mkdir -p $(D_CHECKS_DIR)
@@ -38,11 +58,54 @@ check-handoff-fault-d: $(D_HANDOFF_DIR)/logs/handed.done
 
 signoff: signoff-d
 
-signoff-d: $(D_FINAL_GDS) $(C1_SYNTH_DIR)/tsr_top.v clock-report-d scan-shift-d equiv-d equiv-d-fault \
-    check-handoff-d check-handoff-fault-d
+signoff-d: $(D_FINAL_GDS) $(C1_SYNTH_DIR)/tsr_top.v check-floorplan-d check-floorplan-fault-d measure-d clock-report-d \
+    scan-shift-d equiv-d equiv-d-fault \
+    check-handoff-d check-handoff-fault-d check-spare-map-d spare-map-fault-d
 	cd $(TSR_ROOT) && signoff run signoff/tsr_d.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # EARLY CHECKS
 # Sign-off's early checks on derivative D's placed layout.
 early-d: $(D_PLACED_DEF)
 	cd $(TSR_ROOT) && signoff run signoff/tsr_d.toml --early $(D_PLACED_DEF)
+
+# SPARE MAP
+# spare-map-d writes derivative D's spare map from D's final DEF alone, since D is laid out anew and keeps no
+# place of the steppings. The script holds D's general groups and clusters to their make-up, each cluster to its
+# distance from its anchor register, the spares to the share and the reach, and every spare flop to an ungated
+# clk_core leaf and a scan chain. check-spare-map-d holds the committed map to the final DEF.
+# spare-map-fault-d must see the script refuse two broken copies of D's DEF: one without the flop of spare_34
+# (the group nearest to the farthest row point), and one with a flop of the loop cluster on the bootstrap
+# detector's gated clock.
+SPARE_MAP_D_DIR := $(DERIVATIVE_D_DIR)/spare_map
+SPARE_MAP_D := python3 $(TSR_ROOT)/scripts/spare_map.py $(addprefix --lef ,$(FLOORPLAN_LEFS))
+
+.PHONY: spare-map-d check-spare-map-d spare-map-fault-d
+
+spare-map-d: $(D_FINAL_DEF)
+	$(SPARE_MAP_D) --def-d $(D_FINAL_DEF) --out-d $(TSR_ROOT)/doc/spare_map_d.rst
+
+check-spare-map-d: $(D_FINAL_DEF)
+	mkdir -p $(SPARE_MAP_D_DIR)
+	$(SPARE_MAP_D) --def-d $(D_FINAL_DEF) --out-d $(SPARE_MAP_D_DIR)/spare_map_d.rst
+	diff $(TSR_ROOT)/doc/spare_map_d.rst $(SPARE_MAP_D_DIR)/spare_map_d.rst
+
+spare-map-fault-d: $(D_FINAL_DEF)
+	mkdir -p $(SPARE_MAP_D_DIR)
+	rm -f $(SPARE_MAP_D_DIR)/no_flop.rst $(SPARE_MAP_D_DIR)/gated_flop.rst
+	python3 $(TSR_ROOT)/scripts/remove_spare_groups.py $(D_FINAL_DEF) $(SPARE_MAP_D_DIR)/no_flop.def \
+	    --instances spare_34_flop
+	! grep -q ' spare_34_flop ' $(SPARE_MAP_D_DIR)/no_flop.def
+	! $(SPARE_MAP_D) --def-d $(SPARE_MAP_D_DIR)/no_flop.def --out-d $(SPARE_MAP_D_DIR)/no_flop.rst \
+	    > $(SPARE_MAP_D_DIR)/no_flop.txt
+	cat $(SPARE_MAP_D_DIR)/no_flop.txt
+	test ! -e $(SPARE_MAP_D_DIR)/no_flop.rst
+	grep -q '^FAIL  spare groups in D  *spare_34 has 0 sg13g2_sdfrbpq_1, not 1$$' $(SPARE_MAP_D_DIR)/no_flop.txt
+	grep -q '^FAIL  spare reach in D  *farthest row point 1[0-9][0-9]\.[0-9] um ' $(SPARE_MAP_D_DIR)/no_flop.txt
+	$(call gate_clocks,$(D_FINAL_DEF),eco_loop_flop1,$(SPARE_MAP_D_DIR)/gated_flop.def)
+	! cmp -s $(D_FINAL_DEF) $(SPARE_MAP_D_DIR)/gated_flop.def
+	! $(SPARE_MAP_D) --def-d $(SPARE_MAP_D_DIR)/gated_flop.def --out-d $(SPARE_MAP_D_DIR)/gated_flop.rst \
+	    > $(SPARE_MAP_D_DIR)/gated_flop.txt
+	cat $(SPARE_MAP_D_DIR)/gated_flop.txt
+	test ! -e $(SPARE_MAP_D_DIR)/gated_flop.rst
+	grep -q '^FAIL  spare clocks in D  *eco_loop_flop1 is behind the clock gate u_cg_boot\.u_cell$$' \
+	    $(SPARE_MAP_D_DIR)/gated_flop.txt
