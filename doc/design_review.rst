@@ -2,8 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work by engineers who had no part in it and worked concrete cases through
-it. A second reading of the plan and the requirements added five cases, and the plans of steppings C and C1 were
-reviewed in the same way before their work began. Every finding below changed the design
+it. A second reading of the plan and the requirements added five cases, and the plans of steppings C and C1 and of derivative D
+were reviewed in the same way before their work began. Every finding below changed the design
 or the specification, and each names the test or run that covers it. Bench runs are the testbench's
 ``+test=`` runs. A case marked open has no covering result yet.
 
@@ -270,3 +270,52 @@ Stepping C1 review
      - the spare map's clock check, which holds every spare flop of steppings C and C1 to an ungated
        ``clk_core`` leaf and fails on a flop moved behind the bootstrap detector's gate
        (``make spare-map-fault-c``, ``make spare-map-fault-c1``)
+
+Derivative D review
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-22
+     - Every SRAM supply pin is a full-height vertical Metal4 stripe, and the grid joins them with horizontal
+       Metal5 straps at a 20 um pitch. A macro turned by 90 degrees for the tall outline would have its
+       stripes parallel to the straps, and only about one in seven would be crossed.
+     - medium
+     - Derivative D's SRAMs keep orientations that leave their stripes vertical (``N`` and ``FS``), and its plan
+       fits them with the frame buffers under the ingress pairs.
+     - sign-off's macro supply and LVS checks on ``tsr_d`` (r21), and the floorplan check's list of
+       orientations and stripes, 1,264 Metal4 stripes all vertical (``make check-floorplan-d``)
+   * - DR-23
+     - With only a ceiling at stepping A's die area, any core from about 2.98 to 3.14 mm\ :sup:`2` passes, the
+       project's checks hold a 1.6 ratio with two points of utilization, and nothing holds the chip's slot.
+     - low
+     - The locked limits of ``tsr_d`` hold the die area between 3,139,000 and 3,198,000 um\ :sup:`2`. The outline,
+       1,586.40 by 1,983.00 um, was fixed at D's first placement and stands in the specification. D's floorplan
+       check holds the 1.25 ratio and the exact die, and its measurement the routed utilization to 53% within
+       half a point.
+     - sign-off's goals on ``tsr_d`` (r21), ``make check-floorplan-d`` and ``make measure-d`` (53.3%), and
+       ``make check-floorplan-fault-d``, which fails on the die given stepping A's width and height
+   * - DR-24
+     - D's TopMetal1 straps run about 1,960 um instead of 1,419 um, and stepping A's figures show the drop
+       rising with the spacing of the chip's TopMetal2 crossings, so the chip team needs D's own assumption.
+     - low
+     - D's integration notes give the block's share of the limit and the crossing pitch that it assumes, from a
+       sweep of D's own grid.
+     - sign-off's IR figure on ``tsr_d`` and the crossing sweep of D's final layout (r21)
+   * - DR-25
+     - General groups alone carry a change of a gate or two and a flop. A 7-bit counter spread over groups on
+       a 140 um grid has nets of 200 to 800 um on _1 cells, and stepping C1 took 62 of its 65 cells from
+       clusters.
+     - low
+     - Derivative D carries a general ECO cluster beside the correction register and one beside the record
+       builder (6 scan flops on ungated leaves, 6 xor2, 4 mux2, 4 a21o, 6 nand2, 4 inv and a buf_2 each), with
+       all spares at 2.62% of the cell area.
+     - D's spare map and its faults (``make check-spare-map-d``, ``make spare-map-fault-d``), and the
+       floorplan check's cluster distances, 0.0 and 3.3 um from their anchors

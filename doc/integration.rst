@@ -1,13 +1,14 @@
 Lorandite-TSR integration notes
 ===============================
 
-These notes are for the chip team that places ``tsr`` in the anchor chip. The block comes in four steppings
-with the same outline and pins. Stepping A is the frozen design, and stepping B adds the correction clamp and
+These notes are for the chip teams that place ``tsr`` in an anchor chip. The block comes in four steppings
+with the same outline and pins, and a derivative for a second chip with an outline of its own. Stepping A is the frozen design, and stepping B adds the correction clamp and
 the sticky saturation flag by a metal-only change, with stepping A's clock tree and base layers. Stepping C is
 a full-layer revision with stepping B's function and less power, which drops in for either. Stepping C1 adds
 the clamp count to stepping C's trailer by a metal-only change, with stepping C's clock tree and base layers.
-The ports, commands and records are specified in the interface document, and the architecture, floorplan and
-the steppings in the specification.
+Derivative D has stepping C1's function in a slot 1.25 times as tall as it is wide. The ports, commands and
+records are specified in the interface document, and the architecture, floorplan and the steppings in the
+specification.
 
 Block outline and pins
 ----------------------
@@ -216,6 +217,72 @@ final database, so its clock arrival is stepping C's. Only the records differ:
   corrections that the clamp limited while the frame ran, saturating at 127, and the interface document
   (Records) gives its rules. A MAC that ignores these bits sees stepping C's records.
 
+Derivative D at the ports
+-------------------------
+
+Derivative D is the block for a second anchor chip, in a slot 1.25 times as tall as it is wide. It has
+stepping C1's function, ports, clocks, modes, port budgets and constraints, and its own outline, pin places,
+clock trees and grid. Its edges are stepping A's. The specification (Derivative D) gives its plan.
+
+.. list-table:: Outline and pins of derivative D (from its final layout)
+   :header-rows: 1
+
+   * - Item
+     - Place (um)
+     - Layer
+   * - die
+     - 1,586.40 wide, 1,983.00 tall, core 1,565.76 by 1,958.04 from (10.08, 11.34)
+     -
+   * - ``fe_data[0:63]``, ``fe_valid``, ``clk_fe``, ``rst_fe_n``
+     - west edge, y 1,766.52 to 1,821.96, at the north ingress channel's mouth
+     - Metal3
+   * - ``fe_data[64:127]``
+     - west edge, y 157.50 to 210.42, at the south ingress channel's mouth
+     - Metal3
+   * - ``cmd_*``, ``clk_core``, ``rst_core_n``, ``rec_*``
+     - east edge, y 937.02 to 1,066.80
+     - Metal3
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - east edge, y 914.34 to 935.76
+     - Metal3
+   * - ``cap_in``
+     - north edge, x 12.96 to 117.12, above the capture corridor
+     - Metal2 and Metal4
+   * - ``cap_out``
+     - south edge, x 12.96 to 117.12, below the capture corridor
+     - Metal2 and Metal4
+   * - VDD straps
+     - 31, x 47.88 to 1,559.88 at 50.4 um, the whole die height
+     - TopMetal1, 2.2 um wide
+   * - VSS straps
+     - 31, x 22.68 to 1,534.68 at 50.4 um, the whole die height
+     - TopMetal1, 2.2 um wide
+
+The hand-off views give every pin's shape. The block draws nothing on TopMetal2.
+
+D's trees are not balanced to stepping A, since D goes into another chip. The chip's tree must be balanced to
+D's own insertion delay, the registers' mean clock arrival, from which the port budgets count. The ``clk_core``
+SRAM clock pins lead the registers by 1.36 ns at the slow corner and 0.56 ns at the fast corner.
+
+.. list-table:: Insertion delay of derivative D (mean register clock arrival, extracted, run record r21)
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Slow corner (ns)
+     - Fast corner (ns)
+     - Skew, slow and fast (ns)
+   * - ``clk_core``
+     - 6,475
+     - 2.005
+     - 0.896
+     - 0.172, 0.170
+   * - ``clk_fe``
+     - 175
+     - 0.745
+     - 0.369
+     - 0.066, 0.084
+
 Metal-only changes
 ------------------
 
@@ -242,7 +309,8 @@ Hand-off
 --------
 
 ``make handoff`` writes stepping A's hand-off views into ``build/handoff/a``, ``make handoff-b`` stepping B's
-into ``build/handoff/b`` and ``make handoff-c`` stepping C's into ``build/handoff/c``.
+into ``build/handoff/b``, ``make handoff-c`` stepping C's into ``build/handoff/c``, ``make handoff-c1`` stepping
+C1's into ``build/handoff/c1`` and ``make handoff-d`` derivative D's into ``build/handoff/d``.
 
 .. list-table::
    :header-rows: 1

@@ -1254,3 +1254,164 @@ Known limits
 
 The bench checks the count only where the model can decide it, so the count's cycle rules rest on the unit
 bench. The mutant that only the unit bench catches is listed with the specification's known limits.
+
+Derivative D
+------------
+
+Derivative D is the block for a second anchor chip, whose floorplan gives it a slot 1.25 times as tall as it is
+wide, with the same edges as stepping A. It carries stepping C1's function and stepping C's low-power
+synthesis, and it is laid out anew at its own level, ``tsr_d``. Its sources are stepping C1's (stepping A's
+frozen RTL with the stepping B and C1 patches), and its netlist is stepping C1's synthesis, with clock gates on
+the registers' existing load enables and their test enables on ``scan_en``. No RTL changes. The bench is
+stepping C1's, with stepping C1's expected records. Steppings A, B, C and C1 stay as released, and derivative
+D is a flow variant of its own (``flow/derivative_d``) that reads stepping C's settings, with a plan and an
+outline of its own, in its own build folder.
+
+Function, clocks, modes, port budgets and every other target stay as for stepping C1. D goes into another chip,
+so its clock arrival has no drop-in bound.
+
+Outline
+~~~~~~~
+
+The die was sized at D's first placement with its spare groups for 53% utilization on the routed layout, and
+it is not moved after. That placement had 1,619,101 um\ :sup:`2` of cells and SRAMs after placement repair. In
+stepping C the same figure grew by 0.50% to the routed layout, so about 1,627,300 um\ :sup:`2` was expected
+once routed. With the core 10 um inside the die and on whole rows and sites, the die below gives 53.1% on that
+estimate (run record r20). The routed layout comes to 53.3%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+     - Area (mm\ :sup:`2`)
+   * - die
+     - 1,586.40
+     - 1,983.00
+     - 3.1458
+   * - core, routed layout
+     - 1,565.76
+     - 1,958.04
+     - 3.0658
+
+The die is exactly 1.25 times as tall as it is wide. The locked limits hold its area between 3,139,000 and
+3,198,000 um\ :sup:`2`, and the floorplan check holds the ratio and the exact die to D's settings, and the
+routed utilization to 53% within half a point.
+
+Floorplan
+~~~~~~~~~
+
+Stepping A's three columns of SRAMs do not fit across the width (703 + 417 + 784 um against a core of 1,566 um),
+and the west-to-east data flow now crosses the short side. The SRAMs keep orientations that leave their Metal4
+supply stripes vertical (``N`` and ``FS`` here), since the grid joins those stripes with horizontal Metal5
+straps. A macro turned by 90 degrees would need a grid of its own.
+
+::
+
+   N   cap_in
+   +----+-------------------+-----------+----------+
+   |cap1| ING0 (R0)         |           | TSL0 (R0)|
+   |    |   channel 0/1     |  pocket   |   ch     |
+   |    | ING1 (MX)         |           | TSL1 (MX)|
+   | c  | FRB0 (R0)              |      |          |
+   | o  |  west      | centre    |  east region    | E  cmd_*, rec_*,
+   | r  |  ingress   | template  |  correlators    |    clk_core, test
+   | r  |  read,     | generator |  loop unit      |
+   | i  |  bootstrap |           |  records        |
+   | d  |            |           |  commands       |
+   | o  | FRB1 (MX)              |      |          |
+   | r  | ING2 (R0)         |           | TSL2 (R0)|
+   |    |   channel 2/3     |  pocket   |   ch     |
+   |cap2| ING3 (MX)         |           | TSL3 (MX)|
+   +----+-------------------+-----------+----------+
+   W fe_*, clk_fe at the two ingress channel mouths   S cap_out
+
+* The north and south bands each hold an ingress pair behind the capture corridor and a timestamp-log pair on
+  the east edge, each pair facing its channel as in stepping A. Between them lies a pocket of 316 um that takes
+  the ingress channels' east mouths and the timestamp-log channels' west mouths.
+* The frame buffers sit under the north ingress pair (upright, pins down) and over the south one (mirrored,
+  pins up), so that both face the west and centre regions between them. They reach 82 um past the ingress
+  pairs' east ends and leave the pockets open into the east region.
+* The east region runs the middle band's full height, from the frame buffers' east ends to the east edge
+  between the timestamp-log pairs. The loop unit and the correlators stand in it beside the template generator
+  in the centre region, for the 22-cycle budget.
+* The capture corridor runs the west edge, 110 um wide and about 1.96 mm long, with its first stage at the
+  north end beside ``cap_in`` and its second stage at the south end beside ``cap_out``, placed by script.
+* Pins keep stepping A's edges and rules: the samples at the two ingress channel mouths on the west, the
+  commands, records, core clock, reset and test pins at mid height on the east, and the capture bus above and
+  below the corridor.
+* The frame buffers' read data is registered in their own wrappers, which no fence holds. With the frame
+  buffers on the east edge under the timestamp logs, as in stepping A, global routing failed at the pocket's
+  outlet, and with the record unit unfenced, routing overflowed more (run record r20).
+
+.. list-table:: Regions (units' cells from synthesis, at fencing)
+   :header-rows: 1
+
+   * - Region
+     - Box (um)
+     - Units
+     - Cells (um\ :sup:`2`)
+     - Density
+   * - west
+     - 140.16, 506.78 to 522.40, 1,471.76
+     - ingress reader and writer (not fenced), bootstrap detector
+     - 156,479
+     - 42%
+   * - centre
+     - 542.40, 506.78 to 924.64, 1,471.76
+     - template generator
+     - 163,496
+     - 44%
+   * - east
+     - 944.64, 321.56 to 1,575.84, 1,656.98
+     - correlators, loop unit, records, commands
+     - 339,525
+     - 40%
+
+The grid is stepping A's: Metal1 rails, TopMetal1 vertical straps 2.2 um wide at 50.4 um for each rail (the
+block's supply pins, now about 1,960 um long), and Metal5 straps over each SRAM across its Metal4 supply pins.
+
+Clocks
+~~~~~~
+
+The trees are built as stepping C's, and the SRAM clock pins lead the registers by at least 1.1 ns at the slow
+corner. The tree builder put the ``clk_fe`` root amid the ingress writers of both bands, about 400 um from the
+pin, and a timing view lumps a port's net into the pin's capacitance, so the hand-off views read that tree up to
+8.8 ps later than flat timing. The tree hook therefore moves the root beside the pin. The integration notes give
+the insertion delays.
+
+Spare cells
+~~~~~~~~~~~
+
+Derivative D has its own general groups, each flop on an ungated ``clk_core`` leaf and in a chain, as in the
+revised stepping C, with no row point more than 100 um from a group. General groups serve a change of a few
+gates and a flop near one place. A change of several flops needs its cells gathered, and both late changes so
+far landed in the loop unit and the record builder, so D also carries two general ECO clusters.
+
+.. list-table:: ECO clusters of derivative D
+   :header-rows: 1
+
+   * - Cluster
+     - Place
+     - Cells
+   * - ``eco_loop``
+     - beside the correction register ``loop_corr``
+     - 6 scan flops and 25 gates: 6 xor2, 4 mux2, 4 a21o, 6 nand2, 4 inv and one buf_2
+   * - ``eco_record``
+     - beside the record builder
+     - the same
+
+The spare map of derivative D (``doc/spare_map_d.rst``) is written from its final layout, names every spare
+flop's clock leaf and scan position, and holds the groups and clusters to their make-up and places, the share
+and the reach.
+
+Verification
+~~~~~~~~~~~~
+
+Derivative D is signed off at level ``tsr_d`` with the locked limits of ``signoff/tsr_d.limits.toml``: the
+requirements' limits as level ``tsr`` states them, D's die area band and stepping C's power goal of at most
+62.87 mW on the workload. Equivalence proves D's final netlist against stepping C1's sources with the clock
+gates read as enables. The project's checks are stepping C1's: the floorplan check and measurement in D's
+mode, the clock report, scan shift through every chain, the four-state reset check, the spare map and the
+hand-off views held to flat timing.
