@@ -55,3 +55,17 @@ tsr_c1,setup_slack_ns,0.237557
 tsr_c1,synth_cells,38965
 tsr_c1,timed_endpoints,37383
 tsr_c1,wire_length_um,4.6668e+06
+tsr_d,bench_samples_per_symbol,768
+tsr_d,cell_area_um2,865619
+tsr_d,core_area_um2,3.06582e+06
+tsr_d,die_area_um2,3.14583e+06
+tsr_d,excepted_endpoints,8386
+tsr_d,exceptions,12
+tsr_d,hold_slack_ns,0.078819
+tsr_d,max_delays_ns,27.2727
+tsr_d,period_ns,7.2727
+tsr_d,power_mw,59.1607
+tsr_d,setup_slack_ns,0.148442
+tsr_d,synth_cells,38965
+tsr_d,timed_endpoints,37417
+tsr_d,wire_length_um,4.03425e+06
