@@ -283,6 +283,46 @@ SRAM clock pins lead the registers by 1.36 ns at the slow corner and 0.56 ns at 
      - 0.369
      - 0.066, 0.084
 
+Derivative D's straps run about 1,960 um, against 1,419 um in the steppings, so D's share of the 3% limit comes
+from a sweep of its own grid (``make ir-sweep-d``, run record r21). It feeds the grid only at points where the
+chip's TopMetal2 straps would cross the block's TopMetal1 straps, placed so that no point of a strap lies more
+than half the pitch from a crossing, with each instance's power from sign-off's workload run and the sheet and
+cut resistances of the technology LEF. These figures rest on the typical-only workload power and are
+estimates.
+
+.. list-table:: Static drop of derivative D by TopMetal2 crossing pitch (workload, 59.2 mW)
+   :header-rows: 1
+
+   * - Crossings on each strap
+     - VDD
+     - VSS
+   * - whole strap
+     - 0.15%
+     - 0.22%
+   * - every 100 um
+     - 0.15%
+     - 0.23%
+   * - every 200 um
+     - 0.18%
+     - 0.23%
+   * - every 400 um
+     - 0.27%
+     - 0.23%
+   * - every 700 um
+     - 0.37%
+     - 0.26%
+   * - one, across the middle
+     - 0.88%
+     - 0.70%
+
+The VSS figure of about 0.22% is set by one spot at the east edge, at the ``clk_core`` root buffers, whose Metal1
+rail runs 41 um east of the last VSS strap, and no crossing pitch changes it. The chip's TopMetal2 straps of
+each rail must cross every TopMetal1 strap of that rail no more than 200 um apart and within 100 um of each
+strap's end, with a via array at each crossing. The block then takes 0.18% of VDD and 0.23% of VSS at the
+workload. As for the steppings, the block is given 1% of each rail, which covers the fast corner's higher supply
+and activity above the workload, and 2% per rail is left to the chip's grid. Crossings only at a strap's ends
+or middle are not enough, since one crossing across the middle already gives 0.88%.
+
 Metal-only changes
 ------------------
 
