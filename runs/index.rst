@@ -250,3 +250,21 @@ writes it), and sign-off's record check compares each later run with it.
      - 0 after routing
      - 0
      - 897,589, 897,589, 867,321, 867,321
+   * - r20 derivative D's outline and floorplan trials
+     - 87386ba
+     - global routing of three plans, the chosen one to GDS
+     - +0.40, failed (GRT-0116), +0.44 (at global routing)
+     - 0
+     - +0.06, +0.10 (tree), +0.10 (at global routing)
+     - 606, failed at 496%, 2,920 (global routing)
+     - not run
+     - 865,619 (trial 1 routed)
+   * - r21 derivative D's sign-off
+     - f68c2d7
+     - GDS, SIGNOFF PASS for tsr_d with --record
+     - +0.148
+     - 0
+     - +0.079 (fast)
+     - 0 after routing
+     - 0
+     - 865,619
