@@ -107,8 +107,9 @@ design-d: stepping-c1-sources
 	signoff run signoff/tsr_d.toml --only lock,design --out build/signoff/design_d -j $(JOBS)
 
 # LAYOUT PICTURE
-# doc/layout.png is generated: make picture PICTURE_DEF=<layout DEF>, and doc/layout_c.png with
-# PICTURE_DEF=$(C_FINAL_DEF) PICTURE_OUT=doc/layout_c.png.
+# doc/layout.png is generated: make picture PICTURE_DEF=<layout DEF>, doc/layout_c.png with
+# PICTURE_DEF=$(C_FINAL_DEF) PICTURE_OUT=doc/layout_c.png, and doc/layout_d.png with PICTURE_DEF=$(D_FINAL_DEF)
+# PICTURE_OUT=doc/layout_d.png.
 PICTURE_DEF ?= $(PLACED_DEF)
 PICTURE_OUT ?= doc/layout.png
 

@@ -257,8 +257,8 @@ writes it), and sign-off's record check compares each later run with it.
      - 0
      - +0.06, +0.10 (tree), +0.10 (at global routing)
      - 606, failed at 496%, 2,920 (global routing)
-     - not run
-     - 865,619 (trial 1 routed)
+     - 0 (trial 1)
+     - 862,671 (trial 1 routed)
    * - r21 derivative D's sign-off
      - f68c2d7
      - GDS, SIGNOFF PASS for tsr_d with --record

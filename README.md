@@ -14,45 +14,48 @@ Stepping A is the frozen design at the frozen outline. Stepping B is the metal-o
 database that adds the correction clamp and the sticky saturation flag. Stepping C is a full-layer revision
 with stepping B's function, laid out anew by its own flow variant to draw less power, which drops in for
 either. Stepping C1 is the metal-only ECO on stepping C's routed database that adds the clamp count to the
-frame trailer. Figures come from the runs in [runs/](runs/index.rst), on the commit given: r06 is one clean
+frame trailer. Derivative D is the block for a second anchor chip, stepping C1's function and stepping C's
+low-power synthesis laid out anew at its own level, `tsr_d`, in a die 1.25 times as tall as it is wide
+([layout picture](doc/layout_d.png)). Figures come from the runs in [runs/](runs/index.rst), on the commit given: r06 is one clean
 `make signoff` of steppings A and B, r07 the release sign-off of release 1.0 (commit 2ffd230, tagged `v1.0`),
 r10 stepping C's first layout and sign-off, r11 the release sign-off of release 1.1, r12 stepping C with clock
 gates on every load enable and its clock arrival met, r13 the release sign-off of release 1.2, r14 stepping C
 revised for a metal-only change, r15 the trial ECO of stepping C1 on it, r16 the release sign-off of
-release 1.3 (commit cc176b0, tagged `v1.3`), and r17 the records unit bench on stepping B's sticky flag.
+release 1.3 (commit cc176b0, tagged `v1.3`), r17 the records unit bench on stepping B's sticky flag, r20
+derivative D's outline and floorplan trials, and r21 its sign-off.
 
-| Target | Required | Stepping A | Stepping B | Stepping C | Stepping C1 | Run | Commit |
-|---|---|---|---|---|---|---|---|
-| throughput | 768 samples per 825 cycles | 768 (`FIGURE samples_per_symbol`) | 768 | 768 | 768 | r06, r12, r15 | 8ac5cfc, 967e4c1, b5b49dc |
-| clamp count | trailer beat 0 bits [22:16]: corrections limited while the frame ran, saturating at 127 | zero | zero | zero | 12 of 12 bench runs pass with every trailer count as the model's; expected 4 and 3 (`workload`), 6 (`clamp_step`), 16, 68 and 19 (`saturation`), 127 (`clamp_count_saturate`), 127 and 0 (`clamp_count_abort`) | r15 | b5b49dc |
-| sticky flag's rules | records unit bench on stepping B: the flag in every trailer, set by dropped symbols, cleared by the trailer and the reset, every mutant caught | bit 23 zero in 15 of 15 trailers | 15 of 15 trailers as expected, 6 of 6 mutants caught | stepping B's RTL | stepping B's logic | r17 | 9fafc07 |
-| clamp count's cycle rules | unit bench: valid term, frame window, clear priority, saturation and reset, every mutant caught | | | | every section passes, 8 of 8 mutants caught | r15 | 850db9b |
-| size | about 33,000 cells, `BOOT_TAPS` 15 to 19 | 43,391 logic cells at 15 taps (planned size corrected) | 43,667 in the patched RTL's synthesis | 38,509 with 692 clock gates | stepping C's cells; 38,965 in the patched RTL's synthesis | r01, r06, r12, r15 | b8765a3, 8ac5cfc, 967e4c1, b5b49dc |
-| setup, every mode and corner | no negative slack | +0.217 ns (func, slow corner) | +0.216 ns | +0.231 ns | +0.238 ns | r06, r14, r15 | 8ac5cfc, 15af5de, b5b49dc |
-| hold, every mode and corner | no negative slack | +0.057 ns (fast corner) | +0.057 ns | +0.072 ns | +0.073 ns | r06, r14, r15 | 8ac5cfc, 15af5de, b5b49dc |
-| power on the workload | stepping C at most 62.87 mW (10% under B) | 69.83 mW | 69.86 mW | 59.32 mW (58.29 mW with the spare flops on a gated clock) | 59.33 mW | r06, r12, r14, r15 | 8ac5cfc, 967e4c1, 15af5de, b5b49dc |
-| clock arrival against stepping A | within 20 ps, both clocks and corners | 2.379 and 1.003 ns (`clk_core`), 0.792 and 0.344 ns (`clk_fe`) | the same tree | `clk_core` -8.5 and +9.1 ps, `clk_fe` +13.5 and +4.1 ps | the same tree | r06, r14 | 8ac5cfc, 15af5de |
-| clamp reserve (DR-7) | 3 ns from `loop_corr` to the delay integrator on A | 3.682 ns (3.659 ns with the flow's SPEF) | 1.579 ns with the clamp in | clamp in the RTL |  | r06 | 8ac5cfc |
-| count paths (DR-19) | no negative setup slack at the slow corner on a trial ECO of C1 on C | | | | +3.03 ns | r15 | b5b49dc |
-| utilization | 53% | 53.1% | 53.1% | 52.2%, listed (nothing added to reach a size) | stepping C's, no cell changed | r06, r14 | 8ac5cfc, 15af5de |
-| outline | 1.6 to 1, fixed at freeze | 2,269.76 x 1,418.60 um, 1.600 | the same | the same, held by [frozen] | the same, held by [frozen] | r06, r12 | 8ac5cfc, 967e4c1 |
-| static IR drop | 3% per rail | 0.165% (ideal supplies at the block's straps) | 0.165% | 0.185% | 0.185% | r06, r14, r15 | 8ac5cfc, 15af5de, b5b49dc |
-| spare cells | 2 to 3% of cell area, 100 um | 2.41%, 96.7 um | 2.42% of cell area left, 96.7 um | 2.65%, 96.7 um | 2.53% of cell area left, 96.7 um; 65 spare cells used | r06, r14, r15 | 8ac5cfc, 15af5de, b5b49dc |
-| SRAM clock lead | 1.1 ns at the slow corner | 1.38 ns | 1.38 ns | 1.64 ns | the same tree | r06, r14 | 8ac5cfc, 15af5de |
-| capture pass-through | exactly two `clk_core` stages | 146 of 146 bits | 146 of 146 bits | 146 of 146 bits | 146 of 146 bits | r06, r12, r15 | 8ac5cfc, 967e4c1, b5b49dc |
-| metal-only change | no cell added, removed, moved or resized; clock tree kept |  | 0, 0, 0, 0; clock tree, placement, base layers, pins and outline unchanged; 88 nets rerouted |  | 0, 0, 0, 0 cells added, removed, moved or resized; 122 nets rerouted | r06, r15 | 8ac5cfc, b5b49dc |
-| base layers | XOR below Metal1 empty |  | empty on 10 layers |  | empty on 10 layers | r06, r15 | 8ac5cfc, b5b49dc |
-| equivalence | complete proof |  | proved against A's RTL plus the patch, certificate checked | proved against stepping B's RTL, clock gates read as enables | against stepping C1's RTL, stepping C's clock gates read as enables: complete, certificate checked | r06, r12, r15 | 8ac5cfc, 967e4c1, b5b49dc |
-| scan | shift through every chain | 8 chains | 8 chains | 8 chains, gates' test enables on `scan_en` | 8 chains, the seven used spare flops in their places | r06, r12, r15 | 8ac5cfc, 967e4c1, b5b49dc |
-| DRC, LVS, antennas | clean | 0 DRC, LVS clean, no antenna violation | 0 DRC, LVS clean, no antenna violation | 0 DRC, LVS clean, no antenna violation | 0 DRC, LVS clean, no antenna violation | r06, r12, r15 | 8ac5cfc, 967e4c1, b5b49dc |
-| mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | 27 of 30, 19 of 20; 100% and 99.56% | 28 of 30, 19 of 20; 100% and 99.57% | 28 of 30, 19 of 20; 100% and 99.57% | 27 of 30, 19 of 20; 100% and 99.57% | r06, r12, r15 | 8ac5cfc, 967e4c1, b5b49dc |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (30 passed) | r06, r14, r15 | 8ac5cfc, 15af5de, b5b49dc |
-| release sign-off | SIGNOFF PASS with `--release`, nothing open | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) |  |  | r07 | 2ffd230 |
-| release 1.1 sign-off | SIGNOFF PASS with `--release` for all three | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) | SIGNOFF FAIL (30 passed; the open power goal fails the release bar) |  | r11 | dfdcdaf |
-| release 1.2 sign-off | SIGNOFF PASS with `--release` for all three | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (31 passed) |  | r13 | f540ac7 |
-| release 1.3 sign-off | SIGNOFF PASS with `--release` for all four | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (31 passed) | r16 | cc176b0 |
-| hand-off views | every view of each stepping, checked | check passes; port timing within 0.003 to 0.008 ps of the committed constraints | the same | the same | the same | r07, r14, r15 | 2ffd230, 15af5de, b5b49dc |
-| Liberty views against flat timing | no port more than 5 ps optimistic, both modes and corners | +2.6 ps at most; up to 59 ps pessimistic in setup, 51 ps in hold | +2.8 ps at most; the same pessimism | +2.8 ps at most | +2.8 ps at most | r09, r14, r15 | 57084ff, 15af5de, b5b49dc |
+| Target | Required | Stepping A | Stepping B | Stepping C | Stepping C1 | Derivative D | Run | Commit |
+|---|---|---|---|---|---|---|---|---|
+| throughput | 768 samples per 825 cycles | 768 (`FIGURE samples_per_symbol`) | 768 | 768 | 768 | 768 | r06, r12, r15, r21 | 8ac5cfc, 967e4c1, b5b49dc, f68c2d7 |
+| clamp count | trailer beat 0 bits [22:16]: corrections limited while the frame ran, saturating at 127 | zero | zero | zero | 12 of 12 bench runs pass with every trailer count as the model's; expected 4 and 3 (`workload`), 6 (`clamp_step`), 16, 68 and 19 (`saturation`), 127 (`clamp_count_saturate`), 127 and 0 (`clamp_count_abort`) | 12 of 12 bench runs pass with stepping C1's expected records | r15, r21 | b5b49dc, f68c2d7 |
+| sticky flag's rules | records unit bench on stepping B: the flag in every trailer, set by dropped symbols, cleared by the trailer and the reset, every mutant caught | bit 23 zero in 15 of 15 trailers | 15 of 15 trailers as expected, 6 of 6 mutants caught | stepping B's RTL | stepping B's logic | stepping B's logic | r17, r21 | 9fafc07, f68c2d7 |
+| clamp count's cycle rules | unit bench: valid term, frame window, clear priority, saturation and reset, every mutant caught |  |  |  | every section passes, 8 of 8 mutants caught | stepping C1's RTL | r15, r21 | 850db9b, f68c2d7 |
+| size | about 33,000 cells, `BOOT_TAPS` 15 to 19 | 43,391 logic cells at 15 taps (planned size corrected) | 43,667 in the patched RTL's synthesis | 38,509 with 692 clock gates | stepping C's cells; 38,965 in the patched RTL's synthesis | stepping C1's synthesis, 38,965 | r01, r06, r12, r15, r21 | b8765a3, 8ac5cfc, 967e4c1, b5b49dc, f68c2d7 |
+| setup, every mode and corner | no negative slack | +0.217 ns (func, slow corner) | +0.216 ns | +0.231 ns | +0.238 ns | +0.148 ns | r06, r14, r15, r21 | 8ac5cfc, 15af5de, b5b49dc, f68c2d7 |
+| hold, every mode and corner | no negative slack | +0.057 ns (fast corner) | +0.057 ns | +0.072 ns | +0.073 ns | +0.079 ns | r06, r14, r15, r21 | 8ac5cfc, 15af5de, b5b49dc, f68c2d7 |
+| power on the workload | stepping C at most 62.87 mW (10% under B) | 69.83 mW | 69.86 mW | 59.32 mW (58.29 mW with the spare flops on a gated clock) | 59.33 mW | 59.16 mW | r06, r12, r14, r15, r21 | 8ac5cfc, 967e4c1, 15af5de, b5b49dc, f68c2d7 |
+| clock arrival against stepping A | within 20 ps, both clocks and corners | 2.379 and 1.003 ns (`clk_core`), 0.792 and 0.344 ns (`clk_fe`) | the same tree | `clk_core` -8.5 and +9.1 ps, `clk_fe` +13.5 and +4.1 ps | the same tree | no bound (another chip); insertion 2.005 and 0.896 ns (`clk_core`), 0.745 and 0.369 ns (`clk_fe`) | r06, r14, r21 | 8ac5cfc, 15af5de, f68c2d7 |
+| clamp reserve (DR-7) | 3 ns from `loop_corr` to the delay integrator on A | 3.682 ns (3.659 ns with the flow's SPEF) | 1.579 ns with the clamp in | clamp in the RTL |  | clamp in the RTL | r06, r21 | 8ac5cfc, f68c2d7 |
+| count paths (DR-19) | no negative setup slack at the slow corner on a trial ECO of C1 on C |  |  |  | +3.03 ns | count in the RTL | r15, r21 | b5b49dc, f68c2d7 |
+| utilization | 53% | 53.1% | 53.1% | 52.2%, listed (nothing added to reach a size) | stepping C's, no cell changed | 53.3% (53% within half a point) | r06, r14, r21 | 8ac5cfc, 15af5de, f68c2d7 |
+| outline | 1.6 to 1, fixed at freeze (derivative D: 1.25 times as tall as wide, 53%) | 2,269.76 x 1,418.60 um, 1.600 | the same | the same, held by [frozen] | the same, held by [frozen] | 1.25 to 1 tall, 1,586.40 x 1,983.00 um, fixed at its first placement | r06, r12, r21 | 8ac5cfc, 967e4c1, f68c2d7 |
+| static IR drop | 3% per rail | 0.165% (ideal supplies at the block's straps) | 0.165% | 0.185% | 0.185% | 0.148% VDD, 0.224% VSS | r06, r14, r15, r21 | 8ac5cfc, 15af5de, b5b49dc, f68c2d7 |
+| spare cells | 2 to 3% of cell area, 100 um | 2.41%, 96.7 um | 2.42% of cell area left, 96.7 um | 2.65%, 96.7 um | 2.53% of cell area left, 96.7 um; 65 spare cells used | 2.62%, 98.8 um, with two ECO clusters | r06, r14, r15, r21 | 8ac5cfc, 15af5de, b5b49dc, f68c2d7 |
+| SRAM clock lead | 1.1 ns at the slow corner | 1.38 ns | 1.38 ns | 1.64 ns | the same tree | 1.36 ns | r06, r14, r21 | 8ac5cfc, 15af5de, f68c2d7 |
+| capture pass-through | exactly two `clk_core` stages | 146 of 146 bits | 146 of 146 bits | 146 of 146 bits | 146 of 146 bits | 146 of 146 bits (one with an inverter pair) | r06, r12, r15, r21 | 8ac5cfc, 967e4c1, b5b49dc, f68c2d7 |
+| metal-only change | no cell added, removed, moved or resized; clock tree kept |  | 0, 0, 0, 0; clock tree, placement, base layers, pins and outline unchanged; 88 nets rerouted |  | 0, 0, 0, 0 cells added, removed, moved or resized; 122 nets rerouted |  | r06, r15 | 8ac5cfc, b5b49dc |
+| base layers | XOR below Metal1 empty |  | empty on 10 layers |  | empty on 10 layers |  | r06, r15 | 8ac5cfc, b5b49dc |
+| equivalence | complete proof |  | proved against A's RTL plus the patch, certificate checked | proved against stepping B's RTL, clock gates read as enables | against stepping C1's RTL, stepping C's clock gates read as enables: complete, certificate checked | against stepping C1's RTL, clock gates read as enables: complete, certificate checked | r06, r12, r15, r21 | 8ac5cfc, 967e4c1, b5b49dc, f68c2d7 |
+| scan | shift through every chain | 8 chains | 8 chains | 8 chains, gates' test enables on `scan_en` | 8 chains, the seven used spare flops in their places | 8 chains | r06, r12, r15, r21 | 8ac5cfc, 967e4c1, b5b49dc, f68c2d7 |
+| DRC, LVS, antennas | clean | 0 DRC, LVS clean, no antenna violation | 0 DRC, LVS clean, no antenna violation | 0 DRC, LVS clean, no antenna violation | 0 DRC, LVS clean, no antenna violation | 0 DRC, LVS clean, no antenna violation | r06, r12, r15, r21 | 8ac5cfc, 967e4c1, b5b49dc, f68c2d7 |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | 27 of 30, 19 of 20; 100% and 99.56% | 28 of 30, 19 of 20; 100% and 99.57% | 28 of 30, 19 of 20; 100% and 99.57% | 27 of 30, 19 of 20; 100% and 99.57% | 27 of 30, 19 of 20; 100% and 99.57% | r06, r12, r15, r21 | 8ac5cfc, 967e4c1, b5b49dc, f68c2d7 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (30 passed) | SIGNOFF PASS (29 passed) | r06, r14, r15, r21 | 8ac5cfc, 15af5de, b5b49dc, f68c2d7 |
+| release sign-off | SIGNOFF PASS with `--release`, nothing open | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) |  |  |  | r07 | 2ffd230 |
+| release 1.1 sign-off | SIGNOFF PASS with `--release` for all three | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) | SIGNOFF FAIL (30 passed; the open power goal fails the release bar) |  |  | r11 | dfdcdaf |
+| release 1.2 sign-off | SIGNOFF PASS with `--release` for all three | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (31 passed) |  |  | r13 | f540ac7 |
+| release 1.3 sign-off | SIGNOFF PASS with `--release` for all four | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (31 passed) |  | r16 | cc176b0 |
+| hand-off views | every view of each stepping, checked | check passes; port timing within 0.003 to 0.008 ps of the committed constraints | the same | the same | the same | the same checks, port timing within 0.008 ps | r07, r14, r15, r21 | 2ffd230, 15af5de, b5b49dc, f68c2d7 |
+| Liberty views against flat timing | no port more than 5 ps optimistic, both modes and corners | +2.6 ps at most; up to 59 ps pessimistic in setup, 51 ps in hold | +2.8 ps at most; the same pessimism | +2.8 ps at most | +2.8 ps at most | +2.9 ps at most | r09, r14, r15, r21 | 57084ff, 15af5de, b5b49dc, f68c2d7 |
 
 ## State
 
@@ -102,8 +105,9 @@ The landing check is `make ci`. It runs the model's self-test, checks the commit
 generator, runs sign-off's lock, design, bench and mutant checks, the benches of steppings B and C1 on their
 patched copies, the records unit bench on stepping B's copy with the sticky flag's mutants, the bench in the
 second simulator, the unit benches with the clamp count's, and the four-state reset check, then the flow through detailed placement with its floorplan check, equivalence of the placed netlist
-with the RTL, and sign-off's early checks on the globally placed layout, and for stepping C sign-off's lock and
-design checks, its placement with the floorplan check and sign-off's early checks on the placed layout. Every
+with the RTL, and sign-off's early checks on the globally placed layout, and for stepping C and derivative D
+sign-off's lock and design checks, their placement with the floorplan check and sign-off's early checks on the
+placed layout. Every
 project check there has a fault target that must fail.
 
 | Target | What it does |
@@ -128,7 +132,12 @@ project check there has a fault target that must fail.
 | `make spare-map`, `make spare-map-c` | writes `doc/spare_map.rst` from the final layouts of steppings A and B, and with the second also `doc/spare_map_c.rst` from stepping C's |
 | `make check-spare-map-c`, `make spare-map-fault-c` | holds both committed maps to the three final layouts, and its fault target |
 | `make power-breakdown`, `make power-breakdown-fault` | a sign-off run's power by group and by unit (`POWER_RUN`, `POWER_DEF`, `POWER_OUT`), held to the run's own figures, and its fault target |
-| `make signoff` | rebuilds steppings A, B, C and C1 to GDS, runs the project's checks and then the whole sign-off of each |
+| `make place-d`, `make gds-d`, `make handoff-d` | derivative D: its own layout stages from stepping C1's netlist in `build/derivative_d`, and its hand-off views in `build/handoff/d` |
+| `make check-floorplan-d`, `make measure-d`, `make clock-report-d`, `make scan-shift-d`, `make equiv-d`, `make check-handoff-d` | derivative D's outline and plan, routed utilization, insertion delay, scan, equivalence and hand-off checks, with fault targets for the outline, equivalence and views |
+| `make spare-map-d`, `make check-spare-map-d`, `make spare-map-fault-d` | writes `doc/spare_map_d.rst` from D's final layout, holds the committed map to it, and its fault target |
+| `make ir-sweep-d`, `make ir-sweep-fault-d` | after D's sign-off, its static drop with the grid fed only at the chip's TopMetal2 crossings, by crossing pitch, and its fault target |
+| `make clock-report-unclocked-fault` | shows the clock report naming registers that no clock reaches, on a broken copy of stepping A's layout |
+| `make signoff` | rebuilds steppings A, B, C and C1 and derivative D to GDS, runs the project's checks and then the whole sign-off of each |
 
 The project needs the `signoff` command (the sign-off), the IHP SG13G2 kit in `$PDK_ROOT`, and
 OpenROAD-flow-scripts in `$FLOW_HOME`. The synthesis, layout, simulation and equivalence tools and the step
