@@ -639,6 +639,11 @@ Known limits
   correction between a frame's end and the writing of its trailer would show it, and the model, which is not
   exact to the cycle, cannot place one there. Only the count's unit bench catches it (``frame_dropped``, in
   its ``frame_window`` section).
+* Derivative D's ``clk_core`` root buffers stand by the east pins, on Metal1 rails that run 41 um past the last
+  VSS strap, and they set D's VSS drop at 0.22% whatever the chip's crossing pitch (run record r21). It is far
+  under the limit and was not mended.
+* Derivative D's worst setup path, +0.148 ns, runs from the record builder in the east region across the centre
+  region to the south frame buffer's write data, the least margin of any level (run record r21).
 
 Floorplan
 ---------

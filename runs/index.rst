@@ -268,3 +268,12 @@ writes it), and sign-off's record check compares each later run with it.
      - 0 after routing
      - 0
      - 865,619
+   * - r22 release 1.4
+     - ce554f7
+     - sign-off of all four steppings and derivative D, with --release
+     - +0.217, +0.216, +0.231, +0.238, +0.148
+     - 0
+     - +0.057, +0.057, +0.072, +0.073, +0.079
+     - 0 after routing
+     - 0
+     - 897,589, 897,589, 867,321, 867,321, 865,619

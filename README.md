@@ -22,7 +22,8 @@ r10 stepping C's first layout and sign-off, r11 the release sign-off of release 
 gates on every load enable and its clock arrival met, r13 the release sign-off of release 1.2, r14 stepping C
 revised for a metal-only change, r15 the trial ECO of stepping C1 on it, r16 the release sign-off of
 release 1.3 (commit cc176b0, tagged `v1.3`), r17 the records unit bench on stepping B's sticky flag, r20
-derivative D's outline and floorplan trials, and r21 its sign-off.
+derivative D's outline and floorplan trials, r21 its sign-off, and r22 the release sign-off of release 1.4
+(commit ce554f7, tagged `v1.4`).
 
 | Target | Required | Stepping A | Stepping B | Stepping C | Stepping C1 | Derivative D | Run | Commit |
 |---|---|---|---|---|---|---|---|---|
@@ -54,10 +55,26 @@ derivative D's outline and floorplan trials, and r21 its sign-off.
 | release 1.1 sign-off | SIGNOFF PASS with `--release` for all three | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) | SIGNOFF FAIL (30 passed; the open power goal fails the release bar) |  |  | r11 | dfdcdaf |
 | release 1.2 sign-off | SIGNOFF PASS with `--release` for all three | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (31 passed) |  |  | r13 | f540ac7 |
 | release 1.3 sign-off | SIGNOFF PASS with `--release` for all four | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (31 passed) |  | r16 | cc176b0 |
+| release 1.4 sign-off | SIGNOFF PASS with `--release` for all five | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (30 passed, record compared) | r22 | ce554f7 |
 | hand-off views | every view of each stepping, checked | check passes; port timing within 0.003 to 0.008 ps of the committed constraints | the same | the same | the same | the same checks, port timing within 0.008 ps | r07, r14, r15, r21 | 2ffd230, 15af5de, b5b49dc, f68c2d7 |
 | Liberty views against flat timing | no port more than 5 ps optimistic, both modes and corners | +2.6 ps at most; up to 59 ps pessimistic in setup, 51 ps in hold | +2.8 ps at most; the same pessimism | +2.8 ps at most | +2.8 ps at most | +2.9 ps at most | r09, r14, r15, r21 | 57084ff, 15af5de, b5b49dc, f68c2d7 |
 
 ## State
+
+Release 1.4 is commit ce554f7 (tag `v1.4`). From one clean checkout of it, `make signoff SIGNOFF_ARGS=--release`
+gave SIGNOFF PASS for stepping A (30 passed), stepping B (31 passed), stepping C (31 passed), stepping C1 (31
+passed) and derivative D (30 passed), with the project's checks on all five and every hand-off view built and
+checked (r22). The final DEFs of steppings A, B, C and C1 are byte for byte release 1.3's, and every recorded
+figure repeated its row in `runs/signoff.csv`.
+
+Derivative D lays stepping C1's netlist out anew in a die of 1,586.40 by 1,983.00 um, 1.25 times as tall as it
+is wide, fixed at its first placement for 53% utilization (53.3% routed). Its plan puts the ingress and
+timestamp-log pairs in the north and south bands and the frame buffers under the ingress pairs, facing the west
+and centre regions, with the east region at the middle band's full height (r20, three plans judged at global
+routing). It draws 59.16 mW on the workload, under stepping C's goal of 62.87 mW, with +0.148 ns of setup and
++0.079 ns of hold, and its hand-off views lie within 2.9 ps of flat timing once its `clk_fe` root stands beside
+the pin (r21). Its spares take 2.62% of the cell area with two ECO clusters, and its integration notes give its
+insertion delays and its IR share with TopMetal2 crossings at most 200 um apart.
 
 Release 1.3 is commit cc176b0 (tag `v1.3`). From one clean checkout of it, `make signoff SIGNOFF_ARGS=--release`
 gave SIGNOFF PASS for stepping A (30 passed), stepping B (31 passed), stepping C (31 passed) and stepping C1 (31
@@ -91,13 +108,15 @@ Closed: the specification, the RTL (frozen), the reference model, the testbench 
 modes, stepping A's layout from synthesis to GDS, stepping B as a patch in `eco/` with its cases, bench, ECO,
 proof and sign-off, stepping C's flow variant with its proof, checks and sign-off at its own level, stepping C1's
 patch, model, cases, bench, unit bench, ECO and checks, stepping B's sticky flag in the records unit bench
-with six mutants (r17), the hand-off views of all four steppings with standalone constraints and Liberty views
-held to flat timing at every port (r09, r12, r14), and the spare maps
-(`doc/spare_map.rst`, `doc/spare_map_c.rst`, `doc/spare_map_c1.rst`). Open and listed: the proofs that two of
+with six mutants (r17), derivative D's outline, plan, layout, checks, grid sweep and sign-off at its own level
+(r20, r21), the hand-off views of all four steppings and derivative D with standalone constraints and Liberty
+views held to flat timing at every port (r09, r12, r14, r21), and the spare maps (`doc/spare_map.rst`,
+`doc/spare_map_c.rst`, `doc/spare_map_c1.rst`, `doc/spare_map_d.rst`). Open and listed: the proofs that two of
 the mutants surviving the top bench change no port, which ended undecided in three different attempts
 (`make mutant-proofs` fails; unit benches catch all four mutants), stepping C's utilization above, and a mutant of stepping C1's count that drops
-the frame window, which only the count's unit bench catches. The specification's known limits list these and
-the other weaknesses found so far.
+the frame window, which only the count's unit bench catches. Derivative D's grid has one VSS spot at the east
+edge, 0.22% of drop at the `clk_core` root buffers past the last VSS strap, which sets its VSS figure at every
+crossing pitch (r21). The specification's known limits list these and the other weaknesses found so far.
 
 ## Use
 
