@@ -1,5 +1,10 @@
 # CLOCKS
-create_clock -name clk_core -period 7.2727 [get_ports clk_core]
+# A level for a faster fabric gives clk_core's period in TSR_CORE_PERIOD (speed grade E, 6.6667 ns).
+set core_period 7.2727
+if {[info exists ::env(TSR_CORE_PERIOD)]} {
+    set core_period $::env(TSR_CORE_PERIOD)
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_fe -period 31.25 [get_ports clk_fe]
 set_clock_uncertainty -setup 0.22 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
@@ -67,13 +72,13 @@ set_input_delay {*}$core_outside 0.0 [get_ports rst_core_n]
 set_input_delay {*}$fe_outside 0.0 [get_ports rst_fe_n]
 # An asynchronous reset has no hold relation to either clock. Its delay to every synchronizer, including the
 # front-end reset's synchronizer in clk_core, is bounded to one clk_core period instead.
-set_max_delay 7.2727 -ignore_clock_latency -from [get_ports {rst_core_n rst_fe_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_fe_n}]
 # An asynchronous reset has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_core_n rst_fe_n}]
 
 # CROSSINGS
 # Only the Gray sample count passes from clk_fe to clk_core, into two-stage synchronizers. Its bits must arrive
 # within one clk_core period of each other, so the delay is bounded without clock latency.
-set_max_delay 7.2727 -ignore_clock_latency -from [get_clocks clk_fe] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fe] -to [get_clocks clk_core]
 # The two clocks are asynchronous, so a hold check between them means nothing.
 set_false_path -hold -from [get_clocks clk_fe] -to [get_clocks clk_core]

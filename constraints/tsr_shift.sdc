@@ -72,8 +72,12 @@ set_max_delay 20.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_fe_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_fe_n}]
 
 # CROSSINGS
+set core_period 7.2727
+if {[info exists ::env(TSR_CORE_PERIOD)]} {
+    set core_period $::env(TSR_CORE_PERIOD)
+}
 # Shifting never passes data between the clocks, because chain 7 holds every clk_fe flop and no other. The Gray
 # count still reaches its synchronizers in clk_core, and is bounded as in functional mode.
-set_max_delay 7.2727 -ignore_clock_latency -from [get_clocks clk_fe] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fe] -to [get_clocks clk_core]
 # The two clocks are asynchronous, so a hold check between them means nothing.
 set_false_path -hold -from [get_clocks clk_fe] -to [get_clocks clk_core]

@@ -14,7 +14,7 @@ Each edit must match exactly once, or the script fails and writes nothing.
 import argparse
 import sys
 
-DROPPED = "set_max_delay 7.2727 -ignore_clock_latency -from [get_ports {rst_core_n rst_fe_n}]"
+DROPPED = "set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_fe_n}]"
 ANCHOR = "set_case_analysis 0 [get_ports test_mode]"
 ADDED = "set_input_delay -clock clk_core 0.0 [get_ports test_mode]"
 
