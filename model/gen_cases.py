@@ -42,6 +42,11 @@ FLAG_FREE_LOOP = 8
 MARGIN_NS = 2000.0
 TRACKING_LIMIT = 0.1
 
+# Speed grade E runs clk_core at 150 MHz. Its cases go to tests/cases_e, and two of them change their stimulus
+# there (backpressure and clamp_step).
+SPEED_E_MHZ = 150.0
+CASE_FOLDERS = {tsr_model.CORE_MHZ: "cases", SPEED_E_MHZ: "cases_e"}
+
 # Symbols that tracking may take to settle after a lock. Stepping B's clamp moves a subchirp by a quarter
 # sample at most, so a lock that starts a sample off settles about one symbol later than in stepping A.
 # Stepping C1 tracks as stepping B does.
@@ -491,13 +496,14 @@ def case_backpressure(taps):
 
     # The last two releases are timed to the cycle, so that the queue halves swap in the cycle of a symbol's
     # admission decision and again in the cycle of the trailer's first word. Both coincidences hold for the
-    # bench's exact clock phases alone.
+    # bench's exact clock phases alone. At 150 MHz the draining half empties one cycle ahead of the trailer's
+    # first word with rec_tready low one cycle in 32, so there the last release holds it low two cycles in 32.
     scenario.wait_sample(first + 160 * 192 + 1)
     scenario.rec_ready(0x78787878)
     scenario.wait_sample(first + 165 * 192)
     scenario.rec_ready(0)
     scenario.wait_sample(first + 174 * 192 - 3)
-    scenario.rec_ready(0xFFFEFFFF)
+    scenario.rec_ready(0xFFFCFFFF if tsr_model.CORE_MHZ == SPEED_E_MHZ else 0xFFFEFFFF)
     return scenario
 
 
@@ -690,8 +696,14 @@ def case_clamp_step(taps):
     scenario = Scenario("clamp_step", taps)
     first = 96
     nsym = 8
+    # Antenna 1 locks first and so sets the close times. Its step of -1.8 samples makes its subchirp after the last
+    # close start two samples ahead of it, so the reader takes that subchirp's first sample in a race with the
+    # frame's end. The model counts consumed samples by whole subchirps and leaves the sample out, as the design
+    # does at 137.5 MHz, where the end comes first. At 150 MHz the read comes first, so there antennas 1 and 2
+    # swap their steps, and no subchirp starts within a sample of the end.
+    steps = (1.5, 0.4, -1.8, -1.2) if tsr_model.CORE_MHZ == SPEED_E_MHZ else (1.5, -1.8, 0.4, -1.2)
     stream = scenario.stream(first + burst_length(nsym + 3, "I") + 700, seed=91)
-    stream.add(DelayStepBurst("I", nsym + 3, first, seed=92, step_symbol=5, steps=(1.5, -1.8, 0.4, -1.2)))
+    stream.add(DelayStepBurst("I", nsym + 3, first, seed=92, step_symbol=5, steps=steps))
     stream.build()
     scenario.converge = False
     scenario.verify = verify_clamp_step
@@ -965,7 +977,8 @@ def summary(scenario):
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Write the test cases of the timestamp receiver into tests/cases.",
+        description="Write the test cases of the timestamp receiver into tests/cases, or with --core-mhz 150 speed "
+                    "grade E's into tests/cases_e.",
         formatter_class=argparse.RawDescriptionHelpFormatter,
         epilog="""Each case folder holds samples.hex (one 132-bit word per front-end cycle, bit 128 fe_valid),
 events.hex (64-bit stimulus events), expect.hex, expect_b.hex and expect_c1.hex (65-bit record words of
@@ -977,12 +990,22 @@ symbol (the fourth in steppings B and C1), if a stepping B frame ends otherwise 
 a correction that the clamp limits lands within 16 samples of a frame's end and could change the frame's clamp
 count, or if an event falls too close to another timing-dependent boundary. The summary gives, per frame and
 antenna, the timestamp error against the simulated delays, per frame the symbols whose stepping B records
-differ, and stepping C1's clamp count. Self-test of the arithmetic: python3 -m model.selftest""")
+differ, and stepping C1's clamp count. The model's times, and so the trailers' tracked cycles, follow the
+clk_core frequency of --core-mhz. Self-test of the arithmetic: python3 -m model.selftest""")
     parser.add_argument("cases", nargs="*", help=f"cases to write (default all): {', '.join(CASES)}")
-    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"), help="output folder")
+    parser.add_argument("--out", help="output folder (default tests/cases, tests/cases_e at 150 MHz)")
     parser.add_argument("--taps", type=int, default=None, help="bootstrap taps (default BOOT_TAPS of rtl/tsr_pkg.sv)")
     parser.add_argument("--quiet", action="store_true", help="print no summary")
+    parser.add_argument("--core-mhz", type=float, default=tsr_model.CORE_MHZ,
+                        help=f"clk_core frequency in MHz (default {tsr_model.CORE_MHZ:g}, speed grade E's "
+                        f"{SPEED_E_MHZ:g})")
     args = parser.parse_args()
+    if args.core_mhz <= 0:
+        parser.error("--core-mhz must be positive")
+    if args.out is None and args.core_mhz not in CASE_FOLDERS:
+        parser.error(f"--out is needed at {args.core_mhz:g} MHz")
+    out = args.out or os.path.join(ROOT, "tests", CASE_FOLDERS[args.core_mhz])
+    tsr_model.set_core_clock(args.core_mhz)
     taps = args.taps or boot_taps()
     names = args.cases or list(CASES)
     for name in names:
@@ -990,7 +1013,7 @@ differ, and stepping C1's clamp count. Self-test of the arithmetic: python3 -m m
             parser.error(f"unknown case {name}")
         scenario = CASES[name](taps)
         scenario.finish()
-        scenario.write(os.path.join(args.out, name))
+        scenario.write(os.path.join(out, name))
         if not args.quiet:
             print(f"{name}: {len(scenario.expected['A'])} expected words, "
                   f"{sum(s.word_count for s in scenario.streams)} sample words")

@@ -5,16 +5,26 @@ import numpy as np
 
 from model import fixed
 
-CORE_PERIOD_NS = 1e3 / 137.5
-SLOT_NS = 4 * CORE_PERIOD_NS
-COUNT_LATENCY_NS = 6 * CORE_PERIOD_NS
-LOOP_LATENCY_NS = 12 * CORE_PERIOD_NS
-BOOT_LATENCY_NS = 12 * CORE_PERIOD_NS
 OVERRUN_DISTANCE = 240
 LIVE_LIMIT = 254
 MARGIN_SAMPLES = 16
 STEPPINGS = ("A", "B", "C1")
 CLAMP_COUNT_MAX = 127
+
+
+# The clk_core frequency and the times that follow from its period, 137.5 MHz unless set. Speed grade E runs
+# clk_core at 150 MHz.
+def set_core_clock(mhz):
+    global CORE_MHZ, CORE_PERIOD_NS, SLOT_NS, COUNT_LATENCY_NS, LOOP_LATENCY_NS, BOOT_LATENCY_NS
+    CORE_MHZ = mhz
+    CORE_PERIOD_NS = 1e3 / mhz
+    SLOT_NS = 4 * CORE_PERIOD_NS
+    COUNT_LATENCY_NS = 6 * CORE_PERIOD_NS
+    LOOP_LATENCY_NS = 12 * CORE_PERIOD_NS
+    BOOT_LATENCY_NS = 12 * CORE_PERIOD_NS
+
+
+set_core_clock(137.5)
 
 _ROTATED = None
 
