@@ -321,3 +321,5 @@ handoff-b: $(B_HANDOFF_DIR)/logs/handoff.done
 
 $(B_HANDOFF_DIR)/logs/handoff.done: $(B_FINAL_GDS) $(HANDOFF_INPUTS)
 	$(call handoff_views,$(ORFS_B),$(B_RESULTS),$(B_FINAL_DEF),$(B_FINAL_GDS),$(B_HANDOFF_DIR))
+
+include $(TSR_ROOT)/tools/layout_stages.mk

@@ -72,45 +72,9 @@ $(C1_FINAL_GDS): $(C1_FINAL_DEF)
 # registers' load enables. The fault inverts the data input of the count's bit 2, which the check must find at
 # the frame buffers' write data. The jobs run in stepping C1's own folder.
 C1_EQUIV_DIR := $(shell readlink -f $(TSR_ROOT)/build)/stepping_c1/eq
-C1_EQUIV_INPUTS := $(C1_EQUIV_DIR)/in
 C1_FINAL_NETLIST := $(C1_RESULTS)/6_final.v
 C1_FAULT_NET := eco_count_flop3_scan
-
-.PHONY: equiv-c1 equiv-c1-fault
-
-$(C1_EQUIV_INPUTS)/ref_c1.v: $(STEPPING_C1_SOURCES) $(TSR_ROOT)/eco/design_c1.json $(TSR_ROOT)/tools/stepping_c1.mk
-	mkdir -p $(C1_EQUIV_INPUTS)
-	cd $(TSR_ROOT) && $(GATESYN) ref --top tsr_top $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --remove-port ,$(SCAN_OUTPUTS)) \
-	    --findings $(C1_EQUIV_INPUTS)/findings_c1.txt -o $@ $(C1_RTL_FILES) > $(C1_EQUIV_DIR)/ref_c1.log 2>&1 \
-	    || { tail -20 $(C1_EQUIV_DIR)/ref_c1.log; exit 1; }
-
-$(C1_EQUIV_INPUTS)/hints_c1/hints.lec: $(C1_SYNTH_DIR)/tsr_top.v
-	test -f $(C1_SYNTH_DIR)/hints/hints.lec
-	rm -rf $(C1_EQUIV_INPUTS)/hints_c1
-	mkdir -p $(C1_EQUIV_INPUTS)
-	cp -r $(C1_SYNTH_DIR)/hints $(C1_EQUIV_INPUTS)/hints_c1
-
-$(C1_EQUIV_INPUTS)/final_c1.v: $(C1_FINAL_DEF) $(TSR_ROOT)/scripts/remove_ports.py $(TSR_ROOT)/tools/stepping_c1.mk
-	mkdir -p $(C1_EQUIV_INPUTS)
-	python3 $(TSR_ROOT)/scripts/remove_ports.py $(C1_FINAL_NETLIST) $@ --top tsr_top $(addprefix --port ,$(SCAN_OUTPUTS))
-
-$(C1_EQUIV_INPUTS)/fault_c1.v: $(C1_EQUIV_INPUTS)/final_c1.v $(TSR_ROOT)/scripts/invert_pin.py
-	python3 $(TSR_ROOT)/scripts/invert_pin.py $< $@ --net '$(C1_FAULT_NET)' --driver-pin Q --pin D \
-	    --cell sg13g2_inv_1 --cell-input A --cell-output Y
-
-EQUIV_C1_COMMON := $(C1_EQUIV_INPUTS)/ref_c1.v $(C1_EQUIV_INPUTS)/hints_c1/hints.lec $(TSR_ROOT)/tools/equiv.py \
-    $(TSR_ROOT)/tools/eqcheck_job.py \
-    $(TSR_ROOT)/eco/design_c1.json
-
-equiv-c1 equiv-c1-fault: EQUIV_DIR := $(C1_EQUIV_DIR)
-
-equiv-c1: $(EQUIV_C1_COMMON) $(C1_EQUIV_INPUTS)/final_c1.v
-	$(call EQUIV_JOB,final_c1,ref_c1,hints_c1,eco/design_c1.json)
-	$(call EQUIV_RUN,final_c1,EQUIVALENT)
-
-equiv-c1-fault: $(EQUIV_C1_COMMON) $(C1_EQUIV_INPUTS)/fault_c1.v
-	$(call EQUIV_JOB,fault_c1,ref_c1,hints_c1,eco/design_c1.json)
-	$(call EQUIV_RUN,fault_c1,NOT-EQUIVALENT)
+$(eval $(call own_equivalence,C1,c1,$(STEPPING_C1_SOURCES),eco/design_c1.json,$(C1_FAULT_NET)))
 
 # SCAN SHIFT
 # Stepping C1's chains are traced in its final DEF and must have the lengths of stepping C's, since the count's
@@ -134,10 +98,4 @@ scan-shift-c1: $(C1_SCAN_DIR)/lengths.txt
 # HAND-OFF VIEWS
 # The same views of stepping C1, from its own final layout and database.
 C1_HANDOFF_DIR ?= $(HANDOFF_ROOT)/c1
-
-.PHONY: handoff-c1
-
-handoff-c1: $(C1_HANDOFF_DIR)/logs/handoff.done
-
-$(C1_HANDOFF_DIR)/logs/handoff.done: $(C1_FINAL_GDS) $(HANDOFF_INPUTS)
-	$(call handoff_views,$(ORFS_C1),$(C1_RESULTS),$(C1_FINAL_DEF),$(C1_FINAL_GDS),$(C1_HANDOFF_DIR))
+$(eval $(call handoff_rules,C1,c1))
