@@ -1,7 +1,8 @@
 # TARGETS
 # make ci is the landing check; make signoff rebuilds to GDS and runs the whole sign-off.
 .PHONY: all ci design-c cases check-cases selftest bench bench-b bench-c1 unit-b unit-c1 mutants sim unit picture xcheck xcheck-fault xcheck-final xcheck-final-b \
-    xcheck-final-c xcheck-final-c1 xcheck-final-d design-d
+    xcheck-final-c xcheck-final-c1 xcheck-final-d design-d \
+    check-cases-e bench-e xcheck-final-e
 
 all: bench place
 
@@ -9,6 +10,7 @@ include flow/flow.mk
 include flow/stepping_c.mk
 include flow/stepping_c1.mk
 include flow/derivative_d.mk
+include flow/speed_e.mk
 
 SIGNOFF := signoff run signoff/tsr.toml
 JOBS ?= 8
@@ -16,6 +18,7 @@ JOBS ?= 8
 # MODEL AND CASES
 cases:
 	python3 model/gen_cases.py --quiet
+	python3 model/gen_cases.py --quiet --core-mhz 150
 
 selftest:
 	python3 -m model.selftest
@@ -31,6 +34,18 @@ check-cases:
 	  done; \
 	done
 
+# Speed grade E's cases, with clk_core at 150 MHz, must be what the generator writes now, with the expectations
+# of every stepping.
+check-cases-e:
+	rm -rf build/cases_e
+	python3 model/gen_cases.py --quiet --core-mhz 150 --out build/cases_e
+	diff -r -q tests/cases_e build/cases_e
+	for case in tests/cases_e/*/; do \
+	  for file in expect.hex expect_b.hex expect_c1.hex; do \
+	    test -s $$case$$file || { echo "$$case has no $$file"; exit 1; }; \
+	  done; \
+	done
+
 # BENCH
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench -j $(JOBS)
@@ -41,6 +56,10 @@ mutants:
 # Stepping B's bench on the patched copy
 bench-b: stepping-b-sources
 	signoff run signoff/tsr_b.toml --only lock,design,bench --out build/signoff/bench_b -j $(JOBS)
+
+# Speed grade E's bench on its patched copy, at E's clk_core period with E's cases
+bench-e: speed-e-sources
+	signoff run signoff/tsr_e.toml --only lock,design,bench --out build/signoff/bench_e -j $(JOBS)
 
 # Stepping C1's bench on its patched copy, and the clamp count's unit bench
 bench-c1: stepping-c1-sources
@@ -85,18 +104,24 @@ xcheck-final-c1: $(C1_FINAL_DEF)
 xcheck-final-d: $(D_FINAL_DEF)
 	tools/xcheck.sh --out build/derivative_d/xcheck_final $(D_RESULTS)/6_final.v
 
+xcheck-final-e: $(E_FINAL_DEF)
+	tools/xcheck.sh --out build/speed_e/xcheck_final $(E_RESULTS)/6_final.v
+
 signoff-a: xcheck-final
 signoff-b: xcheck-final-b bench-b unit-b
 signoff-c: xcheck-final-c bench-b
 signoff-c1: xcheck-final-c1 bench-c1 unit-c1
 signoff-d: xcheck-final-d bench-c1
+signoff-e: xcheck-final-e bench-e
 
 # LANDING CHECK
-ci: selftest check-cases mutants bench-b unit-b bench-c1 unit-c1 sim unit xcheck xcheck-fault place check-floorplan check-floorplan-fault equiv equiv-fault \
-    design-c synthesis-sdc-fault-c check-floorplan-c check-floorplan-fault-c design-d check-floorplan-d check-floorplan-fault-d
+ci: selftest check-cases check-cases-e mutants bench-b unit-b bench-c1 unit-c1 sim unit xcheck xcheck-fault place check-floorplan check-floorplan-fault equiv equiv-fault \
+    design-c synthesis-sdc-fault-c check-floorplan-c check-floorplan-fault-c design-d check-floorplan-d check-floorplan-fault-d \
+    design-e bench-e check-floorplan-e check-floorplan-fault-e
 	$(MAKE) early EARLY_DEF=$(GLOBAL_PLACED_DEF)
 	$(MAKE) early-c
 	$(MAKE) early-d
+	$(MAKE) early-e
 
 # Stepping C's description is stepping B's, under its own configuration with the power goal.
 design-c: stepping-b-sources

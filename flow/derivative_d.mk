@@ -35,22 +35,11 @@ measure-d: $(D_FINAL_DEF)
 
 clock-report-d: $(D_FINAL_DEF)
 	mkdir -p $(D_CHECKS_DIR)
-	for corner in slow fast; do \
-	    CLOCK_CORNER=$$corner CLOCK_DEF=$(D_FINAL_DEF) CLOCK_SDC=$(TSR_ROOT)/constraints/tsr_func.sdc \
-	    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) openroad -exit -no_init -threads $(THREADS) \
-	    $(TSR_ROOT)/scripts/clock_tree_report.tcl > $(D_CHECKS_DIR)/clocks_$$corner.log 2>&1 \
-	    || { grep -v '^\[' $(D_CHECKS_DIR)/clocks_$$corner.log | tail -30; exit 1; }; \
-	    sed -n '/^CLOCKS AT/,$$p' $(D_CHECKS_DIR)/clocks_$$corner.log; \
-	done
+	$(call clock_report,$(D_FINAL_DEF),$(D_CHECKS_DIR))
 
 # HAND-OFF VIEW CHECK
-.PHONY: check-handoff-d check-handoff-fault-d
 
-check-handoff-d: $(D_HANDOFF_DIR)/logs/handed.done
-	$(call check_handoff,$(D_FINAL_DEF),$(D_HANDOFF_DIR),handed)
-
-check-handoff-fault-d: $(D_HANDOFF_DIR)/logs/handed.done
-	$(call handoff_faults,$(D_FINAL_DEF),$(D_HANDOFF_DIR))
+$(eval $(call handoff_checks,D,d))
 
 # SIGN-OFF
 # Derivative D is signed off after the four steppings, from its own build and after the project's checks.
@@ -69,46 +58,47 @@ early-d: $(D_PLACED_DEF)
 	cd $(TSR_ROOT) && signoff run signoff/tsr_d.toml --early $(D_PLACED_DEF)
 
 # SPARE MAP
-# spare-map-d writes derivative D's spare map from D's final DEF alone, since D is laid out anew and keeps no
-# place of the steppings. The script holds D's general groups and clusters to their make-up, each cluster to its
-# distance from its anchor register, the spares to the share and the reach, and every spare flop to an ungated
-# clk_core leaf and a scan chain. check-spare-map-d holds the committed map to the final DEF.
-# spare-map-fault-d must see the script refuse two broken copies of D's DEF: one without the flop of spare_34
-# (the group nearest to the farthest row point), and one with a flop of the loop cluster on the bootstrap
-# detector's gated clock.
-SPARE_MAP_D_DIR := $(DERIVATIVE_D_DIR)/spare_map
-SPARE_MAP_D := python3 $(TSR_ROOT)/scripts/spare_map.py $(addprefix --lef ,$(FLOORPLAN_LEFS))
+# $(eval $(call own_spare_map,LEVEL,level,final DEF,folder,fault group)) writes the spare map of derivative D or
+# speed grade E from its final DEF alone, since each is laid out anew and keeps no place of the steppings. The
+# script holds the level's general groups and clusters to their make-up, each cluster to its distance from its
+# anchor register, the spares to the share and the reach, and every spare flop to an ungated clk_core leaf and a
+# scan chain. check-spare-map-level holds the committed map to the final DEF. spare-map-fault-level must see the
+# script pass the intact DEF and refuse two broken copies: one without the flop of the fault group (the group
+# nearest to the farthest row point), and one with a flop of the loop cluster on the bootstrap detector's gated
+# clock.
+SPARE_MAP := python3 $(TSR_ROOT)/scripts/spare_map.py $(addprefix --lef ,$(FLOORPLAN_LEFS))
 
-.PHONY: spare-map-d check-spare-map-d spare-map-fault-d
+define own_spare_map
+.PHONY: spare-map-$(2) check-spare-map-$(2) spare-map-fault-$(2)
 
-spare-map-d: $(D_FINAL_DEF)
-	$(SPARE_MAP_D) --def-d $(D_FINAL_DEF) --out-d $(TSR_ROOT)/doc/spare_map_d.rst
+spare-map-$(2): $(3)
+	$$(SPARE_MAP) --def-$(2) $(3) --out-$(2) $$(TSR_ROOT)/doc/spare_map_$(2).rst
 
-check-spare-map-d: $(D_FINAL_DEF)
-	mkdir -p $(SPARE_MAP_D_DIR)
-	$(SPARE_MAP_D) --def-d $(D_FINAL_DEF) --out-d $(SPARE_MAP_D_DIR)/spare_map_d.rst
-	diff $(TSR_ROOT)/doc/spare_map_d.rst $(SPARE_MAP_D_DIR)/spare_map_d.rst
+check-spare-map-$(2): $(3)
+	mkdir -p $(4)
+	$$(SPARE_MAP) --def-$(2) $(3) --out-$(2) $(4)/spare_map_$(2).rst
+	diff $$(TSR_ROOT)/doc/spare_map_$(2).rst $(4)/spare_map_$(2).rst
 
-spare-map-fault-d: $(D_FINAL_DEF)
-	mkdir -p $(SPARE_MAP_D_DIR)
-	rm -f $(SPARE_MAP_D_DIR)/no_flop.rst $(SPARE_MAP_D_DIR)/gated_flop.rst
-	python3 $(TSR_ROOT)/scripts/remove_spare_groups.py $(D_FINAL_DEF) $(SPARE_MAP_D_DIR)/no_flop.def \
-	    --instances spare_34_flop
-	! grep -q ' spare_34_flop ' $(SPARE_MAP_D_DIR)/no_flop.def
-	! $(SPARE_MAP_D) --def-d $(SPARE_MAP_D_DIR)/no_flop.def --out-d $(SPARE_MAP_D_DIR)/no_flop.rst \
-	    > $(SPARE_MAP_D_DIR)/no_flop.txt
-	cat $(SPARE_MAP_D_DIR)/no_flop.txt
-	test ! -e $(SPARE_MAP_D_DIR)/no_flop.rst
-	grep -q '^FAIL  spare groups in D  *spare_34 has 0 sg13g2_sdfrbpq_1, not 1$$' $(SPARE_MAP_D_DIR)/no_flop.txt
-	grep -q '^FAIL  spare reach in D  *farthest row point 1[0-9][0-9]\.[0-9] um ' $(SPARE_MAP_D_DIR)/no_flop.txt
-	$(call gate_clocks,$(D_FINAL_DEF),eco_loop_flop1,$(SPARE_MAP_D_DIR)/gated_flop.def)
-	! cmp -s $(D_FINAL_DEF) $(SPARE_MAP_D_DIR)/gated_flop.def
-	! $(SPARE_MAP_D) --def-d $(SPARE_MAP_D_DIR)/gated_flop.def --out-d $(SPARE_MAP_D_DIR)/gated_flop.rst \
-	    > $(SPARE_MAP_D_DIR)/gated_flop.txt
-	cat $(SPARE_MAP_D_DIR)/gated_flop.txt
-	test ! -e $(SPARE_MAP_D_DIR)/gated_flop.rst
-	grep -q '^FAIL  spare clocks in D  *eco_loop_flop1 is behind the clock gate u_cg_boot\.u_cell$$' \
-	    $(SPARE_MAP_D_DIR)/gated_flop.txt
+spare-map-fault-$(2): $(3)
+	mkdir -p $(4)
+	rm -f $(4)/no_flop.rst $(4)/gated_flop.rst
+	$$(SPARE_MAP) --def-$(2) $(3) --out-$(2) $(4)/intact.rst > $(4)/intact.txt
+	python3 $$(TSR_ROOT)/scripts/remove_spare_groups.py $(3) $(4)/no_flop.def --instances $(5)_flop
+	! grep -q ' $(5)_flop ' $(4)/no_flop.def
+	! $$(SPARE_MAP) --def-$(2) $(4)/no_flop.def --out-$(2) $(4)/no_flop.rst > $(4)/no_flop.txt
+	cat $(4)/no_flop.txt
+	test ! -e $(4)/no_flop.rst
+	grep -q '^FAIL  spare groups in $(1)  *$(5) has 0 sg13g2_sdfrbpq_1, not 1$$$$' $(4)/no_flop.txt
+	grep -q '^FAIL  spare reach in $(1)  *farthest row point 1[0-9][0-9]\.[0-9] um ' $(4)/no_flop.txt
+	$$(call gate_clocks,$(3),eco_loop_flop1,$(4)/gated_flop.def)
+	! cmp -s $(3) $(4)/gated_flop.def
+	! $$(SPARE_MAP) --def-$(2) $(4)/gated_flop.def --out-$(2) $(4)/gated_flop.rst > $(4)/gated_flop.txt
+	cat $(4)/gated_flop.txt
+	test ! -e $(4)/gated_flop.rst
+	grep -q '^FAIL  spare clocks in $(1)  *eco_loop_flop1 is behind the clock gate u_cg_boot\.u_cell$$$$' $(4)/gated_flop.txt
+endef
+
+$(eval $(call own_spare_map,D,d,$(D_FINAL_DEF),$(DERIVATIVE_D_DIR)/spare_map,spare_34))
 
 # IR SWEEP
 # ir-sweep-d feeds derivative D's grid only where the chip's TopMetal2 straps would cross its TopMetal1

@@ -74,14 +74,17 @@ measure-fault: $(FINAL_DEF)
 	cat $(FLOW_DIR)/cut_capture.txt
 	grep -q '^FAIL  capture stages .*cap_in\[7\] stage 2 reaches' $(FLOW_DIR)/cut_capture.txt
 
+# $(call clock_report,final DEF,log folder) reports the trees at both corners.
+clock_report = for corner in slow fast; do \
+    CLOCK_CORNER=$$corner CLOCK_DEF=$(1) CLOCK_SDC=$(TSR_ROOT)/constraints/tsr_func.sdc \
+    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) openroad -exit -no_init -threads $(THREADS) \
+    $(TSR_ROOT)/scripts/clock_tree_report.tcl > $(2)/clocks_$$corner.log 2>&1 \
+    || { grep -v '^\[' $(2)/clocks_$$corner.log | tail -30; exit 1; }; \
+    sed -n '/^CLOCKS AT/,$$p' $(2)/clocks_$$corner.log; \
+    done
+
 clock-report: $(FINAL_DEF)
-	for corner in slow fast; do \
-	    CLOCK_CORNER=$$corner CLOCK_DEF=$(FINAL_DEF) CLOCK_SDC=$(TSR_ROOT)/constraints/tsr_func.sdc \
-	    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) openroad -exit -no_init -threads $(THREADS) \
-	    $(TSR_ROOT)/scripts/clock_tree_report.tcl > $(FLOW_DIR)/clocks_$$corner.log 2>&1 \
-	    || { grep -v '^\[' $(FLOW_DIR)/clocks_$$corner.log | tail -30; exit 1; }; \
-	    sed -n '/^CLOCKS AT/,$$p' $(FLOW_DIR)/clocks_$$corner.log; \
-	done
+	$(call clock_report,$(FINAL_DEF),$(FLOW_DIR))
 
 # The report must fail on the placed layout, whose SRAMs and registers hang on one untreed clock net.
 clock-report-fault: $(PLACED_DEF)
@@ -189,6 +192,17 @@ endef
 	$(call port_sessions,$*,view)
 	touch $@
 
+# $(eval $(call handoff_checks,PREFIX,suffix)) holds a level's views in PREFIX_HANDOFF_DIR to its final layout.
+define handoff_checks
+.PHONY: check-handoff-$(2) check-handoff-fault-$(2)
+
+check-handoff-$(2): $$($(1)_HANDOFF_DIR)/logs/handed.done
+	$$(call check_handoff,$$($(1)_FINAL_DEF),$$($(1)_HANDOFF_DIR),handed)
+
+check-handoff-fault-$(2): $$($(1)_HANDOFF_DIR)/logs/handed.done
+	$$(call handoff_faults,$$($(1)_FINAL_DEF),$$($(1)_HANDOFF_DIR))
+endef
+
 check-handoff: $(HANDOFF_DIR)/logs/handed.done
 	$(call check_handoff,$(FINAL_DEF),$(HANDOFF_DIR),handed)
 
@@ -209,13 +223,7 @@ measure-b: $(B_FINAL_DEF)
 	$(MEASURE) --def $(B_FINAL_DEF)
 
 clock-report-b: $(B_FINAL_DEF)
-	for corner in slow fast; do \
-	    CLOCK_CORNER=$$corner CLOCK_DEF=$(B_FINAL_DEF) CLOCK_SDC=$(TSR_ROOT)/constraints/tsr_func.sdc \
-	    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) openroad -exit -no_init -threads $(THREADS) \
-	    $(TSR_ROOT)/scripts/clock_tree_report.tcl > $(B_FLOW_DIR)/clocks_$$corner.log 2>&1 \
-	    || { grep -v '^\[' $(B_FLOW_DIR)/clocks_$$corner.log | tail -30; exit 1; }; \
-	    sed -n '/^CLOCKS AT/,$$p' $(B_FLOW_DIR)/clocks_$$corner.log; \
-	done
+	$(call clock_report,$(B_FINAL_DEF),$(B_FLOW_DIR))
 
 # SIGN-OFF
 # The whole sign-off of both steppings, each from the sources to the GDS and after the project's own checks.

@@ -116,6 +116,22 @@ foreach chain $chains {
     lappend ordered $list
 }
 
+# CHAIN ENDS
+# The last flop of a chain drives its scan output, so a spare flop there could not be used by a later change.
+# Spare flops at a chain's end move ahead of its last flop that is no synchronizer's second stage.
+set ordered [lmap list $ordered {
+    set tail {}
+    while {[llength $list] > 1 && [regexp {^(spare_[0-9]+|eco_[a-z]+)_flop} [[lindex $list end] getName]]} {
+        set tail [linsert $tail 0 [lindex $list end]]
+        set list [lrange $list 0 end-1]
+    }
+    set at [expr {[llength $list] - 1}]
+    while {$at > 0 && [lindex $list $at] in $seconds} {
+        incr at -1
+    }
+    linsert $list $at {*}$tail
+}]
+
 # STITCH
 # Every scan port gets a buffer, as the others got theirs in global placement. A scan input that drove nothing
 # until now gets one here, next to its pin. A scan output was tied low until now: its buffer, or the port

@@ -71,13 +71,7 @@ $(C_CHECKS_DIR)/arrival_a.txt: $(FINAL_DEF) $(TSR_ROOT)/scripts/port_arrival.tcl
 	cat $(C_CHECKS_DIR)/arrival_a_slow.txt $(C_CHECKS_DIR)/arrival_a_fast.txt > $@
 
 clock-report-c: $(C_FINAL_DEF) $(C_CHECKS_DIR)/arrival_a.txt
-	for corner in slow fast; do \
-	    CLOCK_CORNER=$$corner CLOCK_DEF=$(C_FINAL_DEF) CLOCK_SDC=$(TSR_ROOT)/constraints/tsr_func.sdc \
-	    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) openroad -exit -no_init -threads $(THREADS) \
-	    $(TSR_ROOT)/scripts/clock_tree_report.tcl > $(C_FLOW_DIR)/clocks_$$corner.log 2>&1 \
-	    || { grep -v '^\[' $(C_FLOW_DIR)/clocks_$$corner.log | tail -30; exit 1; }; \
-	    sed -n '/^CLOCKS AT/,$$p' $(C_FLOW_DIR)/clocks_$$corner.log; \
-	done
+	$(call clock_report,$(C_FINAL_DEF),$(C_FLOW_DIR))
 	missed=; for corner in slow fast; do \
 	    ARRIVAL_CORNER=$$corner ARRIVAL_DEF=$(C_FINAL_DEF) ARRIVAL_OUT=$(C_CHECKS_DIR)/arrival_c_$$corner.txt \
 	    ARRIVAL_REFERENCE=$(C_CHECKS_DIR)/arrival_a.txt $(PORT_ARRIVAL) > $(C_CHECKS_DIR)/arrival_c_$$corner.log 2>&1; \
@@ -96,13 +90,8 @@ clock-report-c-fault: $(C_CHECKS_DIR)/arrival_a.txt
 	test $$(grep -c '^FAIL  clk_.* -25.0 ps' $(C_CHECKS_DIR)/arrival_moved.log) -eq 2
 
 # HAND-OFF VIEW CHECK
-.PHONY: check-handoff-c check-handoff-fault-c
 
-check-handoff-c: $(C_HANDOFF_DIR)/logs/handed.done
-	$(call check_handoff,$(C_FINAL_DEF),$(C_HANDOFF_DIR),handed)
-
-check-handoff-fault-c: $(C_HANDOFF_DIR)/logs/handed.done
-	$(call handoff_faults,$(C_FINAL_DEF),$(C_HANDOFF_DIR))
+$(eval $(call handoff_checks,C,c))
 
 # SPARE MAP
 # spare-map-c writes stepping C's spare map beside that of steppings A and B. The script holds C's general

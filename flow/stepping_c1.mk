@@ -14,11 +14,17 @@ STEPPING_C1_PATCHES := $(TSR_ROOT)/eco/stepping_b_rtl.patch $(TSR_ROOT)/eco/step
 stepping-c1-sources: $(STEPPING_C1_SOURCES)
 
 $(STEPPING_C1_SOURCES): $(wildcard $(TSR_ROOT)/rtl/*.sv) $(TSR_ROOT)/tb/tsr_tb.sv $(STEPPING_C1_PATCHES)
-	rm -rf $@ $(STEPPING_C1_DIR)/rtl $(STEPPING_C1_DIR)/tb
-	mkdir -p $(STEPPING_C1_DIR)
-	cp -r $(TSR_ROOT)/rtl $(TSR_ROOT)/tb $(STEPPING_C1_DIR)/
-	for patch in $(STEPPING_C1_PATCHES); do patch -p1 -s -d $(STEPPING_C1_DIR) < $$patch || exit 1; done
-	touch $@
+	$(call patched_copy,$(STEPPING_C1_DIR),$(STEPPING_C1_PATCHES))
+
+# $(call patched_copy,folder,patches) copies the frozen RTL and testbench into the folder and applies the patches
+# in order. The folder's stamp file is named patched.
+define patched_copy
+rm -rf $(1)/patched $(1)/rtl $(1)/tb
+mkdir -p $(1)
+cp -r $(TSR_ROOT)/rtl $(TSR_ROOT)/tb $(1)/
+for patch in $(2); do patch -p1 -s -d $(1) < $$patch || exit 1; done
+touch $(1)/patched
+endef
 
 # LAYOUT
 # Stepping C1's layout is stepping C's final database with the clamp count wired from the two spare clusters
@@ -69,11 +75,7 @@ measure-c1: $(C1_FINAL_DEF)
 	$(MEASURE) --def $(C1_FINAL_DEF) --no-eco-clusters
 
 # HAND-OFF VIEW CHECK
-check-handoff-c1: $(C1_HANDOFF_DIR)/logs/handed.done
-	$(call check_handoff,$(C1_FINAL_DEF),$(C1_HANDOFF_DIR),handed)
-
-check-handoff-fault-c1: $(C1_HANDOFF_DIR)/logs/handed.done
-	$(call handoff_faults,$(C1_FINAL_DEF),$(C1_HANDOFF_DIR))
+$(eval $(call handoff_checks,C1,c1))
 
 # SIGN-OFF
 # Stepping C1 is signed off last, from its own build and after the project's checks.

@@ -200,7 +200,7 @@ def gap(first, second):
     return math.hypot(dx, dy)
 
 
-def check(design, settings, masters, report, eco_clusters=True, plan="a", stripes=None):
+def check(design, settings, masters, report, eco_clusters=True, plan="a", stripes=None, slot=None):
     components = design["components"]
     die_x0, die_y0, die_x1, die_y1 = design["die"]
     width, height = die_x1 - die_x0, die_y1 - die_y0
@@ -234,6 +234,8 @@ def check(design, settings, masters, report, eco_clusters=True, plan="a", stripe
     else:
         report.check("aspect", abs(width / height - ASPECT) <= 0.005 * ASPECT,
                      f"die {width:.2f} x {height:.2f} um, {width / height:.3f}:1")
+    if plan == "e":
+        check_slot(design, slot, report)
 
     # MACROS
     found = {}
@@ -404,6 +406,26 @@ def check_tall_outline(design, settings, report):
                  f"TSR_ASPECT {settings.get('TSR_ASPECT')} for width over height {width / height:.4f}")
 
 
+# SPEED GRADE E SLOT
+# Speed grade E drops into stepping A's slot: the same die, rows and signal pin shapes as stepping A's layout.
+def check_slot(design, slot, report):
+    report.check("slot die", design["die"] == slot["die"],
+                 "die " + " ".join(f"{value:.3f}" for value in design["die"]) + " um"
+                 + ("" if design["die"] == slot["die"] else ", stepping A's " + " ".join(f"{value:.3f}" for value in slot["die"])))
+    rows = sorted(design["rows"])
+    report.check("slot rows", rows == sorted(slot["rows"]),
+                 f"{len(rows)} rows from {rows[0][1]:.2f} to {rows[-1][1]:.2f} um, stepping A's {len(slot['rows'])}")
+
+    def shapes(pins):
+        return {name: sorted((shape["x"], shape["y"], tuple(shape["layers"])) for shape in entries if not shape["special"])
+                for name, entries in pins.items()}
+
+    own, wanted = shapes(design["pins"]), shapes(slot["pins"])
+    moved = sorted(name for name in set(own) | set(wanted) if own.get(name) != wanted.get(name))
+    report.check("slot pins", not moved and len(own) == len(wanted),
+                 f"{len(own)} signal pins, {len(moved)} not at stepping A's place" + (f", such as {moved[0]}" if moved else ""))
+
+
 # Ingress pairs against the north and south core edges one keep-out east of the corridor's, timestamp-log pairs
 # against the east edge at north and south, and the frame buffers under the north ingress pair and over the south
 # one, each one keep-out from it. Positions may lie one row or site off the plan, as the plan rounds to them.
@@ -555,7 +577,7 @@ def check_chains(design, masters, report):
 
 
 def check_spares(design, masters, cells, cell_area, report, eco_clusters=True, plan="a"):
-    clusters = "eco_clamp|eco_sticky|eco_limit|eco_count" + ("|eco_loop|eco_record" if plan == "d" else "")
+    clusters = "eco_clamp|eco_sticky|eco_limit|eco_count" + ("|eco_loop|eco_record" if plan in ("d", "e") else "")
     groups = {}
     spare_flops = []
     for name, component in cells.items():
@@ -565,8 +587,8 @@ def check_spares(design, masters, cells, cell_area, report, eco_clusters=True, p
             if "CLK" in masters[component["master"]]["pins"]:
                 spare_flops.append(name)
     general = {name: boxes for name, boxes in groups.items() if name.startswith("spare_")}
-    # Derivative D's share counts its two clusters with the general groups.
-    if plan == "d":
+    # The share of derivative D and speed grade E counts their two clusters with the general groups.
+    if plan in ("d", "e"):
         counted = [boxes for name, boxes in groups.items() if name.startswith("spare_") or name in ("eco_loop", "eco_record")]
         area = sum((b[2] - b[0]) * (b[3] - b[1]) for boxes in counted for b in boxes)
         share = area / cell_area if cell_area else 0.0
@@ -606,8 +628,8 @@ def check_spares(design, masters, cells, cell_area, report, eco_clusters=True, p
               if re.match(r".*u_loop\..*loop_corr\[\d+\]", name) and "SCD" in masters[c["master"]]["pins"]]
     clamp = groups.get("eco_clamp", [])
     sticky = groups.get("eco_sticky", [])
-    # Derivative D carries the changes of steppings B and C1 in its RTL and clusters of its own.
-    if plan == "d":
+    # Derivative D and speed grade E carry the changes of steppings B and C1 in their RTL and clusters of their own.
+    if plan in ("d", "e"):
         earlier = [len(groups.get(name, [])) for name in EARLIER_CLUSTERS]
         report.check("no earlier clusters", not any(earlier) and len(anchor) == 12,
                      f"{earlier[0]} clamp, {earlier[1]} sticky-flag, {earlier[2]} limit and {earlier[3]} count cluster "
@@ -737,18 +759,23 @@ def main():
     parser.add_argument("--no-eco-clusters", action="store_true",
                         help="stepping C, whose RTL holds stepping B's change: no stepping B cluster, and stepping "
                              "C1's two clusters")
-    parser.add_argument("--plan", choices=["a", "d"], default="a",
-                        help="a, the wide plan of steppings A to C1, or d, derivative D's tall plan with its own clusters")
+    parser.add_argument("--plan", choices=["a", "d", "e"], default="a",
+                        help="a, the wide plan of steppings A to C1, d, derivative D's tall plan with its own clusters, "
+                             "or e, speed grade E in stepping A's slot with derivative D's spares")
+    parser.add_argument("--slot", help="with --plan e: stepping A's placed DEF, whose die, rows and pins E must keep")
     arguments = parser.parse_args()
-    if arguments.plan == "d" and arguments.no_eco_clusters:
-        parser.error("derivative D's plan has clusters of its own, so --no-eco-clusters does not apply")
+    if arguments.plan in ("d", "e") and arguments.no_eco_clusters:
+        parser.error("this plan has clusters of its own, so --no-eco-clusters does not apply")
+    if (arguments.plan == "e") != bool(arguments.slot):
+        parser.error("--slot goes with --plan e, and only with it")
     report = Report()
     try:
         masters = read_lefs(arguments.lef)
         design = read_def(arguments.def_file)
         settings = read_settings(arguments.settings)
         stripes = supply_stripes(arguments.lef) if arguments.plan == "d" else None
-        check(design, settings, masters, report, not arguments.no_eco_clusters, arguments.plan, stripes)
+        slot = read_def(arguments.slot) if arguments.slot else None
+        check(design, settings, masters, report, not arguments.no_eco_clusters, arguments.plan, stripes, slot)
     except (Failure, OSError, ValueError, KeyError) as error:
         print(f"FAIL  {'check could not run':<24} {error}")
         return 1

@@ -11,7 +11,8 @@ from layout_files import Failure, read_lefs
 # TARGETS
 # The specification plans 53 % utilization and leaves the routed figure to be fixed at RTL freeze, so the
 # routed layout may lie two points either side of it. Derivative D's outline was sized for the target on the
-# routed cell area, so its routed layout must come within half a point.
+# routed cell area, so its routed layout must come within half a point. Speed grade E is held to the same half
+# point in stepping A's die.
 UTILIZATION = 0.53
 UTILIZATION_SLACK = 0.02
 ASPECT = 1.6
@@ -117,7 +118,7 @@ def measure(design, masters, report, eco_clusters=True, plan="a", settings=None)
     cell_area = sum(masters[c["master"]]["width"] * masters[c["master"]]["height"] for c in cells.values())
     macro_area = sum(masters[c["master"]]["width"] * masters[c["master"]]["height"] for c in macros.values())
     utilization = (cell_area + macro_area) / core_area
-    if plan == "d":
+    if plan in ("d", "e"):
         report.check("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_SLACK_D,
                      f"{100 * utilization:.2f} % of {core_area:.0f} um2 of core: cells {cell_area:.0f} um2, SRAMs "
                      f"{macro_area:.0f} um2, target {100 * UTILIZATION:.0f} % within {100 * UTILIZATION_SLACK_D:.1f} points")
@@ -213,12 +214,14 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEFs")
     parser.add_argument("--no-eco-clusters", action="store_true",
                         help="a full-layer stepping whose RTL holds stepping B's change, which must carry no ECO cluster")
-    parser.add_argument("--plan", choices=["a", "d"], default="a",
-                        help="a, the wide plan of steppings A to C1, or d, derivative D's tall plan with its own clusters")
+    parser.add_argument("--plan", choices=["a", "d", "e"], default="a",
+                        help="a, the wide plan of steppings A to C1, d, derivative D's tall plan with its own clusters, "
+                             "or e, speed grade E's wide plan with derivative D's spares")
     parser.add_argument("--settings", help="the layout flow's config.mk, whose outline derivative D's plan is held to")
     arguments = parser.parse_args()
-    if arguments.plan == "d" and arguments.no_eco_clusters:
-        parser.error("derivative D's plan has clusters of its own, so --no-eco-clusters does not apply")
+    if arguments.plan in ("d", "e") and arguments.no_eco_clusters:
+        owner = "derivative D" if arguments.plan == "d" else "speed grade E"
+        parser.error(f"{owner}'s plan has clusters of its own, so --no-eco-clusters does not apply")
     if arguments.plan == "d" and not arguments.settings:
         parser.error("derivative D's plan needs --settings for its outline")
     report = Report()
