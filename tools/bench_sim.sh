@@ -3,6 +3,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${BENCH_SIM_DIR:-$root/build/bench_sim}
+description=${BENCH_DESIGN:-design.json}
 cd "$root"
 
 command -v poppy >/dev/null || { echo "bench_sim: poppy not found" >&2; exit 1; }
@@ -12,9 +13,9 @@ models=("$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_beha
         "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
         "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v")
 
-mapfile -t design < <(python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))')
-mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+mapfile -t design < <(python3 -c 'import json; d = json.load(open("'"$description"'")); print("\n".join(d["files"] + d["bench"]["files"]))')
+mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("'"$description"'"))["bench"]["plusargs"]))')
+period=$(python3 -c 'import json; print(json.load(open("'"$description"'"))["clocks"][0]["period_ns"])')
 for file in "${models[@]}" "${design[@]}"; do
   [ -f "$file" ] || { echo "bench_sim: $file not found" >&2; exit 1; }
 done
