@@ -2,7 +2,7 @@
 # make ci is the landing check; make signoff rebuilds to GDS and runs the whole sign-off.
 .PHONY: all ci design-c cases check-cases selftest bench bench-b bench-c1 unit-b unit-c1 mutants sim unit picture xcheck xcheck-fault xcheck-final xcheck-final-b \
     xcheck-final-c xcheck-final-c1 xcheck-final-d design-d \
-    check-cases-e bench-e xcheck-final-e
+    check-cases-e bench-e sim-e xcheck-final-e
 
 all: bench place
 
@@ -72,9 +72,12 @@ unit-c1: stepping-c1-sources
 unit-b: stepping-b-sources
 	tests/unit/reccmd/run.sh --stepping-b
 
-# The bench's runs in the second simulator
+# The bench's runs in the second simulator, and speed grade E's at E's period
 sim:
 	tools/bench_sim.sh
+
+sim-e: speed-e-sources
+	BENCH_DESIGN=eco/design_e.json BENCH_SIM_DIR=build/speed_e/bench_sim tools/bench_sim.sh
 
 unit:
 	$(MAKE) -C tests/unit/ingboot all
@@ -115,7 +118,7 @@ signoff-d: xcheck-final-d bench-c1
 signoff-e: xcheck-final-e bench-e
 
 # LANDING CHECK
-ci: selftest check-cases check-cases-e mutants bench-b unit-b bench-c1 unit-c1 sim unit xcheck xcheck-fault place check-floorplan check-floorplan-fault equiv equiv-fault \
+ci: selftest check-cases check-cases-e mutants bench-b unit-b bench-c1 unit-c1 sim sim-e unit xcheck xcheck-fault place check-floorplan check-floorplan-fault equiv equiv-fault \
     design-c synthesis-sdc-fault-c check-floorplan-c check-floorplan-fault-c design-d check-floorplan-d check-floorplan-fault-d \
     design-e bench-e check-floorplan-e check-floorplan-fault-e
 	$(MAKE) early EARLY_DEF=$(GLOBAL_PLACED_DEF)

@@ -101,27 +101,28 @@ endef
 $(eval $(call own_spare_map,D,d,$(D_FINAL_DEF),$(DERIVATIVE_D_DIR)/spare_map,spare_34))
 
 # IR SWEEP
-# ir-sweep-d feeds derivative D's grid only where the chip's TopMetal2 straps would cross its TopMetal1
-# straps, every 100, 200, 400 and 700 um, once across the middle and along the whole strap, with each
-# instance's power from sign-off's workload run, so it runs after sign-off. ir-sweep-fault-d must see the sweep
-# refuse a copy of that report with one SRAM's total raised by 1 mW.
-IR_SWEEP_D_DIR := $(DERIVATIVE_D_DIR)/ir_sweep
-D_INSTANCE_POWER := $(TSR_ROOT)/build/signoff/tsr_d/power/instances.tsv
-IR_SWEEP = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) GRID_DEF=$(D_FINAL_DEF) \
-    openroad -exit -no_init -threads 3 $(TSR_ROOT)/scripts/grid_sweep.tcl
+# $(eval $(call grid_sweep,level,final DEF,folder,instance power)) feeds the level's grid only where the chip's
+# TopMetal2 straps would cross its TopMetal1 straps, every 100, 200, 400 and 700 um, once across the middle and
+# along the whole strap, with each instance's power from sign-off's workload run, so it runs after sign-off.
+# ir-sweep-fault-level must see the sweep refuse a copy of that report with one SRAM's total raised by 1 mW.
+define grid_sweep
+.PHONY: ir-sweep-$(1) ir-sweep-fault-$(1)
 
-.PHONY: ir-sweep-d ir-sweep-fault-d
+ir-sweep-$(1): $(2) $(4)
+	mkdir -p $(3)
+	GRID_POWER=$(4) GRID_OUT=$(3) GRID_DEF=$(2) $$(IR_SWEEP) > $(3)/sweep.log 2>&1 \
+	    || { grep -v '^\[' $(3)/sweep.log | tail -30; exit 1; }
+	sed -n '/^IR SWEEP /,/^IR SWEEP END/p' $(3)/sweep.log
 
-ir-sweep-d: $(D_FINAL_DEF) $(D_INSTANCE_POWER)
-	mkdir -p $(IR_SWEEP_D_DIR)
-	GRID_POWER=$(D_INSTANCE_POWER) GRID_OUT=$(IR_SWEEP_D_DIR) $(IR_SWEEP) > $(IR_SWEEP_D_DIR)/sweep.log 2>&1 \
-	    || { grep -v '^\[' $(IR_SWEEP_D_DIR)/sweep.log | tail -30; exit 1; }
-	sed -n '/^IR SWEEP /,/^IR SWEEP END/p' $(IR_SWEEP_D_DIR)/sweep.log
-
-ir-sweep-fault-d: $(D_FINAL_DEF) $(D_INSTANCE_POWER)
-	mkdir -p $(IR_SWEEP_D_DIR)/raised
-	python3 $(TSR_ROOT)/scripts/raise_instance_power.py $(D_INSTANCE_POWER) $(IR_SWEEP_D_DIR)/raised/instances.tsv \
+ir-sweep-fault-$(1): $(2) $(4)
+	mkdir -p $(3)/raised
+	python3 $$(TSR_ROOT)/scripts/raise_instance_power.py $(4) $(3)/raised/instances.tsv \
 	    --instance u_ing_sram0.u_macro --amount 0.001
-	! GRID_POWER=$(IR_SWEEP_D_DIR)/raised/instances.tsv GRID_OUT=$(IR_SWEEP_D_DIR)/raised $(IR_SWEEP) \
-	    > $(IR_SWEEP_D_DIR)/raised/sweep.log 2>&1
-	grep '^FAIL  VDD at whole: .* the report totals ' $(IR_SWEEP_D_DIR)/raised/sweep.log
+	! GRID_POWER=$(3)/raised/instances.tsv GRID_OUT=$(3)/raised GRID_DEF=$(2) $$(IR_SWEEP) \
+	    > $(3)/raised/sweep.log 2>&1
+	grep '^FAIL  VDD at whole: .* the report totals ' $(3)/raised/sweep.log
+endef
+
+IR_SWEEP = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) openroad -exit -no_init -threads 3 $(TSR_ROOT)/scripts/grid_sweep.tcl
+
+$(eval $(call grid_sweep,d,$(D_FINAL_DEF),$(DERIVATIVE_D_DIR)/ir_sweep,$(TSR_ROOT)/build/signoff/tsr_d/power/instances.tsv))

@@ -112,3 +112,7 @@ measure-e: $(E_FINAL_DEF)
 # SPARE MAP
 # E's spare map is written and checked as derivative D's.
 $(eval $(call own_spare_map,E,e,$(E_FINAL_DEF),$(E_CHECKS_DIR)/spare_map,spare_47))
+
+# IR SWEEP
+# E's grid is swept as derivative D's.
+$(eval $(call grid_sweep,e,$(E_FINAL_DEF),$(SPEED_E_DIR)/ir_sweep,$(TSR_ROOT)/build/signoff/tsr_e/power/instances.tsv))
