@@ -87,12 +87,13 @@ check-handoff-e check-handoff-fault-e $(E_HANDOFF_DIR)/logs/handed.done: export 
 $(eval $(call handoff_checks,E,e))
 
 # SIGN-OFF
-# Speed grade E is signed off after derivative D, from its own build and after the project's checks.
+# Speed grade E is signed off after derivative D, from its own build and after the project's checks. Its
+# [frozen] table starts from stepping A's final layout, so that layout is built first.
 .PHONY: signoff-e early-e
 
 signoff: signoff-e
 
-signoff-e: $(E_FINAL_GDS) $(E_NETLIST) check-floorplan-e check-floorplan-fault-e measure-e clock-report-e \
+signoff-e: $(E_FINAL_GDS) $(E_NETLIST) $(FINAL_DEF) check-floorplan-e check-floorplan-fault-e measure-e clock-report-e \
     scan-shift-e equiv-e equiv-e-fault check-handoff-e check-handoff-fault-e check-spare-map-e spare-map-fault-e
 	cd $(TSR_ROOT) && signoff run signoff/tsr_e.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
