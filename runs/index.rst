@@ -277,3 +277,21 @@ writes it), and sign-off's record check compares each later run with it.
      - 0 after routing
      - 0
      - 897,589, 897,589, 867,321, 867,321, 865,619
+   * - r23 speed grade E's floorplan trials
+     - 153f0a0
+     - five layouts at global routing, four to GDS
+     - not routed, +0.271, -0.040, +0.238, +0.241
+     - 0 (trials 2, 4, 5)
+     - +0.070, +0.012, +0.059, +0.050
+     - 7,843, 1,680, 2,658, 2,018, 1,685 (global routing)
+     - 0 (trial 5)
+     - 882,925 (trial 5)
+   * - r24 speed grade E's sign-off
+     - 1ce7f41
+     - GDS, SIGNOFF PASS for tsr_e with --record
+     - +0.241 (at 6.6667 ns)
+     - 0
+     - +0.050 (fast)
+     - 0 after routing
+     - 0
+     - 882,925

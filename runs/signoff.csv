@@ -69,3 +69,17 @@ tsr_d,setup_slack_ns,0.148442
 tsr_d,synth_cells,38965
 tsr_d,timed_endpoints,37417
 tsr_d,wire_length_um,4.03425e+06
+tsr_e,bench_samples_per_symbol,768
+tsr_e,cell_area_um2,882925
+tsr_e,core_area_um2,3.13734e+06
+tsr_e,die_area_um2,3.21988e+06
+tsr_e,excepted_endpoints,8392
+tsr_e,exceptions,12
+tsr_e,hold_slack_ns,0.049969
+tsr_e,max_delays_ns,26.6667
+tsr_e,period_ns,6.6667
+tsr_e,power_mw,63.5176
+tsr_e,setup_slack_ns,0.241039
+tsr_e,synth_cells,39968
+tsr_e,timed_endpoints,37429
+tsr_e,wire_length_um,4.57303e+06
