@@ -319,3 +319,36 @@ Derivative D review
        all spares at 2.62% of the cell area.
      - D's spare map and its faults (``make check-spare-map-d``, ``make spare-map-fault-d``), and the
        floorplan check's cluster distances, 0.0 and 3.3 um from their anchors
+   * - DR-26
+     - Speed grade E may add a register where layout cannot close a path, but the model that writes E's cases
+       took only the core period. An added stage ahead of a frame buffer's write data would delay every record
+       write by a cycle, and the cases' cycle-level figures and the clamp count's unit bench would still hold
+       stepping C1's latency.
+     - medium
+     - The specification states each latency that E adds, the model takes it as a parameter beside the core
+       period wherever it moves a predicted figure, and E's cases come from the model with both; a change on a
+       path that a unit bench holds cycle by cycle brings its own copy of that bench in E's patch. E needed no
+       RTL change: at its placement no loop, divider or CORDIC stage reads under +0.15 ns, and the 22 negative
+       endpoints are SRAM read data that the tree's lead closes, so every latency stays stepping C1's.
+     - E's bench on E's cases at 6.6667 ns (``make bench-e``, 12 of 12 runs, 768 samples per 900-cycle symbol)
+       and sign-off's bench, mutants and coverage on ``tsr_e`` (r24); the failing endpoints by unit at each
+       placement (r23)
+   * - DR-27
+     - The plan gave up to 0.85 ns of setup and of hold at every SRAM input, where the slow-corner Liberty gives
+       negative setup at DIN and ADDR, 0.14 to 0.41 ns at the enables and up to 1.11 ns of hold at DIN, so the
+       1.1 ns lead rested on the wrong reason and the write budgets were the same for every pin.
+     - low
+     - The figures by pin class: the read budget of about 1.5 ns at a 1.1 ns lead, the write budgets for the
+       enables (about 4.6 ns) and for DIN and ADDR (more than 5.6 ns), and the frame buffer's DIN hold margin of
+       about 0.17 ns at 1.1 ns as the reason for that floor. E's ``clk_core`` SRAM lead is 1.313 ns at the slow
+       corner.
+     - E's clock report (``make clock-report-e``: 1.313 ns slow, 0.553 ns fast) and sign-off's setup and hold at
+       the SRAM pins at both corners on ``tsr_e`` (r24)
+   * - DR-28
+     - The plan scaled all of stepping C's power goal by 150 / 137.5 to 68.59 mW, while the same samples per
+       second hold the combinational and SRAM power, so an E that lost 5 mW of stepping C's savings would still
+       pass.
+     - low
+     - The goal is stepping C's with only its clock and sequential groups scaled, 66.5 mW, locked in
+       ``tsr_e``'s limits.
+     - sign-off's power goal on E's workload run at 150 MHz (r24)

@@ -2,11 +2,13 @@ Lorandite-TSR integration notes
 ===============================
 
 These notes are for the chip teams that place ``tsr`` in an anchor chip. The block comes in four steppings
-with the same outline and pins, and a derivative for a second chip with an outline of its own. Stepping A is the frozen design, and stepping B adds the correction clamp and
+with the same outline and pins, a derivative for a second chip with an outline of its own, and a speed grade for
+the chip's faster version. Stepping A is the frozen design, and stepping B adds the correction clamp and
 the sticky saturation flag by a metal-only change, with stepping A's clock tree and base layers. Stepping C is
 a full-layer revision with stepping B's function and less power, which drops in for either. Stepping C1 adds
 the clamp count to stepping C's trailer by a metal-only change, with stepping C's clock tree and base layers.
-Derivative D has stepping C1's function in a slot 1.25 times as tall as it is wide. The ports, commands and
+Derivative D has stepping C1's function in a slot 1.25 times as tall as it is wide, and speed grade E has it
+at ``clk_core`` 150 MHz in stepping A's slot. The ports, commands and
 records are specified in the interface document, and the architecture, floorplan and the steppings in the
 specification.
 
@@ -322,6 +324,98 @@ strap's end, with a via array at each crossing. The block then takes 0.18% of VD
 workload. As for the steppings, the block is given 1% of each rail, which covers the fast corner's higher supply
 and activity above the workload, and 2% per rail is left to the chip's grid. Crossings only at a strap's ends
 or middle are not enough, since one crossing across the middle already gives 0.88%.
+
+Speed grade E at the ports
+--------------------------
+
+Speed grade E is the block for the anchor chip's faster version, which runs ``clk_core`` at 150 MHz
+(6.6667 ns). It has stepping C1's function and records, and stepping A's die, rows, ports, pin shapes, layers
+and pin order, so that it drops into stepping A's slot; sign-off's [frozen] table holds ports, pins, pin order
+and outline to stepping A's final database. Its clock trees, grid and placement are its own. The specification
+(Speed grade E) gives its plan.
+
+* Clocks. ``clk_core`` is 6.6667 ns in ``func``, with 220 ps of setup and 50 ps of hold uncertainty. ``clk_fe``
+  stays at 31.25 ns, and both clocks shift at 40 ns as before.
+* Port budgets. The budgets outside the block stay in nanoseconds, as the table of Timing at the boundary gives
+  them: 14.0 ns for the samples, 2.9 ns in and 3.3 ns out for commands and records, 3.6 ns either side for the
+  capture bus, from the registers' mean clock arrival. The block keeps 3.55 ns for a command input, 3.15 ns for
+  a record output and 2.85 ns from a capture pin to its stage.
+* Pins. Stepping A's, on the edges of Block outline and pins. The hand-off views give every pin's shape.
+* Supply straps. TopMetal1, 2.2 um wide, the whole die height. VDD has 46 straps: 44 at x = 47.88 to 2,215.08 um
+  at a pitch of 50.4 um, as in stepping A, and one more centred 2.52 um inside each core edge, at x = 12.60 and
+  2,256.84 um. VSS has stepping A's 45 straps at x = 22.68 to 2,240.28 um at 50.4 um. The edge straps put the
+  cells at both ends of every row between straps of both rails. The block draws nothing on TopMetal2.
+
+E's trees are not balanced to stepping A, since the faster chip builds its own. The chip's tree must be balanced
+to E's own insertion delay, the registers' mean clock arrival, from which the port budgets count. The
+``clk_core`` SRAM clock pins lead the registers by 1.313 ns at the slow corner and 0.553 ns at the fast corner.
+
+.. list-table:: Insertion delay of speed grade E (mean register clock arrival, extracted, run record r24)
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Slow corner (ns)
+     - Fast corner (ns)
+     - Skew, slow and fast (ns)
+   * - ``clk_core``
+     - 6,478
+     - 2.060
+     - 0.945
+     - 0.216, 0.151
+   * - ``clk_fe``
+     - 175
+     - 0.543
+     - 0.263
+     - 0.093, 0.084
+
+Speed grade E draws 63.52 mW on its workload run at 150 MHz, typical corner (sign-off, run record r24), against
+stepping C1's 59.33 mW at 137.5 MHz and the goal of at most 66.5 mW. The samples per second are the same, so
+the clock network and the registers draw the rise.
+
+E's share of the 3% limit comes from a sweep of its own grid (``make ir-sweep-e``, run record r24), fed only
+where the chip's TopMetal2 straps would cross the block's TopMetal1 straps, with each instance's power from
+sign-off's workload run and the sheet and cut resistances of the technology LEF, as for derivative D. These
+figures rest on the typical-only workload power and are estimates.
+
+.. list-table:: Static drop of speed grade E by TopMetal2 crossing pitch (workload, 63.5 mW)
+   :header-rows: 1
+
+   * - Crossings on each strap
+     - VDD
+     - VSS
+   * - whole strap
+     - 0.14%
+     - 0.11%
+   * - every 100 um
+     - 0.14%
+     - 0.12%
+   * - every 200 um
+     - 0.15%
+     - 0.14%
+   * - every 400 um
+     - 0.16%
+     - 0.13%
+   * - every 700 um
+     - 0.16%
+     - 0.17%
+   * - one, across the middle
+     - 0.55%
+     - 0.53%
+
+The worst drop of both rails lies at the north end of the capture corridor, near (100 to 130, 1,300 to
+1,370) um, where the first capture stage's flops, their ``clk_core`` leaf buffers and the ``cap_in`` input and
+hold buffers stand closest together: the two 50 um squares there draw about seven times the block's mean power
+density. No cell lies beyond the outermost strap of either rail. The chip's TopMetal2 straps of each rail must
+cross every TopMetal1 strap of that rail no more than 200 um apart and within 100 um of each strap's end, with a
+via array at each crossing, as for the steppings. The block then takes 0.15% of VDD and 0.14% of VSS at the
+workload. As for the steppings, the block is given 1% of each rail, which covers the fast corner's higher supply
+and activity above the workload, and 2% per rail is left to the chip's grid.
+
+``make handoff-e`` writes E's hand-off views into ``build/handoff/e``, the same set as the steppings', with
+constraints at 6.6667 ns, and ``make check-handoff-e`` holds them to the final layout and to flat timing at
+150 MHz: port timing within 0.007 ps of the committed constraints, and no port of the Liberty views more than
+3.8 ps optimistic (run record r24).
 
 Metal-only changes
 ------------------

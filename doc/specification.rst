@@ -644,6 +644,23 @@ Known limits
   under the limit and was not mended.
 * Derivative D's worst setup path, +0.148 ns, runs from the record builder in the east region across the centre
   region to the south frame buffer's write data, the least margin of any level (run record r21).
+* Speed grade E's VSS straps keep stepping A's pattern, whose outermost straps stand 12.6 um inside the core's
+  west edge and 19.1 um inside its east edge; only VDD has a strap at each edge. The cells past the last VSS
+  strap hang on Metal1 rails fed from one side, up to 19.1 um long, and their worst VSS drop is 1.23 mV against
+  the rail's worst of 1.37 mV, which lies in the interior (run record r24). The only place for a west VSS strap is
+  about 7 um inside the edge, in the capture corridor, where a strap 5 um inside took the corridor's tracks (run
+  record r23), so none was added.
+* The case generator does not check where a frame's end falls against the replay's reads, where the consumed
+  count can differ by a read. At 150 MHz the read of antennas 1 and 2 comes ahead of ``clamp_step``'s frame end,
+  so that case's steps were reordered; a case that falls into the race at another period is found only by the
+  bench failing. The generator also does not check that an antenna's first lock is clear of a second boundary
+  of the same kind, and first locks are often near ties, so a change of period can move a lock by a subchirp.
+* The bench's drain after the last trailer is 1,650 ``clk_core`` cycles, two symbols at 137.5 MHz but about 1.8
+  symbols at 150 MHz. Every case of speed grade E ends its records inside it (``make bench-e``).
+* Speed grade E's least hold margin is 50 ps at the fast corner, on the front end's write data into the ingress
+  SRAMs (``clk_fe``), whose clock pins do not lead the registers (run record r24).
+* The four mutants above that survive the top bench also survive speed grade E's bench at 150 MHz, in sign-off's
+  draw on ``tsr_e`` (run record r24), and ``make unit`` catches each on the same RTL.
 
 Floorplan
 ---------
@@ -1420,3 +1437,138 @@ requirements' limits as level ``tsr`` states them, D's die area band and steppin
 gates read as enables. The project's checks are stepping C1's: the floorplan check and measurement in D's
 mode, the clock report, scan shift through every chain, the four-state reset check, the spare map and the
 hand-off views held to flat timing.
+
+Speed grade E
+-------------
+
+Speed grade E is the block for the anchor chip's faster version, whose fabric and so ``clk_core`` run at
+150 MHz (6.6667 ns). It carries stepping C1's function and stepping C's low-power synthesis, laid out anew at its
+own level, ``tsr_e``, in stepping A's die with stepping A's rows and pin places, so that it drops into the same
+slot. Its sources are stepping C1's (stepping A's frozen RTL with the stepping B and C1 patches) with E's bench
+patch (``eco/speed_e_bench.patch``), its netlist is synthesized at 6.6667 ns with clock gates on the registers'
+existing load enables and their test enables on ``scan_en``, and it is a flow variant of its own
+(``flow/speed_e``) in its own build folder. Steppings A, B, C and C1 and derivative D stay as released.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+``clk_core`` has a period of 6.6667 ns in ``func``, with stepping A's uncertainty (220 ps setup, 50 ps hold),
+5% derates and both corners. ``clk_fe`` stays at 31.25 ns, and both clocks shift at 40 ns. The constraints are
+the same files as every level's, which read ``clk_core``'s period from ``TSR_CORE_PERIOD`` where a level sets
+it, so E keeps every exception with its written reason: the reset inputs and the ``clk_fe`` to ``clk_core``
+crossing are bounded by one ``clk_core`` period, now 6.6667 ns, and have no hold check. Neither lies inside one
+clock.
+
+The port budgets stay in nanoseconds, because the paths outside the block do not get shorter with the clock.
+Counted from the registers' mean clock arrival, that leaves the block the time below.
+
+.. list-table:: Port budgets of speed grade E
+   :header-rows: 1
+
+   * - Interface
+     - Outside (ns)
+     - Inside at 6.6667 ns (ns)
+     - Inside at 7.2727 ns (ns)
+   * - samples, ``clk_fe``
+     - 14.0
+     - 16.45
+     - 16.45
+   * - command input
+     - 2.9
+     - 3.55
+     - 4.15
+   * - record output
+     - 3.3
+     - 3.15
+     - 3.75
+   * - capture bus, either side
+     - 3.6
+     - 2.85
+     - 3.45
+
+The inside figures are the period less the outside budget and the setup uncertainty, 220 ps on ``clk_core``
+and 800 ps on ``clk_fe``.
+
+RTL
+~~~
+
+No RTL changes. Every loop stage keeps its cycle, so the cycle counts, the loop budget of The tracking loop and
+the 22-cycle correction bound are stepping C1's, and the records' contents and order at the ports are stepping
+C1's. The first placement's failing endpoints were grouped by unit (``make endpoints-e``). With ideal clocks,
+before the tree gives the SRAMs their lead, the loop unit's worst was -0.104 ns, the correlators' -0.092 ns, the
+template generator's -0.071 ns and the replay sequencer's -0.067 ns (run record r23). After the floorplan
+changes below the loop unit reads +0.179 ns at placement, and only 22 endpoints are negative, all of them SRAM
+read data that the tree's lead then closes. No path needed a restructured stage, so the model's added-latency
+parameters stay at zero and E's cases are the model's at 150 MHz with stepping C1's latencies.
+
+Verification at 150 MHz
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off runs the bench at the design description's first clock period, 6.6667 ns. The model takes the
+``clk_core`` frequency as a parameter (137.5 MHz by default, which writes the released cases byte for byte), and
+``model/gen_cases.py --core-mhz 150`` writes E's cases with the same case list into ``tests/cases_e``. Two
+cases change their stimulus at 150 MHz, so that each keeps the coincidence it was written for: the back-pressure
+run releases ``rec_tready`` for its last symbol one symbol earlier, and ``clamp_step`` applies its steps in the
+order 1.5, 0.4, -1.8 and -1.2 samples, since at 150 MHz the read of antennas 1 and 2 comes ahead of the frame's
+end. E's bench patch changes only the case folder and the symbol length, which becomes the ``clk_core`` cycles in
+a 6 us symbol at the run's period, rounded: 825 at 7.2727 ns and 900 at 6.6667 ns. The throughput target is 768
+samples per 900-cycle symbol. The locked testbench, the released cases and the bench patches of steppings B and
+C1 are unchanged.
+
+Floorplan
+~~~~~~~~~
+
+Speed grade E starts from stepping C's plan (stepping A's regions, fences, SRAM places and capture corridor)
+and takes derivative D's spare groups, ECO clusters and tree hook. Three things differ, each from a trial at
+global routing or sign-off (run record r23):
+
+* The replay sequencer (``u_trk.u_seq``) is fenced in the west region, between the two ingress pairs. Left
+  unfenced it settled at the mouth of the south ingress channel, where the writer's data enters that pair, and
+  global routing overflowed there by 7,843 tracks. It addresses the read ports of all four ingress SRAMs.
+* One more VDD strap on TopMetal1 stands centred 2.52 um inside each core edge, at x = 12.60 um and
+  2,256.84 um, so that the cells at both ends of the rows sit between straps of both rails. Stepping A's pattern
+  leaves its last VDD straps 38 um from the west edge and 44 um from the east edge. Centred 5 um inside, the west
+  strap's via stacks took tracks from the capture corridor and one capture path detoured across the die.
+* No scan chain ends on a spare flop, since a chain's last flop drives its ``scan_out`` pin and is then not free
+  for a change. The stitch moves a spare flop off a chain's end; no chain of the earlier levels ended on one, and
+  their layouts are unchanged.
+
+Utilization is 52.67% on the routed layout (``make measure-e``), within half a point of 53%, with nothing added
+or cut to reach a size.
+
+Clocks
+~~~~~~
+
+E has no arrival bound against stepping A, since the faster chip builds its own tree; the integration notes
+give E's insertion delays at both corners. The ``clk_core`` SRAM clock pins lead the registers by 1.313 ns at
+the slow corner at the least (``make clock-report-e``), above the 1.1 ns floor at which the frame buffer's DIN
+hold keeps about 0.17 ns, and the enable paths into the SRAMs meet setup with that lead. The clock gates'
+enables are timed at 150 MHz in sign-off's setup and hold.
+
+Power
+~~~~~
+
+The goal is at most 66.5 mW on E's workload run at 150 MHz: stepping C's goal with its clock and sequential
+groups scaled by 150 / 137.5 and its combinational and SRAM groups held, since the samples per second are the
+same. E draws 63.52 mW on its workload run (sign-off, typical corner, run record r24), 2.98 mW under the goal,
+against stepping C1's 59.33 mW at 137.5 MHz and the plan's estimate of about 62.7 mW before sizing.
+
+Spare cells and grid
+~~~~~~~~~~~~~~~~~~~~
+
+E's spares are derivative D's kinds: general groups, each flop on an ungated ``clk_core`` leaf and in a chain,
+and the ECO clusters ``eco_loop`` beside ``loop_corr`` and ``eco_record`` beside the record builder, 4.3 and
+9.2 um from their anchors. They take 2.62% of the cell area, and no row point is more than 96.7 um from a free
+group. The spare map of speed grade E (``doc/spare_map_e.rst``) is written from its final layout. The grid is
+stepping A's with the two edge straps above, and the integration notes give E's share of the IR limit.
+
+Verification
+~~~~~~~~~~~~
+
+Speed grade E is signed off at level ``tsr_e`` with the locked limits of ``signoff/tsr_e.limits.toml``: the
+requirements' limits as level ``tsr`` states them with ``clk_core`` at 6.6667 ns in ``func``, the port budgets
+in nanoseconds, stepping A's die area band and the power goal above. Sign-off's [frozen] table holds E's ports,
+pins, pin order and outline to stepping A's final database. Equivalence proves E's final netlist against E's
+sources with the clock gates read as enables. The project's checks are derivative D's in E's mode: the
+floorplan check against stepping A's slot, the measurement, the clock report, scan shift through every chain,
+the four-state reset check, the spare map and the hand-off views held to flat timing at 150 MHz.

@@ -16,50 +16,61 @@ with stepping B's function, laid out anew by its own flow variant to draw less p
 either. Stepping C1 is the metal-only ECO on stepping C's routed database that adds the clamp count to the
 frame trailer. Derivative D is the block for a second anchor chip, stepping C1's function and stepping C's
 low-power synthesis laid out anew at its own level, `tsr_d`, in a die 1.25 times as tall as it is wide
-([layout picture](doc/layout_d.png)). Figures come from the runs in [runs/](runs/index.rst), on the commit given: r06 is one clean
+([layout picture](doc/layout_d.png)). Speed grade E is stepping C1's function and stepping C's low-power
+synthesis closed at `clk_core` 150 MHz (6.6667 ns) at level `tsr_e`, in stepping A's die with stepping A's pin
+places ([layout picture](doc/layout_e.png)). Figures come from the runs in [runs/](runs/index.rst), on the commit given: r06 is one clean
 `make signoff` of steppings A and B, r07 the release sign-off of release 1.0 (commit 2ffd230, tagged `v1.0`),
 r10 stepping C's first layout and sign-off, r11 the release sign-off of release 1.1, r12 stepping C with clock
 gates on every load enable and its clock arrival met, r13 the release sign-off of release 1.2, r14 stepping C
 revised for a metal-only change, r15 the trial ECO of stepping C1 on it, r16 the release sign-off of
 release 1.3 (commit cc176b0, tagged `v1.3`), r17 the records unit bench on stepping B's sticky flag, r20
-derivative D's outline and floorplan trials, r21 its sign-off, and r22 the release sign-off of release 1.4
-(commit ce554f7, tagged `v1.4`).
+derivative D's outline and floorplan trials, r21 its sign-off, r22 the release sign-off of release 1.4
+(commit ce554f7, tagged `v1.4`), r23 speed grade E's floorplan trials and r24 its sign-off.
 
-| Target | Required | Stepping A | Stepping B | Stepping C | Stepping C1 | Derivative D | Run | Commit |
-|---|---|---|---|---|---|---|---|---|
-| throughput | 768 samples per 825 cycles | 768 (`FIGURE samples_per_symbol`) | 768 | 768 | 768 | 768 | r06, r12, r15, r21 | 8ac5cfc, 967e4c1, b5b49dc, f68c2d7 |
-| clamp count | trailer beat 0 bits [22:16]: corrections limited while the frame ran, saturating at 127 | zero | zero | zero | 12 of 12 bench runs pass with every trailer count as the model's; expected 4 and 3 (`workload`), 6 (`clamp_step`), 16, 68 and 19 (`saturation`), 127 (`clamp_count_saturate`), 127 and 0 (`clamp_count_abort`) | 12 of 12 bench runs pass with stepping C1's expected records | r15, r21 | b5b49dc, f68c2d7 |
-| sticky flag's rules | records unit bench on stepping B: the flag in every trailer, set by dropped symbols, cleared by the trailer and the reset, every mutant caught | bit 23 zero in 15 of 15 trailers | 15 of 15 trailers as expected, 6 of 6 mutants caught | stepping B's RTL | stepping B's logic | stepping B's logic | r17, r21 | 9fafc07, f68c2d7 |
-| clamp count's cycle rules | unit bench: valid term, frame window, clear priority, saturation and reset, every mutant caught |  |  |  | every section passes, 8 of 8 mutants caught | stepping C1's RTL | r15, r21 | 850db9b, f68c2d7 |
-| size | about 33,000 cells, `BOOT_TAPS` 15 to 19 | 43,391 logic cells at 15 taps (planned size corrected) | 43,667 in the patched RTL's synthesis | 38,509 with 692 clock gates | stepping C's cells; 38,965 in the patched RTL's synthesis | stepping C1's synthesis, 38,965 | r01, r06, r12, r15, r21 | b8765a3, 8ac5cfc, 967e4c1, b5b49dc, f68c2d7 |
-| setup, every mode and corner | no negative slack | +0.217 ns (func, slow corner) | +0.216 ns | +0.231 ns | +0.238 ns | +0.148 ns | r06, r14, r15, r21 | 8ac5cfc, 15af5de, b5b49dc, f68c2d7 |
-| hold, every mode and corner | no negative slack | +0.057 ns (fast corner) | +0.057 ns | +0.072 ns | +0.073 ns | +0.079 ns | r06, r14, r15, r21 | 8ac5cfc, 15af5de, b5b49dc, f68c2d7 |
-| power on the workload | stepping C at most 62.87 mW (10% under B) | 69.83 mW | 69.86 mW | 59.32 mW (58.29 mW with the spare flops on a gated clock) | 59.33 mW | 59.16 mW | r06, r12, r14, r15, r21 | 8ac5cfc, 967e4c1, 15af5de, b5b49dc, f68c2d7 |
-| clock arrival against stepping A | within 20 ps, both clocks and corners | 2.379 and 1.003 ns (`clk_core`), 0.792 and 0.344 ns (`clk_fe`) | the same tree | `clk_core` -8.5 and +9.1 ps, `clk_fe` +13.5 and +4.1 ps | the same tree | no bound (another chip); insertion 2.005 and 0.896 ns (`clk_core`), 0.745 and 0.369 ns (`clk_fe`) | r06, r14, r21 | 8ac5cfc, 15af5de, f68c2d7 |
-| clamp reserve (DR-7) | 3 ns from `loop_corr` to the delay integrator on A | 3.682 ns (3.659 ns with the flow's SPEF) | 1.579 ns with the clamp in | clamp in the RTL |  | clamp in the RTL | r06, r21 | 8ac5cfc, f68c2d7 |
-| count paths (DR-19) | no negative setup slack at the slow corner on a trial ECO of C1 on C |  |  |  | +3.03 ns | count in the RTL | r15, r21 | b5b49dc, f68c2d7 |
-| utilization | 53% | 53.1% | 53.1% | 52.2%, listed (nothing added to reach a size) | stepping C's, no cell changed | 53.3% (53% within half a point) | r06, r14, r21 | 8ac5cfc, 15af5de, f68c2d7 |
-| outline | 1.6 to 1, fixed at freeze (derivative D: 1.25 times as tall as wide, 53%) | 2,269.76 x 1,418.60 um, 1.600 | the same | the same, held by [frozen] | the same, held by [frozen] | 1.25 to 1 tall, 1,586.40 x 1,983.00 um, fixed at its first placement | r06, r12, r21 | 8ac5cfc, 967e4c1, f68c2d7 |
-| static IR drop | 3% per rail | 0.165% (ideal supplies at the block's straps) | 0.165% | 0.185% | 0.185% | 0.148% VDD, 0.224% VSS | r06, r14, r15, r21 | 8ac5cfc, 15af5de, b5b49dc, f68c2d7 |
-| spare cells | 2 to 3% of cell area, 100 um | 2.41%, 96.7 um | 2.42% of cell area left, 96.7 um | 2.65%, 96.7 um | 2.53% of cell area left, 96.7 um; 65 spare cells used | 2.62%, 98.8 um, with two ECO clusters | r06, r14, r15, r21 | 8ac5cfc, 15af5de, b5b49dc, f68c2d7 |
-| SRAM clock lead | 1.1 ns at the slow corner | 1.38 ns | 1.38 ns | 1.64 ns | the same tree | 1.36 ns | r06, r14, r21 | 8ac5cfc, 15af5de, f68c2d7 |
-| capture pass-through | exactly two `clk_core` stages | 146 of 146 bits | 146 of 146 bits | 146 of 146 bits | 146 of 146 bits | 146 of 146 bits (one with an inverter pair) | r06, r12, r15, r21 | 8ac5cfc, 967e4c1, b5b49dc, f68c2d7 |
-| metal-only change | no cell added, removed, moved or resized; clock tree kept |  | 0, 0, 0, 0; clock tree, placement, base layers, pins and outline unchanged; 88 nets rerouted |  | 0, 0, 0, 0 cells added, removed, moved or resized; 122 nets rerouted |  | r06, r15 | 8ac5cfc, b5b49dc |
-| base layers | XOR below Metal1 empty |  | empty on 10 layers |  | empty on 10 layers |  | r06, r15 | 8ac5cfc, b5b49dc |
-| equivalence | complete proof |  | proved against A's RTL plus the patch, certificate checked | proved against stepping B's RTL, clock gates read as enables | against stepping C1's RTL, stepping C's clock gates read as enables: complete, certificate checked | against stepping C1's RTL, clock gates read as enables: complete, certificate checked | r06, r12, r15, r21 | 8ac5cfc, 967e4c1, b5b49dc, f68c2d7 |
-| scan | shift through every chain | 8 chains | 8 chains | 8 chains, gates' test enables on `scan_en` | 8 chains, the seven used spare flops in their places | 8 chains | r06, r12, r15, r21 | 8ac5cfc, 967e4c1, b5b49dc, f68c2d7 |
-| DRC, LVS, antennas | clean | 0 DRC, LVS clean, no antenna violation | 0 DRC, LVS clean, no antenna violation | 0 DRC, LVS clean, no antenna violation | 0 DRC, LVS clean, no antenna violation | 0 DRC, LVS clean, no antenna violation | r06, r12, r15, r21 | 8ac5cfc, 967e4c1, b5b49dc, f68c2d7 |
-| mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | 27 of 30, 19 of 20; 100% and 99.56% | 28 of 30, 19 of 20; 100% and 99.57% | 28 of 30, 19 of 20; 100% and 99.57% | 27 of 30, 19 of 20; 100% and 99.57% | 27 of 30, 19 of 20; 100% and 99.57% | r06, r12, r15, r21 | 8ac5cfc, 967e4c1, b5b49dc, f68c2d7 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (30 passed) | SIGNOFF PASS (29 passed) | r06, r14, r15, r21 | 8ac5cfc, 15af5de, b5b49dc, f68c2d7 |
-| release sign-off | SIGNOFF PASS with `--release`, nothing open | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) |  |  |  | r07 | 2ffd230 |
-| release 1.1 sign-off | SIGNOFF PASS with `--release` for all three | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) | SIGNOFF FAIL (30 passed; the open power goal fails the release bar) |  |  | r11 | dfdcdaf |
-| release 1.2 sign-off | SIGNOFF PASS with `--release` for all three | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (31 passed) |  |  | r13 | f540ac7 |
-| release 1.3 sign-off | SIGNOFF PASS with `--release` for all four | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (31 passed) |  | r16 | cc176b0 |
-| release 1.4 sign-off | SIGNOFF PASS with `--release` for all five | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (30 passed, record compared) | r22 | ce554f7 |
-| hand-off views | every view of each stepping, checked | check passes; port timing within 0.003 to 0.008 ps of the committed constraints | the same | the same | the same | the same checks, port timing within 0.008 ps | r07, r14, r15, r21 | 2ffd230, 15af5de, b5b49dc, f68c2d7 |
-| Liberty views against flat timing | no port more than 5 ps optimistic, both modes and corners | +2.6 ps at most; up to 59 ps pessimistic in setup, 51 ps in hold | +2.8 ps at most; the same pessimism | +2.8 ps at most | +2.8 ps at most | +2.9 ps at most | r09, r14, r15, r21 | 57084ff, 15af5de, b5b49dc, f68c2d7 |
+| Target | Required | Stepping A | Stepping B | Stepping C | Stepping C1 | Derivative D | Speed grade E | Run | Commit |
+|---|---|---|---|---|---|---|---|---|---|
+| throughput | 768 samples per 825 cycles | 768 (`FIGURE samples_per_symbol`) | 768 | 768 | 768 | 768 | 768 per 900-cycle symbol at 6.6667 ns, E's cases at 150 MHz | r06, r12, r15, r21, r24 | 8ac5cfc, 967e4c1, b5b49dc, f68c2d7, 1ce7f41 |
+| clamp count | trailer beat 0 bits [22:16]: corrections limited while the frame ran, saturating at 127 | zero | zero | zero | 12 of 12 bench runs pass with every trailer count as the model's; expected 4 and 3 (`workload`), 6 (`clamp_step`), 16, 68 and 19 (`saturation`), 127 (`clamp_count_saturate`), 127 and 0 (`clamp_count_abort`) | 12 of 12 bench runs pass with stepping C1's expected records | 12 of 12 bench runs pass with E's cases, the model's at 150 MHz | r15, r21, r24 | b5b49dc, f68c2d7, 1ce7f41 |
+| sticky flag's rules | records unit bench on stepping B: the flag in every trailer, set by dropped symbols, cleared by the trailer and the reset, every mutant caught | bit 23 zero in 15 of 15 trailers | 15 of 15 trailers as expected, 6 of 6 mutants caught | stepping B's RTL | stepping B's logic | stepping B's logic | stepping B's logic | r17, r21, r24 | 9fafc07, f68c2d7, 1ce7f41 |
+| clamp count's cycle rules | unit bench: valid term, frame window, clear priority, saturation and reset, every mutant caught | | | | every section passes, 8 of 8 mutants caught | stepping C1's RTL | stepping C1's RTL | r15, r21, r24 | 850db9b, f68c2d7, 1ce7f41 |
+| size | about 33,000 cells, `BOOT_TAPS` 15 to 19 | 43,391 logic cells at 15 taps (planned size corrected) | 43,667 in the patched RTL's synthesis | 38,509 with 692 clock gates | stepping C's cells; 38,965 in the patched RTL's synthesis | stepping C1's synthesis, 38,965 | 39,968 in E's synthesis at 6.6667 ns, 694 clock gates | r01, r06, r12, r15, r21, r24 | b8765a3, 8ac5cfc, 967e4c1, b5b49dc, f68c2d7, 1ce7f41 |
+| setup, every mode and corner | no negative slack | +0.217 ns (func, slow corner) | +0.216 ns | +0.231 ns | +0.238 ns | +0.148 ns | +0.241 ns at 6.6667 ns | r06, r14, r15, r21, r24 | 8ac5cfc, 15af5de, b5b49dc, f68c2d7, 1ce7f41 |
+| hold, every mode and corner | no negative slack | +0.057 ns (fast corner) | +0.057 ns | +0.072 ns | +0.073 ns | +0.079 ns | +0.050 ns | r06, r14, r15, r21, r24 | 8ac5cfc, 15af5de, b5b49dc, f68c2d7, 1ce7f41 |
+| power on the workload | stepping C at most 62.87 mW (10% under B) | 69.83 mW | 69.86 mW | 59.32 mW (58.29 mW with the spare flops on a gated clock) | 59.33 mW | 59.16 mW | 63.52 mW at 150 MHz (E's goal at most 66.5 mW) | r06, r12, r14, r15, r21, r24 | 8ac5cfc, 967e4c1, 15af5de, b5b49dc, f68c2d7, 1ce7f41 |
+| clock arrival against stepping A | within 20 ps, both clocks and corners | 2.379 and 1.003 ns (`clk_core`), 0.792 and 0.344 ns (`clk_fe`) | the same tree | `clk_core` -8.5 and +9.1 ps, `clk_fe` +13.5 and +4.1 ps | the same tree | no bound (another chip); insertion 2.005 and 0.896 ns (`clk_core`), 0.745 and 0.369 ns (`clk_fe`) | no bound (the faster chip builds its own tree); insertion 2.060 and 0.945 ns (`clk_core`), 0.543 and 0.263 ns (`clk_fe`) | r06, r14, r21, r24 | 8ac5cfc, 15af5de, f68c2d7, 1ce7f41 |
+| clamp reserve (DR-7) | 3 ns from `loop_corr` to the delay integrator on A | 3.682 ns (3.659 ns with the flow's SPEF) | 1.579 ns with the clamp in | clamp in the RTL | | clamp in the RTL | clamp in the RTL | r06, r21, r24 | 8ac5cfc, f68c2d7, 1ce7f41 |
+| count paths (DR-19) | no negative setup slack at the slow corner on a trial ECO of C1 on C | | | | +3.03 ns | count in the RTL | count in the RTL | r15, r21, r24 | b5b49dc, f68c2d7, 1ce7f41 |
+| utilization | 53% | 53.1% | 53.1% | 52.2%, listed (nothing added to reach a size) | stepping C's, no cell changed | 53.3% (53% within half a point) | 52.67% (53% within half a point) | r06, r14, r21, r24 | 8ac5cfc, 15af5de, f68c2d7, 1ce7f41 |
+| outline | 1.6 to 1, fixed at freeze (derivative D: 1.25 times as tall as wide, 53%) | 2,269.76 x 1,418.60 um, 1.600 | the same | the same, held by [frozen] | the same, held by [frozen] | 1.25 to 1 tall, 1,586.40 x 1,983.00 um, fixed at its first placement | stepping A's die and pins, held by [frozen] | r06, r12, r21, r24 | 8ac5cfc, 967e4c1, f68c2d7, 1ce7f41 |
+| static IR drop | 3% per rail | 0.165% (ideal supplies at the block's straps) | 0.165% | 0.185% | 0.185% | 0.148% VDD, 0.224% VSS | 0.137% VDD, 0.114% VSS | r06, r14, r15, r21, r24 | 8ac5cfc, 15af5de, b5b49dc, f68c2d7, 1ce7f41 |
+| spare cells | 2 to 3% of cell area, 100 um | 2.41%, 96.7 um | 2.42% of cell area left, 96.7 um | 2.65%, 96.7 um | 2.53% of cell area left, 96.7 um; 65 spare cells used | 2.62%, 98.8 um, with two ECO clusters | 2.62%, 96.7 um, with two ECO clusters | r06, r14, r15, r21, r24 | 8ac5cfc, 15af5de, b5b49dc, f68c2d7, 1ce7f41 |
+| SRAM clock lead | 1.1 ns at the slow corner | 1.38 ns | 1.38 ns | 1.64 ns | the same tree | 1.36 ns | 1.313 ns | r06, r14, r21, r24 | 8ac5cfc, 15af5de, f68c2d7, 1ce7f41 |
+| capture pass-through | exactly two `clk_core` stages | 146 of 146 bits | 146 of 146 bits | 146 of 146 bits | 146 of 146 bits | 146 of 146 bits (one with an inverter pair) | 146 of 146 bits | r06, r12, r15, r21, r24 | 8ac5cfc, 967e4c1, b5b49dc, f68c2d7, 1ce7f41 |
+| metal-only change | no cell added, removed, moved or resized; clock tree kept | | 0, 0, 0, 0; clock tree, placement, base layers, pins and outline unchanged; 88 nets rerouted | | 0, 0, 0, 0 cells added, removed, moved or resized; 122 nets rerouted | | | r06, r15 | 8ac5cfc, b5b49dc |
+| base layers | XOR below Metal1 empty | | empty on 10 layers | | empty on 10 layers | | | r06, r15 | 8ac5cfc, b5b49dc |
+| equivalence | complete proof | | proved against A's RTL plus the patch, certificate checked | proved against stepping B's RTL, clock gates read as enables | against stepping C1's RTL, stepping C's clock gates read as enables: complete, certificate checked | against stepping C1's RTL, clock gates read as enables: complete, certificate checked | against E's RTL, clock gates read as enables: complete, certificate checked | r06, r12, r15, r21, r24 | 8ac5cfc, 967e4c1, b5b49dc, f68c2d7, 1ce7f41 |
+| scan | shift through every chain | 8 chains | 8 chains | 8 chains, gates' test enables on `scan_en` | 8 chains, the seven used spare flops in their places | 8 chains | 8 chains | r06, r12, r15, r21, r24 | 8ac5cfc, 967e4c1, b5b49dc, f68c2d7, 1ce7f41 |
+| DRC, LVS, antennas | clean | 0 DRC, LVS clean, no antenna violation | 0 DRC, LVS clean, no antenna violation | 0 DRC, LVS clean, no antenna violation | 0 DRC, LVS clean, no antenna violation | 0 DRC, LVS clean, no antenna violation | 0 DRC, LVS clean, no antenna violation | r06, r12, r15, r21, r24 | 8ac5cfc, 967e4c1, b5b49dc, f68c2d7, 1ce7f41 |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | 27 of 30, 19 of 20; 100% and 99.56% | 28 of 30, 19 of 20; 100% and 99.57% | 28 of 30, 19 of 20; 100% and 99.57% | 27 of 30, 19 of 20; 100% and 99.57% | 27 of 30, 19 of 20; 100% and 99.57% | 27 of 30, 19 of 20; 100% and 99.36% | r06, r12, r15, r21, r24 | 8ac5cfc, 967e4c1, b5b49dc, f68c2d7, 1ce7f41 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (30 passed) | SIGNOFF PASS (29 passed) | SIGNOFF PASS (31 passed) | r06, r14, r15, r21, r24 | 8ac5cfc, 15af5de, b5b49dc, f68c2d7, 1ce7f41 |
+| release sign-off | SIGNOFF PASS with `--release`, nothing open | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) | | | | | r07 | 2ffd230 |
+| release 1.1 sign-off | SIGNOFF PASS with `--release` for all three | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) | SIGNOFF FAIL (30 passed; the open power goal fails the release bar) | | | | r11 | dfdcdaf |
+| release 1.2 sign-off | SIGNOFF PASS with `--release` for all three | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (31 passed) | | | | r13 | f540ac7 |
+| release 1.3 sign-off | SIGNOFF PASS with `--release` for all four | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (31 passed) | | | r16 | cc176b0 |
+| release 1.4 sign-off | SIGNOFF PASS with `--release` for all five | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (30 passed, record compared) | | r22 | ce554f7 |
+| hand-off views | every view of each stepping, checked | check passes; port timing within 0.003 to 0.008 ps of the committed constraints | the same | the same | the same | the same checks, port timing within 0.008 ps | the same checks at 150 MHz, port timing within 0.007 ps | r07, r14, r15, r21, r24 | 2ffd230, 15af5de, b5b49dc, f68c2d7, 1ce7f41 |
+| Liberty views against flat timing | no port more than 5 ps optimistic, both modes and corners | +2.6 ps at most; up to 59 ps pessimistic in setup, 51 ps in hold | +2.8 ps at most; the same pessimism | +2.8 ps at most | +2.8 ps at most | +2.9 ps at most | +3.8 ps at most | r09, r14, r15, r21, r24 | 57084ff, 15af5de, b5b49dc, f68c2d7, 1ce7f41 |
 
 ## State
+
+Speed grade E closes stepping C1's function at `clk_core` 150 MHz in stepping A's die, rows and pin places
+(r23, r24). It needed no RTL change: after the replay sequencer was fenced between the ingress pairs, no loop,
+divider or CORDIC stage read under +0.15 ns at placement. Its bench runs E's cases, written by the model at
+150 MHz, with 768 samples per 900-cycle symbol. From one build of commit 1ce7f41, its project checks passed and
+sign-off gave SIGNOFF PASS (31 passed, r24) with +0.241 ns of setup, +0.050 ns of hold and 63.52 mW on the
+workload against its goal of 66.5 mW. Its utilization is 52.67%, its spares take 2.62% of the cell area, and its
+hand-off views lie within 3.8 ps of flat timing at 150 MHz. A VDD strap at each core edge closes stepping A's
+VDD gap; VSS keeps stepping A's straps, the outermost 12.6 and 19.1 um inside the edges, which is listed.
 
 Release 1.4 is commit ce554f7 (tag `v1.4`). From one clean checkout of it, `make signoff SIGNOFF_ARGS=--release`
 gave SIGNOFF PASS for stepping A (30 passed), stepping B (31 passed), stepping C (31 passed), stepping C1 (31
@@ -109,14 +120,15 @@ modes, stepping A's layout from synthesis to GDS, stepping B as a patch in `eco/
 proof and sign-off, stepping C's flow variant with its proof, checks and sign-off at its own level, stepping C1's
 patch, model, cases, bench, unit bench, ECO and checks, stepping B's sticky flag in the records unit bench
 with six mutants (r17), derivative D's outline, plan, layout, checks, grid sweep and sign-off at its own level
-(r20, r21), the hand-off views of all four steppings and derivative D with standalone constraints and Liberty
+(r20, r21), speed grade E's model and cases at 150 MHz, bench, floorplan trials, layout, checks, grid sweep and
+sign-off at its own level (r23, r24), the hand-off views of all four steppings and derivative D with standalone constraints and Liberty
 views held to flat timing at every port (r09, r12, r14, r21), and the spare maps (`doc/spare_map.rst`,
-`doc/spare_map_c.rst`, `doc/spare_map_c1.rst`, `doc/spare_map_d.rst`). Open and listed: the proofs that two of
+`doc/spare_map_c.rst`, `doc/spare_map_c1.rst`, `doc/spare_map_d.rst`, `doc/spare_map_e.rst`). Open and listed: the proofs that two of
 the mutants surviving the top bench change no port, which ended undecided in three different attempts
 (`make mutant-proofs` fails; unit benches catch all four mutants), stepping C's utilization above, and a mutant of stepping C1's count that drops
 the frame window, which only the count's unit bench catches. Derivative D's grid has one VSS spot at the east
 edge, 0.22% of drop at the `clk_core` root buffers past the last VSS strap, which sets its VSS figure at every
-crossing pitch (r21). The specification's known limits list these and the other weaknesses found so far.
+crossing pitch (r21). Speed grade E's VSS straps do not reach its core's edges (above; r24). The specification's known limits list these and the other weaknesses found so far.
 
 ## Use
 
@@ -124,9 +136,9 @@ The landing check is `make ci`. It runs the model's self-test, checks the commit
 generator, runs sign-off's lock, design, bench and mutant checks, the benches of steppings B and C1 on their
 patched copies, the records unit bench on stepping B's copy with the sticky flag's mutants, the bench in the
 second simulator, the unit benches with the clamp count's, and the four-state reset check, then the flow through detailed placement with its floorplan check, equivalence of the placed netlist
-with the RTL, and sign-off's early checks on the globally placed layout, and for stepping C and derivative D
+with the RTL, and sign-off's early checks on the globally placed layout, and for stepping C, derivative D and speed grade E
 sign-off's lock and design checks, their placement with the floorplan check and sign-off's early checks on the
-placed layout. Every
+placed layout, with E's cases checked against the model at 150 MHz and E's bench in both simulators. Every
 project check there has a fault target that must fail.
 
 | Target | What it does |
@@ -155,8 +167,12 @@ project check there has a fault target that must fail.
 | `make check-floorplan-d`, `make measure-d`, `make clock-report-d`, `make scan-shift-d`, `make equiv-d`, `make check-handoff-d` | derivative D's outline and plan, routed utilization, insertion delay, scan, equivalence and hand-off checks, with fault targets for the outline, equivalence and views |
 | `make spare-map-d`, `make check-spare-map-d`, `make spare-map-fault-d` | writes `doc/spare_map_d.rst` from D's final layout, holds the committed map to it, and its fault target |
 | `make ir-sweep-d`, `make ir-sweep-fault-d` | after D's sign-off, its static drop with the grid fed only at the chip's TopMetal2 crossings, by crossing pitch, and its fault target |
+| `make check-cases-e`, `make bench-e`, `make sim-e` | speed grade E's cases against the model at 150 MHz, and its bench under sign-off and in the second simulator at 6.6667 ns |
+| `make synth-e`, `make place-e`, `make gds-e`, `make handoff-e` | speed grade E: synthesis of stepping C1's sources at 6.6667 ns with clock gates, its own layout stages in `build/speed_e`, and its hand-off views in `build/handoff/e` |
+| `make check-floorplan-e`, `make measure-e`, `make clock-report-e`, `make scan-shift-e`, `make equiv-e`, `make check-handoff-e`, `make endpoints-e` | speed grade E's slot, plan, routed utilization, insertion delay, scan, equivalence, hand-off checks and failing endpoints by unit, with fault targets for the slot, equivalence and views |
+| `make spare-map-e`, `make check-spare-map-e`, `make spare-map-fault-e`, `make ir-sweep-e`, `make ir-sweep-fault-e` | E's spare map (`doc/spare_map_e.rst`) and its checks, and its grid sweep after sign-off |
 | `make clock-report-unclocked-fault` | shows the clock report naming registers that no clock reaches, on a broken copy of stepping A's layout |
-| `make signoff` | rebuilds steppings A, B, C and C1 and derivative D to GDS, runs the project's checks and then the whole sign-off of each |
+| `make signoff` | rebuilds steppings A, B, C and C1, derivative D and speed grade E to GDS, runs the project's checks and then the whole sign-off of each |
 
 The project needs the `signoff` command (the sign-off), the IHP SG13G2 kit in `$PDK_ROOT`, and
 OpenROAD-flow-scripts in `$FLOW_HOME`. The synthesis, layout, simulation and equivalence tools and the step
@@ -168,5 +184,5 @@ each one runs are described in [tools/README.rst](tools/README.rst).
 - [doc/interface.rst](doc/interface.rst): ports, commands, registers and records
 - [doc/integration.rst](doc/integration.rst): notes for the chip team
 - [doc/design_review.rst](doc/design_review.rst): review findings and the runs that cover them
-- [doc/spare_map.rst](doc/spare_map.rst), [doc/spare_map_c.rst](doc/spare_map_c.rst), [doc/spare_map_c1.rst](doc/spare_map_c1.rst): the spare cells of steppings A and B, of stepping C, and those that stepping C1 uses and leaves (generated)
+- [doc/spare_map.rst](doc/spare_map.rst), [doc/spare_map_c.rst](doc/spare_map_c.rst), [doc/spare_map_c1.rst](doc/spare_map_c1.rst), [doc/spare_map_d.rst](doc/spare_map_d.rst), [doc/spare_map_e.rst](doc/spare_map_e.rst): the spare cells of steppings A and B, of stepping C, those that stepping C1 uses and leaves, and those of derivative D and speed grade E (generated)
 - [runs/index.rst](runs/index.rst): the run records
