@@ -278,12 +278,11 @@ clamp-slack:
 	    || { grep -v '^\[' $(CHECKS_DIR)/clamp_spef.log | tail -30; exit 1; }
 	sed -n '/^CLAMP PATHS/,$$p' $(CHECKS_DIR)/clamp_spef.log
 
-# The clk_core period of a copy of the constraints is cut by 2.27 ns, more than the reserve's margin.
+# The clk_core period is cut by 2.27 ns, more than the reserve's margin, through the period variable that the
+# constraints read.
 clamp-slack-fault:
 	mkdir -p $(CHECKS_DIR)
-	sed 's/^\(create_clock -name clk_core -period\) [0-9.]* /\1 5.0 /' $(CLAMP_SDC) > $(CHECKS_DIR)/short_period.sdc
-	grep -q '^create_clock -name clk_core -period 5.0 ' $(CHECKS_DIR)/short_period.sdc
-	! CLAMP_SDC=$(CHECKS_DIR)/short_period.sdc CLAMP_SPEF=$(CLAMP_SPEF) $(CLAMP_SLACK) \
+	! TSR_CORE_PERIOD=5.0 CLAMP_SDC=$(CLAMP_SDC) CLAMP_SPEF=$(CLAMP_SPEF) $(CLAMP_SLACK) \
 	    > $(CHECKS_DIR)/clamp_short_period.log 2>&1
 	grep -v '^\[' $(CHECKS_DIR)/clamp_short_period.log | sed -n '/^CLAMP PATHS/,$$p'
 	grep -q '^FAIL  clamp path slack .* ns (required ' $(CHECKS_DIR)/clamp_short_period.log
