@@ -66,33 +66,33 @@ early-d: $(D_PLACED_DEF)
 # script pass the intact DEF and refuse two broken copies: one without the flop of the fault group (the group
 # nearest to the farthest row point), and one with a flop of the loop cluster on the bootstrap detector's gated
 # clock.
-SPARE_MAP := python3 $(TSR_ROOT)/scripts/spare_map.py $(addprefix --lef ,$(FLOORPLAN_LEFS))
+SPARE_MAP_OWN := python3 $(TSR_ROOT)/scripts/spare_map.py $(addprefix --lef ,$(FLOORPLAN_LEFS))
 
 define own_spare_map
 .PHONY: spare-map-$(2) check-spare-map-$(2) spare-map-fault-$(2)
 
 spare-map-$(2): $(3)
-	$$(SPARE_MAP) --def-$(2) $(3) --out-$(2) $$(TSR_ROOT)/doc/spare_map_$(2).rst
+	$$(SPARE_MAP_OWN) --def-$(2) $(3) --out-$(2) $$(TSR_ROOT)/doc/spare_map_$(2).rst
 
 check-spare-map-$(2): $(3)
 	mkdir -p $(4)
-	$$(SPARE_MAP) --def-$(2) $(3) --out-$(2) $(4)/spare_map_$(2).rst
+	$$(SPARE_MAP_OWN) --def-$(2) $(3) --out-$(2) $(4)/spare_map_$(2).rst
 	diff $$(TSR_ROOT)/doc/spare_map_$(2).rst $(4)/spare_map_$(2).rst
 
 spare-map-fault-$(2): $(3)
 	mkdir -p $(4)
 	rm -f $(4)/no_flop.rst $(4)/gated_flop.rst
-	$$(SPARE_MAP) --def-$(2) $(3) --out-$(2) $(4)/intact.rst > $(4)/intact.txt
+	$$(SPARE_MAP_OWN) --def-$(2) $(3) --out-$(2) $(4)/intact.rst > $(4)/intact.txt
 	python3 $$(TSR_ROOT)/scripts/remove_spare_groups.py $(3) $(4)/no_flop.def --instances $(5)_flop
 	! grep -q ' $(5)_flop ' $(4)/no_flop.def
-	! $$(SPARE_MAP) --def-$(2) $(4)/no_flop.def --out-$(2) $(4)/no_flop.rst > $(4)/no_flop.txt
+	! $$(SPARE_MAP_OWN) --def-$(2) $(4)/no_flop.def --out-$(2) $(4)/no_flop.rst > $(4)/no_flop.txt
 	cat $(4)/no_flop.txt
 	test ! -e $(4)/no_flop.rst
 	grep -q '^FAIL  spare groups in $(1)  *$(5) has 0 sg13g2_sdfrbpq_1, not 1$$$$' $(4)/no_flop.txt
 	grep -q '^FAIL  spare reach in $(1)  *farthest row point 1[0-9][0-9]\.[0-9] um ' $(4)/no_flop.txt
 	$$(call gate_clocks,$(3),eco_loop_flop1,$(4)/gated_flop.def)
 	! cmp -s $(3) $(4)/gated_flop.def
-	! $$(SPARE_MAP) --def-$(2) $(4)/gated_flop.def --out-$(2) $(4)/gated_flop.rst > $(4)/gated_flop.txt
+	! $$(SPARE_MAP_OWN) --def-$(2) $(4)/gated_flop.def --out-$(2) $(4)/gated_flop.rst > $(4)/gated_flop.txt
 	cat $(4)/gated_flop.txt
 	test ! -e $(4)/gated_flop.rst
 	grep -q '^FAIL  spare clocks in $(1)  *eco_loop_flop1 is behind the clock gate u_cg_boot\.u_cell$$$$' $(4)/gated_flop.txt
