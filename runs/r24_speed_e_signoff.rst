@@ -199,10 +199,10 @@ Findings on release 1.4
 CI
 --
 
-``.ci/run`` on a clean clone of commit 46cc96b, with an empty HOME at 4 threads, passed in 19.0 minutes with
-E's cases, descriptions, bench in both simulators, placement, floorplan check and its fault and sign-off's early
-checks on E's placed layout. A whole sign-off at 8 jobs ran beside it on the same 15 cores, so the figure is
-high, but it is within a minute of the 20-minute aim.
+``.ci/run`` on a clean clone, with an empty HOME at 4 threads, passed with E's cases, descriptions, bench in both
+simulators, placement, floorplan check and its fault and sign-off's early checks on E's placed layout: in 19.0
+minutes on commit 46cc96b, with a whole sign-off at 8 jobs running beside it on the same 15 cores, and in 15.7
+minutes on commit 50f31f3, with the release build of run record r25 beside it. Both are within the 20-minute aim.
 
 Not checked
 -----------
