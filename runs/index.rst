@@ -295,3 +295,12 @@ writes it), and sign-off's record check compares each later run with it.
      - 0 after routing
      - 0
      - 882,925
+   * - r25 release 1.5 build attempts
+     - 50f31f3, 62fdb97
+     - stopped at project checks (make faults, fixed); stepping A signed off with --release
+     - +0.217 (stepping A)
+     - 0
+     - +0.057 (stepping A)
+     - 0 after routing
+     - 0
+     - 897,589 (stepping A)

@@ -25,7 +25,7 @@ gates on every load enable and its clock arrival met, r13 the release sign-off o
 revised for a metal-only change, r15 the trial ECO of stepping C1 on it, r16 the release sign-off of
 release 1.3 (commit cc176b0, tagged `v1.3`), r17 the records unit bench on stepping B's sticky flag, r20
 derivative D's outline and floorplan trials, r21 its sign-off, r22 the release sign-off of release 1.4
-(commit ce554f7, tagged `v1.4`), r23 speed grade E's floorplan trials and r24 its sign-off.
+(commit ce554f7, tagged `v1.4`), r23 speed grade E's floorplan trials, r24 its sign-off, and r25 the release 1.5 build attempts.
 
 | Target | Required | Stepping A | Stepping B | Stepping C | Stepping C1 | Derivative D | Speed grade E | Run | Commit |
 |---|---|---|---|---|---|---|---|---|---|
@@ -62,6 +62,10 @@ derivative D's outline and floorplan trials, r21 its sign-off, r22 the release s
 | Liberty views against flat timing | no port more than 5 ps optimistic, both modes and corners | +2.6 ps at most; up to 59 ps pessimistic in setup, 51 ps in hold | +2.8 ps at most; the same pessimism | +2.8 ps at most | +2.8 ps at most | +2.9 ps at most | +3.8 ps at most | r09, r14, r15, r21, r24 | 57084ff, 15af5de, b5b49dc, f68c2d7, 1ce7f41 |
 
 ## State
+
+Release 1.5 (steppings A to D with speed grade E from one clean checkout) is not yet made. Two release builds
+stopped at project checks on faults in the make files, both fixed (r25); the second signed off stepping A with
+the release bars before it stopped.
 
 Speed grade E closes stepping C1's function at `clk_core` 150 MHz in stepping A's die, rows and pin places
 (r23, r24). It needed no RTL change: after the replay sequencer was fenced between the ingress pairs, no loop,
