@@ -27,7 +27,7 @@ yet made, and the next attempt starts from commit bf3f3ce or later.
        ``spare-map-fault`` then passed and failed as they must.
 
 The second attempt reached ``SIGNOFF PASS tsr: 30 passed`` with the release bars for stepping A before it
-stopped, and stepping A's final DEF was ``09c24c70`` as released.
+stopped, and the final DEFs of steppings A and B were ``09c24c70`` and ``4f3e7c2e``, as released.
 
 After the fix, ``make -n -B`` of ``signoff-a`` to ``signoff-d`` on that attempt's build, with continuation lines
 joined and lines sorted, was compared with the same on release 1.4's commit ce554f7. The only differences are
