@@ -187,8 +187,8 @@ Every packet starts with a header beat. ``tlast`` must come exactly on the packe
    * - 0x02
      - frame
      - 1
-     - starts a frame: ``[7:0]`` sequence number, ``[15:8]`` symbols to record (1 to 255), ``[19:16]``
-       antenna mask, other bits ignored
+     - starts a frame: ``[7:0]`` sequence number, ``[15:8]`` ``NSYM`` (1 to 255), symbol numbers 0 to
+       ``NSYM - 1`` to record, ``[19:16]`` antenna mask, other bits ignored
    * - 0x03
      - abort
      - 0
@@ -201,8 +201,9 @@ Rules:
   malformed beat itself (an early ``tlast``, or the announced last beat without ``tlast``) writes nothing.
 * A ``tlast`` earlier than the length says ends the packet, which is discarded. The next beat is a header.
 * A beat at the announced end without ``tlast`` makes the slave discard beats up to and including the next
-  ``tlast``. Unknown codes, a frame packet with a length other than 1 or zero symbols, and null or abort
-  packets with a length other than 0 are discarded in the same way.
+  ``tlast``. Unknown codes, a configuration packet of length 0, a frame packet with a length other than 1 or
+  zero symbols, and null or abort packets with a length other than 0 are discarded in the same way. A
+  discarded packet whose header carries ``tlast`` ends with the header.
 * Every discarded packet adds one to the command drop count, which the next trailer reports and which then
   restarts from zero (saturating at 255). The count restarts when the trailer's first beat is written, so a
   drop in that cycle goes to the next trailer, and drops between frames wait for the next trailer. The discard
@@ -251,12 +252,12 @@ Registers
      - ``GAPS``
      - ``[7:0]`` ``G_SHORT``, ``[15:8]`` ``G_LONG``
      - 10, 70
-     - symbol gaps in samples, ``G_SHORT`` not above ``G_LONG``
+     - symbol gaps in samples, ``G_SHORT`` not above ``G_LONG``, ``G_SHORT + G_LONG`` at least 10
    * - 0x04
      - ``LOOP``
      - ``[7:0]`` ``LOOP_GAIN``, ``[15:8]`` ``ACQ_TIMEOUT``
      - 64, 8
-     - loop gain in 1/64, acquisition time-out in symbols (0 means none)
+     - loop gain in 1/64, unsigned, acquisition time-out in symbols (0 means none)
    * - 0x08 to 0x0B
      - ``W0`` to ``W3``
      - ``[19:0]``
@@ -352,13 +353,16 @@ sample index of the symbol's start (subchirp 0), with 10 fractional bits, modulo
      - zero
    * - 1
      - ``[63:32]``
-     - consumed samples: samples that the replay correlated or passed over, all antennas, from the first lock
+     - consumed samples, all antennas, from the first lock: every replay read, so a sample read again after a
+       backward step counts twice, and every sample passed over in a gap or forward step
    * - 1
      - ``[31:0]``
      - tracked cycles: ``clk_core`` cycles from the first lock to the trailer
 
-The throughput figure is ``round(consumed x 825 / tracked cycles)``, 768 when the reader keeps up with four
-antennas at 32 MS/s.
+The throughput figure is ``round(consumed x 825 / tracked cycles)``. When the reader keeps up with four
+antennas at 32 MS/s, the figure approaches 768 as a frame grows, and a 200-symbol frame gives 767 to 769.
+Tracked cycles count from the first lock, while the replay starts up to ``G_LONG`` samples after the lock
+decision (``BOOT_SUB`` 3) or up to ``G_LONG - G_SHORT`` samples before it (``BOOT_SUB`` 0 to 2).
 
 The clamp count of stepping C1 counts the subchirp corrections, over all four antennas, that the correction
 clamp limited to a quarter sample.

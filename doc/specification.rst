@@ -123,8 +123,8 @@ A symbol is four 38-sample subchirps back to back (152 samples) followed by a ga
 consecutive symbols, 40 - 2n and 40 + 2n samples with n = 15, 10, 5 and 0 for sequences I to IV. These figures
 are taken from the CSS PHY's subchirp and time-gap definitions in IEEE 802.15.4-2011. The standard's text was
 not available while this document was written, so the figures are the working figures of the plan and are
-marked for confirmation against clause 13 of the standard. Nothing in the hardware depends on them, because
-subchirp frequencies, chirp rates and both gaps are configuration registers.
+marked for confirmation against clause 13 of the standard. The hardware takes the subchirp frequencies, chirp
+rates and both gaps from configuration registers, within the limit on the smallest gaps below.
 
 .. list-table:: Gaps per sequence (samples)
    :header-rows: 1
@@ -151,6 +151,11 @@ subchirp frequencies, chirp rates and both gaps are configuration registers.
      - 192 + 192
 
 Sequence I has the tightest timing, because its short gap leaves the replay only 10 samples to catch up.
+
+The replay takes 168 slots (672 cycles) per symbol, and a pair of symbols lasts
+``(304 + G_SHORT + G_LONG) x 825 / 192`` cycles. With gaps that add up to less than 9 samples the replay falls
+further behind with every pair until the frame ends in an overrun. ``G_SHORT + G_LONG`` must therefore be at
+least 10, which leaves about five cycles per pair.
 
 Sample numbering
 ----------------
@@ -244,9 +249,10 @@ The peak search per antenna:
    sample and the 37 after it). The largest magnitude in the window gives the first peak ``p1`` (the earliest
    sample on a tie).
 #. Second peak. The same subchirp of the next symbol peaks at ``p1 + 152 + g`` for the gap ``g`` that follows
-   the first peak's symbol. The detector takes the largest magnitude over ``p1 + 152 + G_SHORT - 2`` to
-   ``+ 2``, and over ``p1 + 152 + G_LONG - 2`` to ``+ 2``. The larger of the two (the short one on a tie) gives
-   ``p2`` and the parity: if it was the short window, the second peak's symbol is followed by the long gap.
+   the first peak's symbol. The detector takes the largest magnitude (the earliest sample on a tie within a
+   window) over ``p1 + 152 + G_SHORT - 2`` to ``+ 2``, and over ``p1 + 152 + G_LONG - 2`` to ``+ 2``. The
+   larger of the two (the short one on a tie) gives ``p2`` and the parity: if it was the short window, the
+   second peak's symbol is followed by the long gap.
    If the larger maximum is below ``BOOT_THRESH``, the search restarts with the sample after the long window.
 #. Lock. The subchirp that the template matches is ``BOOT_SUB``. Tracking starts with subchirp
    ``BOOT_SUB + 1`` at sample ``p2 + 1 + BOOT_ADV``, or, when ``BOOT_SUB`` is 3, with subchirp 0 of the next
@@ -308,8 +314,10 @@ sample either side of the estimated peak.
 
 The offsets are ``theta[0] = ((W * tau) >>> 10) + ((MU * tau * (tau - 1024)) >>> 21)`` and
 ``f[0] = sat20(W + ((MU * tau) >>> 10))``, with ``tau`` in 2\ :sup:`-10` samples and ``>>>`` an arithmetic
-shift (rounding towards minus infinity). The phase sum is taken modulo 2\ :sup:`20`. A saturation of
-``f[0]`` or of the running ``f`` sets the antenna's saturation flag for the symbol.
+shift (rounding towards minus infinity). The phase sum is taken modulo 2\ :sup:`20`. When they saturate,
+``f[0]`` and the running ``f`` flag the subchirp whose template they form, and so set the antenna's saturation
+flag for that subchirp's symbol. This holds for ``f[0]`` of subchirp 0 as well, although the previous symbol's
+last update computes it. ``f`` is not stepped after a subchirp's last sample.
 
 Each arm has its own CORDIC rotator, pipelined in five stages of three iterations. The rotator takes
 ``z = theta[19:4]`` (16 bits). With ``q = (z + 2^13)[15:14]`` and the residual ``r = z - q * 2^14`` (signed,
@@ -343,14 +351,17 @@ From the early and late sums ``E`` and ``L`` (20-bit complex):
    saturates and flags. The stepping B clamp will sit ahead of this stage.
 #. Template offsets of the next subchirp from the new ``eps``, as in Template generator.
 
-Bias. A vectoring CORDIC takes ``V = (E >>> 8) + (L >>> 8)`` of every subchirp (13-bit signed parts, with three
-guard bits added below) and gives its angle ``psi`` (16 bits, 2\ :sup:`-16` turn) after 15 iterations with
-the same table ``A``. When ``Vi`` is negative the vector starts turned by half a turn. The phase change between
+Bias. A vectoring CORDIC measures the angle ``psi`` of ``V = (E >>> 8) + (L >>> 8)`` of every subchirp, in
+2\ :sup:`-16` turn and kept modulo a quarter turn (14 bits). The 13-bit signed sums are shifted left by three,
+so ``x`` and ``y`` are 18 bits, and when ``Vi`` is negative the vector starts turned by half a turn. Each of the
+15 iterations ``i`` uses the same table ``A``. It turns the vector clockwise and adds ``A[i]`` to the angle when
+``y >= 0``, and turns it anticlockwise and subtracts ``A[i]`` otherwise. The phase change between
 two consecutive subchirps of the same symbol, reduced modulo a quarter turn to [-2\ :sup:`13`,
 2\ :sup:`13`) to remove the DQPSK symbol, is the carrier-offset estimate ``c``. The pair across the symbol gap
 is not used, because the carrier advances over 38 plus the gap samples there and the estimate would come out
-1.3 to 2.8 times too large. The update of subchirp ``k`` uses the bias ``b = (c * BIAS[k]) >>> 8`` with the
-newest ``c`` that was complete before it, so the vectoring CORDIC is not on the 20-cycle path. ``BIAS[k]`` is a
+1.3 to 2.8 times too large. The update of subchirp ``k`` uses the bias ``b = (c * BIAS[k]) >>> 8`` with ``c``
+of the pair (``k - 2``, ``k - 1``), and subchirps 0 and 1 use the pair (2, 3) of the previous symbol. That pair
+is complete before the update, so the vectoring CORDIC is not on the 20-cycle path. ``BIAS[k]`` is a
 signed 8-bit register per subchirp. ``c`` is zero from lock until the first pair has been measured.
 
 Averaging. Subchirp ``k`` of a symbol starting at replay index ``S_k`` gives the estimate
@@ -362,9 +373,11 @@ bits (each estimate lies within a few samples of the start), so it cannot overfl
 clamp for it.
 
 Symbol numbers. The first antenna to lock in a frame sets the reference ``R``, the start index of subchirp 0 of
-its first tracked symbol. A symbol of any antenna whose subchirp 0 starts at ``S_0`` has the number
-``floor((((S_0 - R) mod 2^18) + 96) / 192)``, common to all antennas. Only complete symbols (four tracked
-subchirps) are logged, and numbers at or above the frame's symbol count are not.
+the symbol in which its tracking starts (incomplete when ``BOOT_SUB`` is 0 to 2, and then not recorded). When
+antennas decide on the same sample, the lowest-numbered one locks first. A symbol of any antenna whose
+subchirp 0 starts at ``S_0`` has the number ``floor(((S_0 - R + 96) mod 2^18) / 192)``, common to all antennas.
+Only complete symbols (four tracked subchirps) are logged, and numbers at or above the frame's symbol count
+``NSYM`` are not. With ``BOOT_SUB`` 0 to 2 a frame therefore gives at most ``NSYM - 1`` records.
 
 Log. Each antenna's timestamp log (``u_tsl_sram0..3``, 256 x 32) holds one entry per symbol number, at the
 symbol number's address. The entry is ``{valid, sat, 2'b00, timestamp[27:0]}``. The saturation flag is set
@@ -537,7 +550,7 @@ Memories
      - A writes on ``clk_fe``, B reads on ``clk_core``
    * - ``u_tsl_sram0..3``
      - RM_IHPSG13_1P_256x32_c2_bm_bist
-     - timestamp log per antenna, 170 symbols at most
+     - timestamp log per antenna, 255 symbols at most
      - ``clk_core``
    * - ``u_frb_sram0..1``
      - RM_IHPSG13_1P_256x64_c2_bm_bist
