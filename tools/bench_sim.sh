@@ -14,7 +14,12 @@ models=("$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_beha
         "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v")
 
 mapfile -t design < <(python3 -c 'import json; d = json.load(open("'"$description"'")); print("\n".join(d["files"] + d["bench"]["files"]))')
-mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("'"$description"'"))["bench"]["plusargs"]))')
+# BENCH_RUNS, when set, replaces the description's runs (plusargs separated by spaces)
+if [ -n "${BENCH_RUNS:-}" ]; then
+  read -r -a runs <<< "$BENCH_RUNS"
+else
+  mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("'"$description"'"))["bench"]["plusargs"]))')
+fi
 period=$(python3 -c 'import json; print(json.load(open("'"$description"'"))["clocks"][0]["period_ns"])')
 for file in "${models[@]}" "${design[@]}"; do
   [ -f "$file" ] || { echo "bench_sim: $file not found" >&2; exit 1; }
