@@ -72,9 +72,14 @@ unit-c1: stepping-c1-sources
 unit-b: stepping-b-sources
 	tests/unit/reccmd/run.sh --stepping-b
 
-# The bench's runs in the second simulator, and speed grade E's at E's period
+# The bench's runs in the second simulator, and speed grade E's at E's period. Stepping A's bench has no room
+# for a thirteenth run under sign-off, so the case of a frame started right after an abort runs here alone,
+# where the loop's link assertions are evaluated.
+SIM_EXTRA_RUNS := +test=clamp_count_restart
+
 sim:
 	tools/bench_sim.sh
+	BENCH_RUNS="$(SIM_EXTRA_RUNS)" BENCH_SIM_DIR=build/bench_sim_extra tools/bench_sim.sh
 
 sim-e: speed-e-sources
 	BENCH_DESIGN=eco/design_e.json BENCH_SIM_DIR=build/speed_e/bench_sim tools/bench_sim.sh

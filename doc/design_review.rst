@@ -234,11 +234,15 @@ Stepping C1 review
        it lands in the next frame's trailer, and under back-pressure whether it lands before its own trailer
        depends on ``rec_tready``. The model, timed in ns, cannot predict that count.
      - high
-     - The count runs only while the frame runs, from its frame packet to its end. It is cleared at frame start
-       and by the core reset, and holds from the frame's end until its trailer is written.
+     - The count runs only while the frame runs, from its frame packet to its end, and only once the frame has
+       its reference (``frame_ref_valid``), which is cleared when a frame starts and set at its first lock. A
+       frame packet a few cycles after an abort starts a frame before the ended frame's corrections have left
+       the pipeline, and the reference keeps them out of it. The count is cleared at frame start and by the core
+       reset, and holds from the frame's end until its trailer is written.
      - ``clamp_count_abort`` (frame 0xA1 aborted with limited corrections in the loop's pipeline, frame 0xA2
-       reports 0), and the unit bench's ``frame_window`` section, which fails the ``frame_dropped`` mutant. The
-       top bench alone passes that mutant (specification, Known limits).
+       reports 0), ``clamp_count_restart`` (frame 0xB2 starts 7 cycles after the abort of frame 0xB1, before three limited
+       corrections of 0xB1 leave the pipeline, and reports its own 61), and the unit bench's ``frame_window`` section, which fails the
+       ``frame_dropped`` mutant. The top bench alone passes that mutant (specification, Known limits).
    * - DR-19
      - Each general group has one flop, and stepping C's free-flop reach is already 96.7 um. Only about eight
        east-region groups can give up their flop and keep 100 um, spread over x 1,580 to 2,090 um and y 389 to
@@ -258,7 +262,7 @@ Stepping C1 review
        every run. With DR-18's frame window the two events never meet, and the rule would be unreachable logic.
      - medium
      - The count is cleared at frame start by a plain clear with priority, and its cycle rules have a unit
-       bench.
+       bench. The frame's reference is low in the clear's cycle, so no correction counts there.
      - the unit bench's ``clear_priority`` section, which fails the ``restart_one`` mutant, and sign-off's
        mutants on ``tsr_c1``, each survivor in the patch to be caught by the unit bench
    * - DR-21

@@ -166,7 +166,11 @@ delays are zero from the mean register arrival, so the chip must hold the MAC's 
 long, and the block adds only these margins of its own.
 
 After a core reset the MAC sends a one-beat null packet before any other command packet, and after a
-front-end reset the first two samples are dropped. The interface document gives the outcome of every
+front-end reset the first two samples are dropped. With steppings A, B and C the MAC must also leave at least
+32 ``clk_core`` cycles between an abort packet and the next frame packet. A frame that starts sooner can take a
+log write of the aborted frame into its symbol 0 record (specification, Known limits). The figure is an
+estimate from the pipeline's depth, about 25 cycles from the abort beat to the last such write. Stepping C1
+and the later levels need no wait. The interface document gives the outcome of every
 reset at the ports.
 
 Stepping B at the ports
@@ -218,6 +222,8 @@ final database, so its clock arrival is stepping C's. Only the records differ:
 * Trailer beat 0 bits [22:16] carry the clamp count, which is zero in steppings A, B and C. It counts the
   corrections that the clamp limited while the frame ran, saturating at 127, and the interface document
   (Records) gives its rules. A MAC that ignores these bits sees stepping C's records.
+* A frame packet may follow an abort at once. The new frame takes neither corrections nor log writes of the
+  aborted frame, which steppings A to C can take into its symbol 0 record.
 
 Derivative D at the ports
 -------------------------

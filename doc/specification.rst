@@ -449,6 +449,8 @@ because the four antennas' subchirps end in consecutive cycles.
 An assertion in the RTL checks the bound where the corrected template meets the sample: the first sample of
 every subchirp after the first must be multiplied with a template whose offsets come from the previous
 subchirp's update, and no later than 20 cycles after that subchirp's last sample if the sample was available.
+The assertions check each link of the loop only while the antenna still tracks. A frame's end does not flush
+the pipeline, and the next frame can start before the ended frame's last subchirps have left it.
 
 Records
 -------
@@ -648,6 +650,14 @@ Known limits
 * Stepping C's utilization is 52.2% (run record r14), under the 53% that the frozen outline was set
   for, since the clock gates replaced the enable multiplexers. Nothing was added to reach a size, and the figure
   stands in the pending list.
+* Steppings A, B and C keep a race between a frame's end and a frame started right after it. A log write of
+  the ended frame's last subchirp checks the reference at loop cycle 13, while the ended frame's reference
+  still stands, and ``frame_active`` at cycle 15, when the new frame may already run. When a frame packet
+  follows an abort so closely that the write lands in the second cycle of the new frame's log clearing sweep,
+  the entry at address 0 survives, and the new frame's symbol 0 record carries an entry of the ended frame.
+  The case ``log_restart`` shows it. It fails on the benches of steppings A and B, so it runs only on those of
+  stepping C1 and speed grade E. These steppings are frozen and keep the race, and the integration notes give
+  the MAC's way round it. Stepping C1, derivative D and speed grade E check the reference again at cycle 15.
 * A mutant of stepping C1's count that drops the frame-window term passes every bench case. Only a limited
   correction between a frame's end and the writing of its trailer would show it, and the model, which is not
   exact to the cycle, cannot place one there. Only the count's unit bench catches it (``frame_dropped``, in
@@ -1083,7 +1093,9 @@ Trailer beat 0 bits [22:16], zero in steppings A, B and C, carry the number of s
 clamp limited while the frame ran, over all four antennas, saturating at 127. A correction counts in the cycle
 in which the loop applies it, when the correction register's valid bit (``valid_11`` in ``loop_update``) is set
 and ``loop_corr`` lies beyond the clamp (``loop_corr > 256`` or ``loop_corr < -256``). It counts only while the
-frame runs, from its frame packet to its end (``frame_active`` in ``rec_frame``). The loop applies at most one
+frame runs, from its frame packet to its end (``frame_active`` in ``rec_frame``), and once the frame has its
+reference (``frame_ref_valid`` in ``rec_frame``, set at the frame's first lock and cleared when a frame starts).
+The count's ``corr_valid`` is the valid bit and the reference together. The loop applies at most one
 correction per cycle, so the count takes at most one step per cycle.
 
 .. list-table:: Next state of the count (``rec_clamp_count``), first match wins
@@ -1105,12 +1117,22 @@ frame starts. A frame that ends at once, on a front-end reset, reports 0.
 
 Each rule answers a finding of the design review. The correction register and its valid bit load in every
 cycle and the divider pipeline runs free, so a limited value can sit in ``loop_corr`` while ``valid_11`` is low,
-and between frames. Counted from the register's bits alone, every trailer would report 127 (DR-17). An abort
-does not flush the issue pipeline, so a subchirp issued at the abort gives a correction about 16 cycles later,
-after the trailer's first beat. The frame window keeps it out of the ended frame, and the clear at the next
-frame start keeps it out of the next one (DR-18). The clear is a plain clear with priority. A correction in the
-clear's cycle does not restart the count at one, because no case can place a correction in that cycle and the
-frame window keeps the two events apart (DR-20).
+and between frames. Counted from the register's bits alone, every trailer would report 127 (DR-17). No frame
+end flushes the loop's pipeline, so the subchirps of an ended frame give corrections up to about 20 cycles
+later, after the trailer's first beat. A frame packet that follows an abort within a few cycles starts the next
+frame before they have left. The frame window keeps them out of the ended frame, and the reference keeps them
+out of the next one, whose first lock comes at least a symbol after its start (DR-18). The clear is a plain
+clear with priority. A correction in the clear's cycle does not restart the count at one, because the
+reference is low in that cycle (DR-20).
+
+Log writes
+~~~~~~~~~~
+
+In steppings A to C a log write checks the frame's reference at loop cycle 13 and ``frame_active`` at cycle
+15. When a frame starts two or three cycles before an ended frame's last log write, that write lands in the new
+frame's log under the ended frame's symbol number. The start's clearing sweep overwrites it later, except at
+address 0, which the sweep has already passed. Stepping C1 also checks the reference at cycle 15
+(``loop_average``), and the reference is low from a frame's start until its first lock.
 
 Sources
 ~~~~~~~
@@ -1130,7 +1152,10 @@ and then stepping C1's RTL and bench patches to a copy in ``build/stepping_c1``.
    * - ``rec_clamp_count.sv``
      - new module, the count
    * - ``rec_top.sv``
-     - instantiates the count (``u_clamp_count``) on the frame controller's ``frame_start`` and ``frame_active``
+     - instantiates the count (``u_clamp_count``) on the frame controller's ``frame_start`` and ``frame_active``,
+       with ``corr_valid`` taken only while ``frame_ref_valid`` is set
+   * - ``loop_average.sv``
+     - a log write also needs ``frame_ref_valid`` at cycle 15
    * - ``rec_builder.sv``
      - puts the count on bits 22 to 16 of the ``TRAILER0`` write data
 
@@ -1221,7 +1246,7 @@ for every case. Stepping C1's bench is stepping B's with a patch (``eco/stepping
 -38 to +153 ns off the RTL's. It therefore refuses a case in which a limited correction within 16 samples of a
 frame's end leaves the count undecided, unless the count saturates either way.
 
-Two directed cases cover the change:
+Four directed cases cover the change:
 
 * ``clamp_count_saturate``. A sample clock 0.7% off moves the delay by 0.27 sample per subchirp, more than the
   clamp's quarter sample, so the loop falls behind and limits most corrections on every antenna. Frame 0x7F
@@ -1231,9 +1256,21 @@ Two directed cases cover the change:
   127 before the abort, so it reports 127 either way. In the 35 us idle gap that follows, ``loop_corr`` holds
   -1675 with ``valid_11`` low. Frame 0xA2 runs with gains that keep its corrections within the clamp and
   reports 0.
+* ``clamp_count_restart``. Frame 0xB1 saturates its count on a 92 kHz carrier offset with bias gains of 127 and
+  is aborted at the end of the subchirp after its burst. Two null packets later, the fewest that let the
+  abort's trailer go first, frame 0xB2 starts 7 cycles after the abort beat, while the limited corrections of
+  three antennas are still in the loop's pipeline. They leave the correction register 4 to 6 cycles after the
+  start (2 to 5 at 150 MHz). Two antennas dump their last subchirps while they still track and update them
+  after the start, which the loop's link assertions see. Frame 0xB2 reports its own 61 limited corrections.
+* ``log_restart``. Frame 0xC1 is aborted while antenna 0's log write of symbol 0 is in the loop's pipeline, and
+  null packets time frame 0xC2 so that the write lands in the second cycle of its log clearing sweep, after
+  the sweep has passed address 0. Frame 0xC2 leaves antenna 0 out, so its symbol 0 record must not carry
+  antenna 0. The abort's sample and the number of null packets differ at 150 MHz. Steppings A and B keep such
+  a write, so only the benches of stepping C1 and speed grade E run this case.
 
 Sign-off allows twelve bench runs, so the new cases run behind other cases, as stepping B's do, in the runs
-``commands,clamp_count_abort`` and ``stagger,clamp_step,clamp_count_saturate``.
+``commands,clamp_count_abort,clamp_count_restart,log_restart`` and ``stagger,clamp_step,clamp_count_saturate``.
+Stepping B's bench runs ``clamp_count_restart`` behind ``commands``.
 
 .. list-table:: Counts in stepping C1's expected records
    :header-rows: 1
@@ -1250,6 +1287,10 @@ Sign-off allows twelve bench runs, so the new cases run behind other cases, as s
      - 127 (169 limited corrections)
    * - ``clamp_count_abort``
      - 127, 0
+   * - ``clamp_count_restart``
+     - 127, 61
+   * - ``log_restart``
+     - 0, 0
 
 The count's unit bench (``tests/unit/clampcount``, ``make unit-c1``) drives ``rec_clamp_count`` against a cycle model, in
 directed sections and a random run. Eight mutants of the module, each a patch that breaks one rule, must each

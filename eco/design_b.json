@@ -83,7 +83,7 @@
       "+test=reset_core",
       "+test=reset_fe,sticky_flag",
       "+test=backpressure",
-      "+test=commands",
+      "+test=commands,clamp_count_restart",
       "+test=overrun",
       "+test=saturation",
       "+test=stagger,clamp_step"

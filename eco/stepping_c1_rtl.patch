@@ -1,3 +1,18 @@
+--- a/rtl/loop_average.sv
++++ b/rtl/loop_average.sv
+@@ -198,8 +198,11 @@
+       log_sat <= 1'b0;
+       log_timestamp <= '0;
+     end else begin
++      // Stepping C1: a frame can start while the ended frame's last subchirps are still in the pipeline, and
++      // the reference of cycle 13 can still be the ended frame's. The reference is low from the start until
++      // the frame's first lock, so it is checked again here.
+       for (int a = 0; a < 4; a++) begin
+-        log_wr_valid[a] <= write_15 && frame_active && ant_15 == 2'(a);
++        log_wr_valid[a] <= write_15 && frame_active && frame_ref_valid && ant_15 == 2'(a);
+       end
+       log_wr_addr <= symbol;
+       log_sat <= sat_15;
 --- a/rtl/loop_top.sv
 +++ b/rtl/loop_top.sv
 @@ -30,7 +30,9 @@
@@ -112,18 +127,20 @@
    logic [7:0]  frame_seq;
    logic        read_request;
    logic [7:0]  read_addr;
-@@ -119,6 +122,18 @@
+@@ -119,6 +122,20 @@
      .tracked_cycles (tracked_cycles)
    );
  
 +  // CLAMP COUNT
-+  // Stepping C1: limited corrections of the running frame, for trailer beat 0.
++  // Stepping C1: limited corrections of the running frame, for trailer beat 0. A frame can start while the
++  // ended frame's last corrections are still in the loop's pipeline. The reference stays low from the start
++  // until the frame's first lock, which comes at least a symbol later, so those corrections are not counted.
 +  rec_clamp_count u_clamp_count (
 +    .clk         (clk),
 +    .rst_n       (rst_n),
 +    .frame_start (frame_start),
 +    .frame_active(frame_active),
-+    .corr_valid  (trk_corr_valid),
++    .corr_valid  (trk_corr_valid && frame_ref_valid),
 +    .corr_limit  (trk_corr_limit),
 +    .clamp_count (clamp_count)
 +  );
@@ -131,7 +148,7 @@
    // LOG PORTS
    rec_logport u_logport (
      .clk         (clk),
-@@ -150,6 +165,7 @@
+@@ -150,6 +167,7 @@
      .end_cause      (end_cause),
      .cmd_drop_count (cmd_drop_count),
      .tracked_cycles (tracked_cycles),

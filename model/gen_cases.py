@@ -103,6 +103,9 @@ class Stream:
             self.signal[a] += burst.render(a, self.length)
         return burst
 
+    def mute(self, begin, end):
+        self.signal[:, begin:end] = 0
+
     def idle(self, offset, every):
         words = np.arange(self.length)
         self.words = words + np.maximum(words - offset + every - 1, 0) // (every - 1)
@@ -301,10 +304,12 @@ class Scenario:
                 raise SystemExit(f"{self.name}: frame {frame.seq} ends otherwise in stepping B")
             check_clamp_count(self.name, frame, stepping_b, entry["results"]["C1"])
 
-            # A limited correction that the frame before leaves in the loop's pipeline must land ahead of this
-            # frame's start, which clears the count
-            if any(t > frame.start_time - tsr_model.MARGIN_SAMPLES * self.period for t in previous_limited):
-                raise SystemExit(f"{self.name}: frame {frame.seq} starts within {tsr_model.MARGIN_SAMPLES} samples "
+            # A limited correction that the frame before leaves in the loop's pipeline may land after this frame's
+            # start. Stepping C1 counts it only once this frame has its reference, so it must land ahead of the
+            # frame's first lock.
+            first_lock = min((lock["time"] for lock in entry["results"]["C1"].locks.values()), default=float("inf"))
+            if any(t > first_lock - tsr_model.MARGIN_SAMPLES * self.period for t in previous_limited):
+                raise SystemExit(f"{self.name}: frame {frame.seq} locks within {tsr_model.MARGIN_SAMPLES} samples "
                                  "of a limited correction of the frame before")
             previous_limited = limited_times(entry["results"]["C1"])
             trailers += 1
@@ -924,6 +929,124 @@ def verify_clamp_count_abort(scenario):
                          f"loop_corr is {widest}, wanted 0 and within the clamp")
 
 
+def case_clamp_count_restart(taps):
+    scenario = Scenario("clamp_count_restart", taps)
+    first = 96
+    second = first + burst_length(12, "I") + 100
+    nsym = 3
+    stream = scenario.stream(second + burst_length(nsym + 4, "I") + 700, seed=141)
+    bursts = [css_signal.Burst("I", 12, first, seed=142, cfo_hz=92e3),
+              css_signal.Burst("I", nsym + 4, second, first_short=False, seed=143, cfo_hz=0.0,
+                               delays=(-0.15, 0.3, 0.2, -0.35))]
+    for burst in bursts:
+        stream.add(burst)
+    stream.build()
+    scenario.converge = False
+    scenario.verify = verify_clamp_count_restart
+
+    # Both frames run with bias gains of 127 and a third of the usual loop gain. The first frame saturates its
+    # count on a 92 kHz carrier offset. It is aborted 4 samples after the end of subchirp 0 of the symbol slot
+    # past its burst, which reads the burst's last noise, so that the second frame starts in silence. Two null
+    # packets hold the frame packet back just enough for the abort's trailer to go first. The second frame then
+    # starts 7 cycles after the abort beat, while the limited corrections of three antennas are still ahead of
+    # the correction register, and they leave it 4 to 6 cycles after the start at 137.5 MHz and 2 to 5 cycles
+    # after it at 150 MHz. With the abort a sample earlier, their dumps come after tracking stops, and the loop's
+    # link assertions no longer see them.
+    start(scenario, "I")
+    scenario.config(bias_config(taps, 64, 0x81))
+    scenario.wait_sample(first - 40)
+    scenario.frame(0xB1, 20)
+    scenario.wait_sample(bursts[0].end + fixed.SUBCHIRP_LEN + 4)
+    scenario.send([(0x03 << 24, True), (0x00 << 24, True), (0x00 << 24, True)])
+    scenario.frame(0xB2, nsym)
+    return scenario
+
+
+# The model times neither the abort nor the frame start to the cycle, so the case asks for the conditions that it
+# can check: limited corrections within the count's margin of the abort, a second frame that the model accepts
+# and starts within the loop's latency of the abort, and a count that stale corrections would change
+def verify_clamp_count_restart(scenario):
+    aborted, restarted = [entry["results"]["C1"] for entry in scenario.frames]
+    margin = tsr_model.MARGIN_SAMPLES * scenario.period
+    if aborted.cause != 2 or restarted.cause != 0:
+        raise SystemExit(f"clamp_count_restart: causes {aborted.cause} and {restarted.cause}, wanted abort and "
+                         "complete")
+    times = limited_times(aborted)
+    if sum(1 for t in times if t < aborted.end_time - margin) <= tsr_model.CLAMP_COUNT_MAX:
+        raise SystemExit("clamp_count_restart: the aborted frame's count does not saturate ahead of the abort")
+    if not any(abs(t - aborted.end_time) < margin for t in times):
+        raise SystemExit("clamp_count_restart: no limited correction is in flight at the abort")
+
+    if scenario.drop_times:
+        raise SystemExit("clamp_count_restart: a command is dropped")
+    gap = scenario.frames[1]["frame"].start_time - aborted.end_time
+    if not 0 < gap < tsr_model.LOOP_LATENCY_NS:
+        raise SystemExit(f"clamp_count_restart: the second frame starts {gap:.1f} ns after the abort, wanted within "
+                         "the loop's latency")
+    stale = len(aborted.tracks)
+    if not 0 < trailer_count(restarted) <= tsr_model.CLAMP_COUNT_MAX - stale:
+        raise SystemExit(f"clamp_count_restart: the second frame reports {trailer_count(restarted)}, wanted a count "
+                         f"that {stale} more limited corrections would change")
+
+
+def case_log_restart(taps):
+    scenario = Scenario("log_restart", taps)
+    first = 96
+    second = first + burst_length(3, "I") + 100
+    nsym = 3
+    stream = scenario.stream(second + burst_length(nsym + 4, "I") + 700, seed=151)
+    bursts = [css_signal.Burst("I", 3, first, seed=152),
+              css_signal.Burst("I", nsym + 4, second, first_short=False, seed=153, delays=(-0.15, 0.3, 0.2, -0.35))]
+    for burst in bursts:
+        stream.add(burst)
+
+    # The first burst locks on its second symbol, and its third is symbol 0 of the first frame. That symbol stops
+    # 18 samples short of its end, so that the second frame starts in silence right behind it.
+    last = bursts[0].symbol_starts[2] + 3 * fixed.SUBCHIRP_LEN
+    stream.mute(last + 20, second - 8)
+    stream.build()
+    scenario.verify = verify_log_restart
+
+    # The abort and the null packets after it are timed to the cycle, so that the second frame starts 2 cycles
+    # before antenna 0 writes symbol 0 of the first frame, in the second cycle of the log's clearing sweep, which
+    # has then passed address 0. A write one cycle earlier is cleared, and one cycle later no longer has the
+    # frame reference. The second frame leaves antenna 0 out, so nothing of its own overwrites the entry.
+    # Steppings A and B keep the entry, so the case runs in the benches of stepping C1 and speed grade E alone.
+    offset, nulls = (6, 2) if tsr_model.CORE_MHZ == SPEED_E_MHZ else (9, 5)
+    start(scenario, "I")
+    scenario.wait_sample(first - 40)
+    scenario.frame(0xC1, 20)
+    scenario.wait_sample(last + fixed.SUBCHIRP_LEN + offset)
+    scenario.send([(0x03 << 24, True)] + [(0x00 << 24, True)] * nulls)
+    scenario.frame(0xC2, nsym, 0xE)
+    return scenario
+
+
+# The model does not time the log write to the cycle, so the case asks for antenna 0's write of symbol 0 within
+# the count's margin of the abort, a second frame that starts within the loop's latency of the abort, and a
+# record of symbol 0 in the second frame without antenna 0
+def verify_log_restart(scenario):
+    aborted, restarted = [entry["results"]["C1"] for entry in scenario.frames]
+    margin = tsr_model.MARGIN_SAMPLES * scenario.period
+    if aborted.cause != 2 or restarted.cause != 0 or scenario.drop_times:
+        raise SystemExit(f"log_restart: causes {aborted.cause} and {restarted.cause}, wanted abort and complete "
+                         "without a command drop")
+    if aborted.records:
+        raise SystemExit("log_restart: the first frame closes a symbol")
+    log_times = aborted.tracks[0].log_times if 0 in aborted.tracks else {}
+    if list(log_times) != [0] or abs(log_times[0] - aborted.end_time) >= margin:
+        raise SystemExit(f"log_restart: antenna 0 logs symbols {list(log_times)} of the first frame, wanted symbol 0 "
+                         "within the margin of the abort")
+
+    gap = scenario.frames[1]["frame"].start_time - aborted.end_time
+    if not 0 < gap < tsr_model.LOOP_LATENCY_NS:
+        raise SystemExit(f"log_restart: the second frame starts {gap:.1f} ns after the abort, wanted within the "
+                         "loop's latency")
+    symbol = [r for r in restarted.records if record_number(r) == 0]
+    if not symbol or (symbol[0][0][0] >> 36) & 0xF != 0xE:
+        raise SystemExit("log_restart: the second frame's symbol 0 is not recorded on antennas 1 to 3 alone")
+
+
 # Each BOOT_SUB value locks one acquisition run, and two of them start late by BOOT_ADV
 CASES = {
     "workload": case_workload,
@@ -942,6 +1065,8 @@ CASES = {
     "sticky_flag": case_sticky_flag,
     "clamp_count_saturate": case_clamp_count_saturate,
     "clamp_count_abort": case_clamp_count_abort,
+    "clamp_count_restart": case_clamp_count_restart,
+    "log_restart": case_log_restart,
 }
 
 

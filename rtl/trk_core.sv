@@ -216,7 +216,8 @@ module trk_core
   // The loop bound is checked link by link along the pipeline: last sample at the multipliers (cycle 0),
   // dump (3), update out of the delay integrator (12), start values loaded (14), and the next
   // subchirp's first sample at the multipliers (20) unless that sample was not yet written when its
-  // read was due.
+  // read was due. Each link is required only while the antenna still tracks, because a frame's end leaves
+  // its subchirps in the pipeline and the next frame can start before they have left it.
   logic [NUM_ANT-1:0] subchirp_end;
   logic [NUM_ANT-1:0] subchirp_dump;
   logic [NUM_ANT-1:0] subchirp_update;
@@ -245,13 +246,13 @@ module trk_core
     (bank_write & ~ant_clock_en) == '0);
 
   loop_dump_in_time: assert property (@(posedge clk) disable iff (!frame_active)
-    ($past(subchirp_end, 3) & ~subchirp_dump) == '0);
+    ($past(subchirp_end, 3) & ~subchirp_dump & tracking) == '0);
 
   loop_update_in_time: assert property (@(posedge clk) disable iff (!frame_active)
-    ($past(subchirp_dump, 9) & ~subchirp_update) == '0);
+    ($past(subchirp_dump, 9) & ~subchirp_update & tracking) == '0);
 
   loop_load_in_time: assert property (@(posedge clk) disable iff (!frame_active)
-    ($past(subchirp_update, 2) & ~subchirp_load) == '0);
+    ($past(subchirp_update, 2) & ~subchirp_load & tracking) == '0);
 
   loop_bound: assert property (@(posedge clk) disable iff (!frame_active)
     ($past(subchirp_load, 6) & ~subchirp_start & ~$past(stall, 6) & tracking) == '0);
