@@ -141,6 +141,37 @@ proc repeater_chain {net} {
     utl::error FLW 1112 "No gate within 64 repeaters of [$net getName]."
 }
 
+# Every net that carries a net's value through buffers and inverters, with its polarity
+proc repeater_tree {net {inverted 0}} {
+    set tree [list [list $net $inverted]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [master_of $inst]
+        if {![regexp {^sg13g2_(buf_|inv_)} $master]} continue
+        set output [[$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]] getNet]
+        if {$output ne "NULL"} {
+            lappend tree {*}[repeater_tree $output [expr {$inverted ^ [string match sg13g2_inv_* $master]}]]
+        }
+    }
+    return $tree
+}
+
+# The copies of a register's output in one polarity that have room for another load
+proc copies_with_room {name inverted} {
+    set copies {}
+    foreach link [repeater_tree [find_net $name]] {
+        lassign $link net polarity
+        if {$polarity == $inverted && [load_count $net] < $::max_fanout} {
+            lappend copies [plain [$net getName]]
+        }
+    }
+    if {![llength $copies]} {
+        utl::error FLW 1125 "No copy of $name with polarity $inverted has room for a load."
+    }
+    return $copies
+}
+
 proc centre {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -192,6 +223,8 @@ for {set bit 0} {$bit < 12} {incr bit} {
 set corr_valid [register_q u_trk.u_loop.u_update.valid_11]
 set frame_start [register_q u_rec.u_frame.frame_start]
 set frame_active [register_q u_rec.u_frame.frame_active]
+set reference [register_q u_rec.u_frame.frame_ref_valid]
+set log_write [register_q u_trk.u_loop.u_average.write_15]
 
 # Trailer beat 0 is state 6 of the record builder. The builder's state bits have no room for another load, so
 # the selection comes from synthesis's own select net of that state (_01277_, which feeds bit 23's gate) and
@@ -261,12 +294,22 @@ set limit_map [list \
 ]
 
 # COUNT CLUSTER
-# step = limited & frame_active & !(count == 127), and bit i toggles with step when bits i-1 to 0 are all one.
+# A frame can start while the ended frame's last corrections are still in the loop's pipeline. The frame's
+# reference is low from its start until its first lock, so a correction counts only with frame_active and
+# frame_ref_valid both high. A nor2 of the general group beside the record builder takes the inverted copies of
+# both that are nearest to it.
+set locked_gate spare_33_3
+set active_n [nearest_net [copies_with_room $frame_active 1] $locked_gate]
+set reference_n [nearest_net [copies_with_room $reference 1] $locked_gate]
+
+# step = limited & frame_active & frame_ref_valid & !(count == 127), and bit i toggles with step when bits i-1
+# to 0 are all one.
 # The frame start clears the count with priority: next_i = !frame_start & (count_i xor toggle_i). The start
 # pulse reaches the seven next-bit gates through two inverters, since the cluster's three _2 buffers serve the
 # write data. The trailer selection's inverter is in the general group beside the record builder.
 set count_map [list \
-    eco_count_9  sg13g2_and2_1  "limited in the frame"      [list A eco_limit_to_count B $frame_active X eco_count_enable] \
+    $locked_gate sg13g2_nor2_1  "running and referenced"    [list A $active_n B $reference_n Y eco_count_locked] \
+    eco_count_9  sg13g2_and2_1  "limited in the frame"      [list A eco_limit_to_count B eco_count_locked X eco_count_enable] \
     eco_count_1  sg13g2_and2_1  "bits 1 to 0 all one"       [list A $count(0) B $count(1) X eco_count_ones1] \
     eco_count_2  sg13g2_and2_1  "bits 2 to 0 all one"       [list A eco_count_ones1 B $count(2) X eco_count_ones2] \
     eco_count_3  sg13g2_and2_1  "bits 3 to 0 all one"       [list A eco_count_ones2 B $count(3) X eco_count_ones3] \
@@ -294,6 +337,35 @@ for {set bit 0} {$bit < $count_bits} {incr bit} {
 
 wire_map $limit_map
 wire_map $count_map
+
+# LOG WRITES
+# A log write of the ended frame's last subchirp can reach a frame started a few cycles later, because the
+# reference of loop cycle 13 can still be the ended frame's. The write also needs the reference of cycle 15:
+# write_15 & frame_ref_valid, from the general group nearest to the write's two gates, with the copy of the
+# reference nearest to it. Only the write's logic moves to the new net, not the next flop's scan input.
+set log_map [list \
+    spare_119_2  sg13g2_nand2_1 "log write, inverted"       [list A $log_write B [nearest_net [copies_with_room $reference 0] spare_119_2] Y eco_log_write_n] \
+    spare_119_4  sg13g2_inv_1   "log write, referenced"     [list A eco_log_write_n Y eco_log_write] \
+]
+wire_map $log_map
+
+set target [find_net eco_log_write]
+set moved 0
+foreach iterm [[find_net $log_write] getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || $pin in {SCD SCE} || [$inst getName] eq "spare_119_2"} continue
+    if {[[$inst getMaster] isSequential]} {
+        utl::error FLW 1126 "write_15 drives [$inst getName]/$pin, a register's data pin."
+    }
+    reconnect $iterm $target
+    incr moved
+}
+if {!$moved} {
+    utl::error FLW 1127 "write_15 has no logic load to move."
+}
+lappend changed $log_write eco_log_write
+utl::report "ECO: $moved loads of write_15 moved to eco_log_write"
 
 # WRITE DATA BITS 16 TO 22
 # Each frame buffer's data pin is reached from the bit's gate through a chain of buffers and inverters, and the
@@ -569,7 +641,7 @@ wire_map $data_map
 # CHECKS
 # Every used spare cell must have left its ties, and every net of the change must have one driver, a load and
 # no more loads than the fanout limit.
-foreach {inst cell function pins} [concat $limit_map $count_map $split_map $data_map] {
+foreach {inst cell function pins} [concat $limit_map $count_map $log_map $split_map $data_map] {
     foreach iterm [[find_inst $inst] getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [is_tie [$net getName]]} {
@@ -610,6 +682,15 @@ for {set bit 0} {$bit < $count_bits} {incr bit} {
     if {$slack < 0.0} {
         utl::error FLW 1121 "Count bit $bit misses setup: slack $slack ns."
     }
+}
+set path [find_timing_paths -through [get_nets eco_log_write] -path_delay max]
+if {![llength $path]} {
+    utl::error FLW 1128 "No timed path passes the log write's gate."
+}
+set slack [get_property $path slack]
+utl::report [format "ECO timing: log write slack %6.3f ns" $slack]
+if {$slack < 0.0} {
+    utl::error FLW 1129 "The log write misses setup: slack $slack ns."
 }
 
 # WIRES
