@@ -304,3 +304,12 @@ writes it), and sign-off's record check compares each later run with it.
      - 0 after routing
      - 0
      - 897,589 (stepping A)
+   * - r26 release 1.5
+     - fd6d790
+     - GDS, SIGNOFF PASS with --release for all six levels
+     - +0.148 (D, the least of the six)
+     - 0
+     - +0.050 (E, the least of the six)
+     - 0 after routing
+     - 0
+     - 865,619 to 897,589

@@ -25,7 +25,9 @@ gates on every load enable and its clock arrival met, r13 the release sign-off o
 revised for a metal-only change, r15 the trial ECO of stepping C1 on it, r16 the release sign-off of
 release 1.3 (commit cc176b0, tagged `v1.3`), r17 the records unit bench on stepping B's sticky flag, r20
 derivative D's outline and floorplan trials, r21 its sign-off, r22 the release sign-off of release 1.4
-(commit ce554f7, tagged `v1.4`), r23 speed grade E's floorplan trials, r24 its sign-off, and r25 the release 1.5 build attempts.
+(commit ce554f7, tagged `v1.4`), r23 speed grade E's floorplan trials, r24 its sign-off, r25 the release 1.5 build attempts, r26 the release
+sign-off of release 1.5 (commit fd6d790, tagged `v1.5`), and r27 the mend for a frame started right after an abort,
+with stepping C1's ECO and the layouts of derivative D and speed grade E made again.
 
 | Target | Required | Stepping A | Stepping B | Stepping C | Stepping C1 | Derivative D | Speed grade E | Run | Commit |
 |---|---|---|---|---|---|---|---|---|---|
@@ -58,14 +60,18 @@ derivative D's outline and floorplan trials, r21 its sign-off, r22 the release s
 | release 1.2 sign-off | SIGNOFF PASS with `--release` for all three | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (31 passed) | | | | r13 | f540ac7 |
 | release 1.3 sign-off | SIGNOFF PASS with `--release` for all four | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (31 passed) | | | r16 | cc176b0 |
 | release 1.4 sign-off | SIGNOFF PASS with `--release` for all five | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (30 passed, record compared) | | r22 | ce554f7 |
+| release 1.5 sign-off | SIGNOFF PASS with `--release` for all six | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (30 passed, record compared) | SIGNOFF PASS (31 passed, record compared) | r26 | fd6d790 |
 | hand-off views | every view of each stepping, checked | check passes; port timing within 0.003 to 0.008 ps of the committed constraints | the same | the same | the same | the same checks, port timing within 0.008 ps | the same checks at 150 MHz, port timing within 0.007 ps | r07, r14, r15, r21, r24 | 2ffd230, 15af5de, b5b49dc, f68c2d7, 1ce7f41 |
 | Liberty views against flat timing | no port more than 5 ps optimistic, both modes and corners | +2.6 ps at most; up to 59 ps pessimistic in setup, 51 ps in hold | +2.8 ps at most; the same pessimism | +2.8 ps at most | +2.8 ps at most | +2.9 ps at most | +3.8 ps at most | r09, r14, r15, r21, r24 | 57084ff, 15af5de, b5b49dc, f68c2d7, 1ce7f41 |
 
 ## State
 
-Release 1.5 (steppings A to D with speed grade E from one clean checkout) is not yet made. Two release builds
-stopped at project checks on faults in the make files, both fixed (r25); the second signed off stepping A with
-the release bars before it stopped.
+Release 1.5 is commit fd6d790 (tag `v1.5`). From one clean checkout of it, `make signoff SIGNOFF_ARGS=--release`
+gave SIGNOFF PASS for stepping A (30 passed), stepping B (31 passed), stepping C (31 passed), stepping C1 (31
+passed), derivative D (30 passed) and speed grade E (31 passed), with the project's checks on all six and every
+hand-off view built and checked (r26). The final DEFs of steppings A to D are release 1.4's byte for byte and
+E's is r24's, and every recorded figure repeated its row in `runs/signoff.csv`. Two earlier builds stopped on
+faults in the make files, since fixed (r25).
 
 Speed grade E closes stepping C1's function at `clk_core` 150 MHz in stepping A's die, rows and pin places
 (r23, r24). It needed no RTL change: after the replay sequencer was fenced between the ingress pairs, no loop,
