@@ -254,7 +254,7 @@ Stepping C1 review
        builder.
      - the trial ECO of stepping C1 on stepping C's routed database, with +3.03 ns of setup
        slack on the count's paths at the slow corner (r15), and the spare map of stepping C1
-       (``make check-spare-map-c1``), with 2.53% of the cell area left and a reach of
+       (``make check-spare-map-c1``), with 2.52% of the cell area left (r27) and a reach of
        96.7 um
    * - DR-20
      - No case can place a limited correction in the exact cycle of the trailer's first beat, since the model
@@ -304,7 +304,7 @@ Derivative D review
        1,586.40 by 1,983.00 um, was fixed at D's first placement and stands in the specification. D's floorplan
        check holds the 1.25 ratio and the exact die, and its measurement the routed utilization to 53% within
        half a point.
-     - sign-off's goals on ``tsr_d`` (r21), ``make check-floorplan-d`` and ``make measure-d`` (53.3%), and
+     - sign-off's goals on ``tsr_d`` (r21, r27), ``make check-floorplan-d`` and ``make measure-d`` (53.4%), and
        ``make check-floorplan-fault-d``, which fails on the die given stepping A's width and height
    * - DR-24
      - D's TopMetal1 straps run about 1,960 um instead of 1,419 um, and stepping A's figures show the drop
@@ -312,7 +312,7 @@ Derivative D review
      - low
      - D's integration notes give the block's share of the limit and the crossing pitch that it assumes, from a
        sweep of D's own grid.
-     - sign-off's IR figure on ``tsr_d`` and the crossing sweep of D's final layout (r21)
+     - sign-off's IR figure on ``tsr_d`` and the crossing sweep of D's final layout (r21, r27)
    * - DR-25
      - General groups alone carry a change of a gate or two and a flop. A 7-bit counter spread over groups on
        a 140 um grid has nets of 200 to 800 um on _1 cells, and stepping C1 took 62 of its 65 cells from
@@ -335,7 +335,7 @@ Derivative D review
        RTL change: at its placement no loop, divider or CORDIC stage reads under +0.15 ns, and the 22 negative
        endpoints are SRAM read data that the tree's lead closes, so every latency stays stepping C1's.
      - E's bench on E's cases at 6.6667 ns (``make bench-e``, 12 of 12 runs, 768 samples per 900-cycle symbol)
-       and sign-off's bench, mutants and coverage on ``tsr_e`` (r24); the failing endpoints by unit at each
+       and sign-off's bench, mutants and coverage on ``tsr_e`` (r24, r27); the failing endpoints by unit at each
        placement (r23)
    * - DR-27
      - The plan gave up to 0.85 ns of setup and of hold at every SRAM input, where the slow-corner Liberty gives
@@ -344,10 +344,10 @@ Derivative D review
      - low
      - The figures by pin class: the read budget of about 1.5 ns at a 1.1 ns lead, the write budgets for the
        enables (about 4.6 ns) and for DIN and ADDR (more than 5.6 ns), and the frame buffer's DIN hold margin of
-       about 0.17 ns at 1.1 ns as the reason for that floor. E's ``clk_core`` SRAM lead is 1.313 ns at the slow
+       about 0.17 ns at 1.1 ns as the reason for that floor. E's ``clk_core`` SRAM lead is 1.254 ns at the slow
        corner.
-     - E's clock report (``make clock-report-e``: 1.313 ns slow, 0.553 ns fast) and sign-off's setup and hold at
-       the SRAM pins at both corners on ``tsr_e`` (r24)
+     - E's clock report (``make clock-report-e``: 1.254 ns slow, 0.522 ns fast) and sign-off's setup and hold at
+       the SRAM pins at both corners on ``tsr_e`` (r24, r27)
    * - DR-28
      - The plan scaled all of stepping C's power goal by 150 / 137.5 to 68.59 mW, while the same samples per
        second hold the combinational and SRAM power, so an E that lost 5 mW of stepping C's savings would still
@@ -355,4 +355,4 @@ Derivative D review
      - low
      - The goal is stepping C's with only its clock and sequential groups scaled, 66.5 mW, locked in
        ``tsr_e``'s limits.
-     - sign-off's power goal on E's workload run at 150 MHz (r24)
+     - sign-off's power goal on E's workload run at 150 MHz (r24, r27)

@@ -270,9 +270,9 @@ The hand-off views give every pin's shape. The block draws nothing on TopMetal2.
 
 D's trees are not balanced to stepping A, since D goes into another chip. The chip's tree must be balanced to
 D's own insertion delay, the registers' mean clock arrival, from which the port budgets count. The ``clk_core``
-SRAM clock pins lead the registers by 1.36 ns at the slow corner and 0.56 ns at the fast corner.
+SRAM clock pins lead the registers by 1.558 ns at the slow corner and 0.641 ns at the fast corner.
 
-.. list-table:: Insertion delay of derivative D (mean register clock arrival, extracted, run record r21)
+.. list-table:: Insertion delay of derivative D (mean register clock arrival, extracted, run record r27)
    :header-rows: 1
 
    * - Clock
@@ -282,54 +282,55 @@ SRAM clock pins lead the registers by 1.36 ns at the slow corner and 0.56 ns at 
      - Skew, slow and fast (ns)
    * - ``clk_core``
      - 6,475
-     - 2.005
-     - 0.896
-     - 0.172, 0.170
+     - 2.183
+     - 0.983
+     - 0.154, 0.108
    * - ``clk_fe``
      - 175
-     - 0.745
-     - 0.369
-     - 0.066, 0.084
+     - 0.916
+     - 0.454
+     - 0.037, 0.043
 
 Derivative D's straps run about 1,960 um, against 1,419 um in the steppings, so D's share of the 3% limit comes
-from a sweep of its own grid (``make ir-sweep-d``, run record r21). It feeds the grid only at points where the
+from a sweep of its own grid (``make ir-sweep-d``, run record r27). It feeds the grid only at points where the
 chip's TopMetal2 straps would cross the block's TopMetal1 straps, placed so that no point of a strap lies more
 than half the pitch from a crossing, with each instance's power from sign-off's workload run and the sheet and
 cut resistances of the technology LEF. These figures rest on the typical-only workload power and are
 estimates.
 
-.. list-table:: Static drop of derivative D by TopMetal2 crossing pitch (workload, 59.2 mW)
+.. list-table:: Static drop of derivative D by TopMetal2 crossing pitch (workload, 59.4 mW)
    :header-rows: 1
 
    * - Crossings on each strap
      - VDD
      - VSS
    * - whole strap
-     - 0.15%
-     - 0.22%
+     - 0.17%
+     - 0.11%
    * - every 100 um
-     - 0.15%
-     - 0.23%
+     - 0.17%
+     - 0.12%
    * - every 200 um
-     - 0.18%
-     - 0.23%
+     - 0.19%
+     - 0.12%
    * - every 400 um
-     - 0.27%
-     - 0.23%
+     - 0.28%
+     - 0.18%
    * - every 700 um
-     - 0.37%
-     - 0.26%
+     - 0.38%
+     - 0.25%
    * - one, across the middle
-     - 0.88%
+     - 0.90%
      - 0.70%
 
-The VSS figure of about 0.22% is set by one spot at the east edge, at the ``clk_core`` root buffers, whose Metal1
-rail runs 41 um east of the last VSS strap, and no crossing pitch changes it. The chip's TopMetal2 straps of
+The worst drop of both rails lies at the north end of the capture corridor, near (114 to 130, 1,915 to 1,966)
+um, among the ``cap_in`` input buffers. The Metal1 rails at the east edge run 41 um past the last VSS strap, and
+the cells there drop at most 0.85 mV on VSS, against the rail's worst of 1.37 mV. The chip's TopMetal2 straps of
 each rail must cross every TopMetal1 strap of that rail no more than 200 um apart and within 100 um of each
-strap's end, with a via array at each crossing. The block then takes 0.18% of VDD and 0.23% of VSS at the
+strap's end, with a via array at each crossing. The block then takes 0.19% of VDD and 0.12% of VSS at the
 workload. As for the steppings, the block is given 1% of each rail, which covers the fast corner's higher supply
 and activity above the workload, and 2% per rail is left to the chip's grid. Crossings only at a strap's ends
-or middle are not enough, since one crossing across the middle already gives 0.88%.
+or middle are not enough, since one crossing across the middle already gives 0.90%.
 
 Speed grade E at the ports
 --------------------------
@@ -354,9 +355,9 @@ and outline to stepping A's final database. Its clock trees, grid and placement 
 
 E's trees are not balanced to stepping A, since the faster chip builds its own. The chip's tree must be balanced
 to E's own insertion delay, the registers' mean clock arrival, from which the port budgets count. The
-``clk_core`` SRAM clock pins lead the registers by 1.313 ns at the slow corner and 0.553 ns at the fast corner.
+``clk_core`` SRAM clock pins lead the registers by 1.254 ns at the slow corner and 0.522 ns at the fast corner.
 
-.. list-table:: Insertion delay of speed grade E (mean register clock arrival, extracted, run record r24)
+.. list-table:: Insertion delay of speed grade E (mean register clock arrival, extracted, run record r27)
    :header-rows: 1
 
    * - Clock
@@ -366,62 +367,62 @@ to E's own insertion delay, the registers' mean clock arrival, from which the po
      - Skew, slow and fast (ns)
    * - ``clk_core``
      - 6,478
-     - 2.060
-     - 0.945
-     - 0.216, 0.151
+     - 2.098
+     - 0.973
+     - 0.218, 0.131
    * - ``clk_fe``
      - 175
-     - 0.543
-     - 0.263
-     - 0.093, 0.084
+     - 0.584
+     - 0.283
+     - 0.093, 0.086
 
-Speed grade E draws 63.52 mW on its workload run at 150 MHz, typical corner (sign-off, run record r24), against
+Speed grade E draws 63.15 mW on its workload run at 150 MHz, typical corner (sign-off, run record r27), against
 stepping C1's 59.33 mW at 137.5 MHz and the goal of at most 66.5 mW. The samples per second are the same, so
 the clock network and the registers draw the rise.
 
-E's share of the 3% limit comes from a sweep of its own grid (``make ir-sweep-e``, run record r24), fed only
+E's share of the 3% limit comes from a sweep of its own grid (``make ir-sweep-e``, run record r27), fed only
 where the chip's TopMetal2 straps would cross the block's TopMetal1 straps, with each instance's power from
 sign-off's workload run and the sheet and cut resistances of the technology LEF, as for derivative D. These
 figures rest on the typical-only workload power and are estimates.
 
-.. list-table:: Static drop of speed grade E by TopMetal2 crossing pitch (workload, 63.5 mW)
+.. list-table:: Static drop of speed grade E by TopMetal2 crossing pitch (workload, 63.1 mW)
    :header-rows: 1
 
    * - Crossings on each strap
      - VDD
      - VSS
    * - whole strap
-     - 0.14%
-     - 0.11%
-   * - every 100 um
-     - 0.14%
      - 0.12%
+     - 0.13%
+   * - every 100 um
+     - 0.12%
+     - 0.13%
    * - every 200 um
+     - 0.14%
+     - 0.15%
+   * - every 400 um
      - 0.15%
      - 0.14%
-   * - every 400 um
-     - 0.16%
-     - 0.13%
    * - every 700 um
-     - 0.16%
      - 0.17%
+     - 0.18%
    * - one, across the middle
      - 0.55%
-     - 0.53%
+     - 0.56%
 
-The worst drop of both rails lies at the north end of the capture corridor, near (100 to 130, 1,300 to
-1,370) um, where the first capture stage's flops, their ``clk_core`` leaf buffers and the ``cap_in`` input and
-hold buffers stand closest together: the two 50 um squares there draw about seven times the block's mean power
-density. No cell lies beyond the outermost strap of either rail. The chip's TopMetal2 straps of each rail must
-cross every TopMetal1 strap of that rail no more than 200 um apart and within 100 um of each strap's end, with a
-via array at each crossing, as for the steppings. The block then takes 0.15% of VDD and 0.14% of VSS at the
-workload. As for the steppings, the block is given 1% of each rail, which covers the fast corner's higher supply
+The worst drop of both rails lies at the north end of the capture corridor, near (11 to 128, 1,304 to
+1,308) um, where the first capture stage's flops, their ``clk_core`` leaf buffers and the ``cap_in`` input and
+hold buffers stand closest together. The worst VSS drop is at a ``cap_in`` input buffer west of the outermost VSS
+strap, on a Metal1 rail fed from one side (specification, Known limits). The chip's TopMetal2 straps of each rail
+must cross every TopMetal1 strap of that rail no more than 200 um apart and within 100 um of each strap's end,
+with a via array at each crossing, as for the steppings. The block then takes 0.14% of VDD and 0.15% of VSS at
+the workload. As for the steppings, the block is given 1% of each rail, which covers the fast corner's higher supply
 and activity above the workload, and 2% per rail is left to the chip's grid.
 
 ``make handoff-e`` writes E's hand-off views into ``build/handoff/e``, the same set as the steppings', with
 constraints at 6.6667 ns, and ``make check-handoff-e`` holds them to the final layout and to flat timing at
-150 MHz: port timing within 0.007 ps of the committed constraints, and no port of the Liberty views more than
-3.8 ps optimistic (run record r24).
+150 MHz: port timing within 0.004 ps of the committed constraints, and no port of the Liberty views more than
+4.1 ps optimistic (run record r27).
 
 Metal-only changes
 ------------------
@@ -441,7 +442,7 @@ place, clock leaf and scan position, and which ones stepping B uses. After stepp
 and no row point is more than 96.7 um from a group. A single gate type can be up to 119 um away. Stepping C's
 own groups and clusters are mapped in the same way in ``doc/spare_map_c.rst`` (``make spare-map-c``), and the
 spares that stepping C1 uses and leaves in ``doc/spare_map_c1.rst`` (``make spare-map-c1``). After stepping C1,
-2.53% of the cell area is left in free spares, and no row point is more than 96.7 um
+2.52% of the cell area is left in free spares, and no row point is more than 96.7 um
 from a free group. Every spare flop of steppings C and C1 runs on an ungated ``clk_core`` leaf, so a change that
 uses one connects only its data input and output.
 

@@ -662,15 +662,13 @@ Known limits
   correction between a frame's end and the writing of its trailer would show it, and the model, which is not
   exact to the cycle, cannot place one there. Only the count's unit bench catches it (``frame_dropped``, in
   its ``frame_window`` section).
-* Derivative D's ``clk_core`` root buffers stand by the east pins, on Metal1 rails that run 41 um past the last
-  VSS strap, and they set D's VSS drop at 0.22% whatever the chip's crossing pitch (run record r21). It is far
-  under the limit and was not mended.
-* Derivative D's worst setup path, +0.148 ns, runs from the record builder in the east region across the centre
-  region to the south frame buffer's write data, the least margin of any level (run record r21).
+* Derivative D's Metal1 rails at the east edge run 41 um past the last VSS strap, so the cells there are fed
+  from one side. Their worst VSS drop is 0.85 mV, under the rail's worst of 1.37 mV at the capture corridor's
+  north end (run record r27). It is far under the limit and was not mended.
 * Speed grade E's VSS straps keep stepping A's pattern, whose outermost straps stand 12.6 um inside the core's
   west edge and 19.1 um inside its east edge; only VDD has a strap at each edge. The cells past the last VSS
-  strap hang on Metal1 rails fed from one side, up to 19.1 um long, and their worst VSS drop is 1.23 mV against
-  the rail's worst of 1.37 mV, which lies in the interior (run record r24). The only place for a west VSS strap is
+  strap hang on Metal1 rails fed from one side, up to 19.1 um long, and one of them, a ``cap_in`` input buffer
+  at (11.0, 1,303.9) um, sets the rail's worst drop, 1.52 mV or 0.126% (run record r27). The only place for a west VSS strap is
   about 7 um inside the edge, in the capture corridor, where a strap 5 um inside took the corridor's tracks (run
   record r23), so none was added.
 * The case generator does not check where a frame's end falls against the replay's reads, where the consumed
@@ -680,10 +678,10 @@ Known limits
   of the same kind, and first locks are often near ties, so a change of period can move a lock by a subchirp.
 * The bench's drain after the last trailer is 1,650 ``clk_core`` cycles, two symbols at 137.5 MHz but about 1.8
   symbols at 150 MHz. Every case of speed grade E ends its records inside it (``make bench-e``).
-* Speed grade E's least hold margin is 50 ps at the fast corner, on the front end's write data into the ingress
-  SRAMs (``clk_fe``), whose clock pins do not lead the registers (run record r24).
+* Speed grade E's least hold margin is 68 ps at the fast corner, on the front end's write data into the ingress
+  SRAMs (``clk_fe``), whose clock pins do not lead the registers (run record r27).
 * The four mutants above that survive the top bench also survive speed grade E's bench at 150 MHz, in sign-off's
-  draw on ``tsr_e`` (run record r24), and ``make unit`` catches each on the same RTL.
+  draws on ``tsr_e`` (run records r24 and r27), and ``make unit`` catches each on the same RTL.
 
 Floorplan
 ---------
@@ -1182,7 +1180,9 @@ which stays as it is. It only rewires stepping C's spare cells and existing cell
 instance, function and pins, and times its choices at the slow corner with stepping C's final constraints. The
 routing step then routes only the changed nets with every repair step off and every other net held, as for
 stepping B, and fixes antennas by a layer change alone. The spliced database goes through stepping C's final
-report and GDS steps.
+report and GDS steps. Beside the count, the edit takes a nor2 of the general group by the record builder for the
+count's enable (``frame_active`` and ``frame_ref_valid``), and a nand2 and an inverter of the group nearest the
+log writes' gates for ``write_15`` and ``frame_ref_valid``.
 
 .. list-table:: Checks of stepping C1
    :header-rows: 1
@@ -1217,7 +1217,8 @@ report and GDS steps.
        and flat timing as stepping C's are
      - ``make handoff-c1``, ``make check-handoff-c1``, ``make check-handoff-fault-c1``
 
-The ECO on the revised stepping C's routed database gives the figures below (run record r15).
+The ECO on the revised stepping C's routed database gives the figures below (run record r27, with the
+reference's three cells; the count alone gave the same timing in run record r15).
 
 .. list-table:: Stepping C1's layout
    :header-rows: 1
@@ -1225,9 +1226,9 @@ The ECO on the revised stepping C's routed database gives the figures below (run
    * - Figure
      - Value
    * - spare cells used
-     - 65: 15 of the limit cluster, 47 of the count cluster and 3 of two general groups
+     - 68: 15 of the limit cluster, 47 of the count cluster and 6 of three general groups
    * - spare cells left
-     - 2.53% of the cell area
+     - 2.52% of the cell area
    * - reach of the spares left
      - 96.7 um
    * - setup slack, worst
@@ -1235,7 +1236,7 @@ The ECO on the revised stepping C's routed database gives the figures below (run
    * - hold slack, worst
      - +0.073 ns
    * - setup slack on the count's paths, slow corner
-     - +3.03 ns
+     - +3.03 ns in run record r15; the edit's estimates keep +3.17 ns, and +4.31 ns on the log write
 
 Verification
 ~~~~~~~~~~~~
@@ -1353,7 +1354,7 @@ The die was sized at D's first placement with its spare groups for 53% utilizati
 it is not moved after. That placement had 1,619,101 um\ :sup:`2` of cells and SRAMs after placement repair. In
 stepping C the same figure grew by 0.50% to the routed layout, so about 1,627,300 um\ :sup:`2` was expected
 once routed. With the core 10 um inside the die and on whole rows and sites, the die below gives 53.1% on that
-estimate (run record r20). The routed layout comes to 53.3%.
+estimate (run record r20). The routed layout comes to 53.4% (run record r27).
 
 .. list-table::
    :header-rows: 1
@@ -1587,14 +1588,14 @@ global routing or sign-off (run record r23):
   for a change. The stitch moves a spare flop off a chain's end; no chain of the earlier levels ended on one, and
   their layouts are unchanged.
 
-Utilization is 52.67% on the routed layout (``make measure-e``), within half a point of 53%, with nothing added
+Utilization is 52.57% on the routed layout (``make measure-e``, run record r27), within half a point of 53%, with nothing added
 or cut to reach a size.
 
 Clocks
 ~~~~~~
 
 E has no arrival bound against stepping A, since the faster chip builds its own tree; the integration notes
-give E's insertion delays at both corners. The ``clk_core`` SRAM clock pins lead the registers by 1.313 ns at
+give E's insertion delays at both corners. The ``clk_core`` SRAM clock pins lead the registers by 1.254 ns at
 the slow corner at the least (``make clock-report-e``), above the 1.1 ns floor at which the frame buffer's DIN
 hold keeps about 0.17 ns, and the enable paths into the SRAMs meet setup with that lead. The clock gates'
 enables are timed at 150 MHz in sign-off's setup and hold.
@@ -1604,15 +1605,15 @@ Power
 
 The goal is at most 66.5 mW on E's workload run at 150 MHz: stepping C's goal with its clock and sequential
 groups scaled by 150 / 137.5 and its combinational and SRAM groups held, since the samples per second are the
-same. E draws 63.52 mW on its workload run (sign-off, typical corner, run record r24), 2.98 mW under the goal,
+same. E draws 63.15 mW on its workload run (sign-off, typical corner, run record r27), 3.35 mW under the goal,
 against stepping C1's 59.33 mW at 137.5 MHz and the plan's estimate of about 62.7 mW before sizing.
 
 Spare cells and grid
 ~~~~~~~~~~~~~~~~~~~~
 
 E's spares are derivative D's kinds: general groups, each flop on an ungated ``clk_core`` leaf and in a chain,
-and the ECO clusters ``eco_loop`` beside ``loop_corr`` and ``eco_record`` beside the record builder, 4.3 and
-9.2 um from their anchors. They take 2.62% of the cell area, and no row point is more than 96.7 um from a free
+and the ECO clusters ``eco_loop`` beside ``loop_corr`` and ``eco_record`` beside the record builder, 7.6 and
+9.1 um from their anchors. They take 2.63% of the cell area, and no row point is more than 96.7 um from a free
 group. The spare map of speed grade E (``doc/spare_map_e.rst``) is written from its final layout. The grid is
 stepping A's with the two edge straps above, and the integration notes give E's share of the IR limit.
 

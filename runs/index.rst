@@ -313,3 +313,12 @@ writes it), and sign-off's record check compares each later run with it.
      - 0 after routing
      - 0
      - 865,619 to 897,589
+   * - r27 frame started right after an abort: stepping C1's ECO, D and E laid out again
+     - 764dd2f
+     - GDS, SIGNOFF PASS for tsr_c1, tsr_d and tsr_e with --record
+     - +0.238 (C1), +0.220 (D), +0.275 (E at 6.6667 ns)
+     - 0
+     - +0.073 (C1), +0.072 (D), +0.068 (E)
+     - 0 after routing
+     - 0
+     - 867,321 (C1), 867,911 (D), 880,008 (E)

@@ -50,36 +50,36 @@ tsr_c1,exceptions,12
 tsr_c1,hold_slack_ns,0.073222
 tsr_c1,max_delays_ns,27.2727
 tsr_c1,period_ns,7.2727
-tsr_c1,power_mw,59.3341
-tsr_c1,setup_slack_ns,0.237557
-tsr_c1,synth_cells,38965
+tsr_c1,power_mw,59.3337
+tsr_c1,setup_slack_ns,0.237543
+tsr_c1,synth_cells,39242
 tsr_c1,timed_endpoints,37383
-tsr_c1,wire_length_um,4.6668e+06
+tsr_c1,wire_length_um,4.66704e+06
 tsr_d,bench_samples_per_symbol,768
-tsr_d,cell_area_um2,865619
+tsr_d,cell_area_um2,867911
 tsr_d,core_area_um2,3.06582e+06
 tsr_d,die_area_um2,3.14583e+06
 tsr_d,excepted_endpoints,8386
 tsr_d,exceptions,12
-tsr_d,hold_slack_ns,0.078819
+tsr_d,hold_slack_ns,0.071541
 tsr_d,max_delays_ns,27.2727
 tsr_d,period_ns,7.2727
-tsr_d,power_mw,59.1607
-tsr_d,setup_slack_ns,0.148442
-tsr_d,synth_cells,38965
+tsr_d,power_mw,59.365
+tsr_d,setup_slack_ns,0.220188
+tsr_d,synth_cells,39242
 tsr_d,timed_endpoints,37417
-tsr_d,wire_length_um,4.03425e+06
+tsr_d,wire_length_um,4.09856e+06
 tsr_e,bench_samples_per_symbol,768
-tsr_e,cell_area_um2,882925
+tsr_e,cell_area_um2,880008
 tsr_e,core_area_um2,3.13734e+06
 tsr_e,die_area_um2,3.21988e+06
 tsr_e,excepted_endpoints,8392
 tsr_e,exceptions,12
-tsr_e,hold_slack_ns,0.049969
+tsr_e,hold_slack_ns,0.067548
 tsr_e,max_delays_ns,26.6667
 tsr_e,period_ns,6.6667
-tsr_e,power_mw,63.5176
-tsr_e,setup_slack_ns,0.241039
-tsr_e,synth_cells,39968
+tsr_e,power_mw,63.1464
+tsr_e,setup_slack_ns,0.275029
+tsr_e,synth_cells,40261
 tsr_e,timed_endpoints,37429
-tsr_e,wire_length_um,4.57303e+06
+tsr_e,wire_length_um,4.49793e+06

@@ -32,37 +32,38 @@ with stepping C1's ECO and the layouts of derivative D and speed grade E made ag
 | Target | Required | Stepping A | Stepping B | Stepping C | Stepping C1 | Derivative D | Speed grade E | Run | Commit |
 |---|---|---|---|---|---|---|---|---|---|
 | throughput | 768 samples per 825 cycles | 768 (`FIGURE samples_per_symbol`) | 768 | 768 | 768 | 768 | 768 per 900-cycle symbol at 6.6667 ns, E's cases at 150 MHz | r06, r12, r15, r21, r24 | 8ac5cfc, 967e4c1, b5b49dc, f68c2d7, 1ce7f41 |
-| clamp count | trailer beat 0 bits [22:16]: corrections limited while the frame ran, saturating at 127 | zero | zero | zero | 12 of 12 bench runs pass with every trailer count as the model's; expected 4 and 3 (`workload`), 6 (`clamp_step`), 16, 68 and 19 (`saturation`), 127 (`clamp_count_saturate`), 127 and 0 (`clamp_count_abort`) | 12 of 12 bench runs pass with stepping C1's expected records | 12 of 12 bench runs pass with E's cases, the model's at 150 MHz | r15, r21, r24 | b5b49dc, f68c2d7, 1ce7f41 |
+| clamp count | trailer beat 0 bits [22:16]: corrections limited while the frame ran, saturating at 127 | zero | zero | zero | 12 of 12 bench runs pass with every trailer count as the model's; expected 4 and 3 (`workload`), 6 (`clamp_step`), 16, 68 and 19 (`saturation`), 127 (`clamp_count_saturate`), 127 and 0 (`clamp_count_abort`), 127 and 61 (`clamp_count_restart`), 0 and 0 (`log_restart`) | 12 of 12 bench runs pass with stepping C1's expected records | 12 of 12 bench runs pass with E's cases, the model's at 150 MHz | r15, r21, r24, r27 | b5b49dc, f68c2d7, 1ce7f41, 764dd2f |
+| frame started right after an abort | no correction, log write or link check of the aborted frame in the new frame | `clamp_count_restart` passes in the second simulator with the RTL's assertions; `log_restart` fails (frozen, listed) | `clamp_count_restart` passes; `log_restart` fails (frozen, listed) | stepping B's logic (listed) | both cases pass | stepping C1's bench | both cases pass with E's cases | r27 | 764dd2f |
 | sticky flag's rules | records unit bench on stepping B: the flag in every trailer, set by dropped symbols, cleared by the trailer and the reset, every mutant caught | bit 23 zero in 15 of 15 trailers | 15 of 15 trailers as expected, 6 of 6 mutants caught | stepping B's RTL | stepping B's logic | stepping B's logic | stepping B's logic | r17, r21, r24 | 9fafc07, f68c2d7, 1ce7f41 |
 | clamp count's cycle rules | unit bench: valid term, frame window, clear priority, saturation and reset, every mutant caught | | | | every section passes, 8 of 8 mutants caught | stepping C1's RTL | stepping C1's RTL | r15, r21, r24 | 850db9b, f68c2d7, 1ce7f41 |
-| size | about 33,000 cells, `BOOT_TAPS` 15 to 19 | 43,391 logic cells at 15 taps (planned size corrected) | 43,667 in the patched RTL's synthesis | 38,509 with 692 clock gates | stepping C's cells; 38,965 in the patched RTL's synthesis | stepping C1's synthesis, 38,965 | 39,968 in E's synthesis at 6.6667 ns, 694 clock gates | r01, r06, r12, r15, r21, r24 | b8765a3, 8ac5cfc, 967e4c1, b5b49dc, f68c2d7, 1ce7f41 |
-| setup, every mode and corner | no negative slack | +0.217 ns (func, slow corner) | +0.216 ns | +0.231 ns | +0.238 ns | +0.148 ns | +0.241 ns at 6.6667 ns | r06, r14, r15, r21, r24 | 8ac5cfc, 15af5de, b5b49dc, f68c2d7, 1ce7f41 |
-| hold, every mode and corner | no negative slack | +0.057 ns (fast corner) | +0.057 ns | +0.072 ns | +0.073 ns | +0.079 ns | +0.050 ns | r06, r14, r15, r21, r24 | 8ac5cfc, 15af5de, b5b49dc, f68c2d7, 1ce7f41 |
-| power on the workload | stepping C at most 62.87 mW (10% under B) | 69.83 mW | 69.86 mW | 59.32 mW (58.29 mW with the spare flops on a gated clock) | 59.33 mW | 59.16 mW | 63.52 mW at 150 MHz (E's goal at most 66.5 mW) | r06, r12, r14, r15, r21, r24 | 8ac5cfc, 967e4c1, 15af5de, b5b49dc, f68c2d7, 1ce7f41 |
-| clock arrival against stepping A | within 20 ps, both clocks and corners | 2.379 and 1.003 ns (`clk_core`), 0.792 and 0.344 ns (`clk_fe`) | the same tree | `clk_core` -8.5 and +9.1 ps, `clk_fe` +13.5 and +4.1 ps | the same tree | no bound (another chip); insertion 2.005 and 0.896 ns (`clk_core`), 0.745 and 0.369 ns (`clk_fe`) | no bound (the faster chip builds its own tree); insertion 2.060 and 0.945 ns (`clk_core`), 0.543 and 0.263 ns (`clk_fe`) | r06, r14, r21, r24 | 8ac5cfc, 15af5de, f68c2d7, 1ce7f41 |
+| size | about 33,000 cells, `BOOT_TAPS` 15 to 19 | 43,391 logic cells at 15 taps (planned size corrected) | 43,667 in the patched RTL's synthesis | 38,509 with 692 clock gates | stepping C's cells; 39,242 in the patched RTL's synthesis | stepping C1's synthesis, 39,242 | 40,261 in E's synthesis at 6.6667 ns, 694 clock gates | r01, r06, r12, r27 | b8765a3, 8ac5cfc, 967e4c1, 764dd2f |
+| setup, every mode and corner | no negative slack | +0.217 ns (func, slow corner) | +0.216 ns | +0.231 ns | +0.238 ns | +0.220 ns | +0.275 ns at 6.6667 ns | r06, r14, r27 | 8ac5cfc, 15af5de, 764dd2f |
+| hold, every mode and corner | no negative slack | +0.057 ns (fast corner) | +0.057 ns | +0.072 ns | +0.073 ns | +0.072 ns | +0.068 ns | r06, r14, r27 | 8ac5cfc, 15af5de, 764dd2f |
+| power on the workload | stepping C at most 62.87 mW (10% under B) | 69.83 mW | 69.86 mW | 59.32 mW (58.29 mW with the spare flops on a gated clock) | 59.33 mW | 59.37 mW | 63.15 mW at 150 MHz (E's goal at most 66.5 mW) | r06, r12, r14, r27 | 8ac5cfc, 967e4c1, 15af5de, 764dd2f |
+| clock arrival against stepping A | within 20 ps, both clocks and corners | 2.379 and 1.003 ns (`clk_core`), 0.792 and 0.344 ns (`clk_fe`) | the same tree | `clk_core` -8.5 and +9.1 ps, `clk_fe` +13.5 and +4.1 ps | the same tree | no bound (another chip); insertion 2.183 and 0.983 ns (`clk_core`), 0.916 and 0.454 ns (`clk_fe`) | no bound (the faster chip builds its own tree); insertion 2.098 and 0.973 ns (`clk_core`), 0.584 and 0.283 ns (`clk_fe`) | r06, r14, r27 | 8ac5cfc, 15af5de, 764dd2f |
 | clamp reserve (DR-7) | 3 ns from `loop_corr` to the delay integrator on A | 3.682 ns (3.659 ns with the flow's SPEF) | 1.579 ns with the clamp in | clamp in the RTL | | clamp in the RTL | clamp in the RTL | r06, r21, r24 | 8ac5cfc, f68c2d7, 1ce7f41 |
 | count paths (DR-19) | no negative setup slack at the slow corner on a trial ECO of C1 on C | | | | +3.03 ns | count in the RTL | count in the RTL | r15, r21, r24 | b5b49dc, f68c2d7, 1ce7f41 |
-| utilization | 53% | 53.1% | 53.1% | 52.2%, listed (nothing added to reach a size) | stepping C's, no cell changed | 53.3% (53% within half a point) | 52.67% (53% within half a point) | r06, r14, r21, r24 | 8ac5cfc, 15af5de, f68c2d7, 1ce7f41 |
+| utilization | 53% | 53.1% | 53.1% | 52.2%, listed (nothing added to reach a size) | stepping C's, no cell changed | 53.4% (53% within half a point) | 52.57% (53% within half a point) | r06, r14, r27 | 8ac5cfc, 15af5de, 764dd2f |
 | outline | 1.6 to 1, fixed at freeze (derivative D: 1.25 times as tall as wide, 53%) | 2,269.76 x 1,418.60 um, 1.600 | the same | the same, held by [frozen] | the same, held by [frozen] | 1.25 to 1 tall, 1,586.40 x 1,983.00 um, fixed at its first placement | stepping A's die and pins, held by [frozen] | r06, r12, r21, r24 | 8ac5cfc, 967e4c1, f68c2d7, 1ce7f41 |
-| static IR drop | 3% per rail | 0.165% (ideal supplies at the block's straps) | 0.165% | 0.185% | 0.185% | 0.148% VDD, 0.224% VSS | 0.137% VDD, 0.114% VSS | r06, r14, r15, r21, r24 | 8ac5cfc, 15af5de, b5b49dc, f68c2d7, 1ce7f41 |
-| spare cells | 2 to 3% of cell area, 100 um | 2.41%, 96.7 um | 2.42% of cell area left, 96.7 um | 2.65%, 96.7 um | 2.53% of cell area left, 96.7 um; 65 spare cells used | 2.62%, 98.8 um, with two ECO clusters | 2.62%, 96.7 um, with two ECO clusters | r06, r14, r15, r21, r24 | 8ac5cfc, 15af5de, b5b49dc, f68c2d7, 1ce7f41 |
-| SRAM clock lead | 1.1 ns at the slow corner | 1.38 ns | 1.38 ns | 1.64 ns | the same tree | 1.36 ns | 1.313 ns | r06, r14, r21, r24 | 8ac5cfc, 15af5de, f68c2d7, 1ce7f41 |
+| static IR drop | 3% per rail | 0.165% (ideal supplies at the block's straps) | 0.165% | 0.185% | 0.185% | 0.167% VDD, 0.115% VSS | 0.121% VDD, 0.126% VSS | r06, r14, r27 | 8ac5cfc, 15af5de, 764dd2f |
+| spare cells | 2 to 3% of cell area, 100 um | 2.41%, 96.7 um | 2.42% of cell area left, 96.7 um | 2.65%, 96.7 um | 2.52% of cell area left, 96.7 um; 68 spare cells used | 2.62%, 98.8 um, with two ECO clusters | 2.63%, 96.7 um, with two ECO clusters | r06, r14, r27 | 8ac5cfc, 15af5de, 764dd2f |
+| SRAM clock lead | 1.1 ns at the slow corner | 1.38 ns | 1.38 ns | 1.64 ns | the same tree | 1.558 ns | 1.254 ns | r06, r14, r27 | 8ac5cfc, 15af5de, 764dd2f |
 | capture pass-through | exactly two `clk_core` stages | 146 of 146 bits | 146 of 146 bits | 146 of 146 bits | 146 of 146 bits | 146 of 146 bits (one with an inverter pair) | 146 of 146 bits | r06, r12, r15, r21, r24 | 8ac5cfc, 967e4c1, b5b49dc, f68c2d7, 1ce7f41 |
-| metal-only change | no cell added, removed, moved or resized; clock tree kept | | 0, 0, 0, 0; clock tree, placement, base layers, pins and outline unchanged; 88 nets rerouted | | 0, 0, 0, 0 cells added, removed, moved or resized; 122 nets rerouted | | | r06, r15 | 8ac5cfc, b5b49dc |
-| base layers | XOR below Metal1 empty | | empty on 10 layers | | empty on 10 layers | | | r06, r15 | 8ac5cfc, b5b49dc |
-| equivalence | complete proof | | proved against A's RTL plus the patch, certificate checked | proved against stepping B's RTL, clock gates read as enables | against stepping C1's RTL, stepping C's clock gates read as enables: complete, certificate checked | against stepping C1's RTL, clock gates read as enables: complete, certificate checked | against E's RTL, clock gates read as enables: complete, certificate checked | r06, r12, r15, r21, r24 | 8ac5cfc, 967e4c1, b5b49dc, f68c2d7, 1ce7f41 |
-| scan | shift through every chain | 8 chains | 8 chains | 8 chains, gates' test enables on `scan_en` | 8 chains, the seven used spare flops in their places | 8 chains | 8 chains | r06, r12, r15, r21, r24 | 8ac5cfc, 967e4c1, b5b49dc, f68c2d7, 1ce7f41 |
-| DRC, LVS, antennas | clean | 0 DRC, LVS clean, no antenna violation | 0 DRC, LVS clean, no antenna violation | 0 DRC, LVS clean, no antenna violation | 0 DRC, LVS clean, no antenna violation | 0 DRC, LVS clean, no antenna violation | 0 DRC, LVS clean, no antenna violation | r06, r12, r15, r21, r24 | 8ac5cfc, 967e4c1, b5b49dc, f68c2d7, 1ce7f41 |
-| mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | 27 of 30, 19 of 20; 100% and 99.56% | 28 of 30, 19 of 20; 100% and 99.57% | 28 of 30, 19 of 20; 100% and 99.57% | 27 of 30, 19 of 20; 100% and 99.57% | 27 of 30, 19 of 20; 100% and 99.57% | 27 of 30, 19 of 20; 100% and 99.36% | r06, r12, r15, r21, r24 | 8ac5cfc, 967e4c1, b5b49dc, f68c2d7, 1ce7f41 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (30 passed) | SIGNOFF PASS (29 passed) | SIGNOFF PASS (31 passed) | r06, r14, r15, r21, r24 | 8ac5cfc, 15af5de, b5b49dc, f68c2d7, 1ce7f41 |
+| metal-only change | no cell added, removed, moved or resized; clock tree kept | | 0, 0, 0, 0; clock tree, placement, base layers, pins and outline unchanged; 88 nets rerouted | | 0, 0, 0, 0 cells added, removed, moved or resized; 130 nets rerouted | | | r06, r27 | 8ac5cfc, 764dd2f |
+| base layers | XOR below Metal1 empty | | empty on 10 layers | | empty on 10 layers | | | r06, r27 | 8ac5cfc, 764dd2f |
+| equivalence | complete proof | | proved against A's RTL plus the patch, certificate checked | proved against stepping B's RTL, clock gates read as enables | against stepping C1's RTL, stepping C's clock gates read as enables: complete, certificate checked | against stepping C1's RTL, clock gates read as enables: complete, certificate checked | against E's RTL, clock gates read as enables: complete, certificate checked | r06, r12, r27 | 8ac5cfc, 967e4c1, 764dd2f |
+| scan | shift through every chain | 8 chains | 8 chains | 8 chains, gates' test enables on `scan_en` | 8 chains, the seven used spare flops in their places | 8 chains | 8 chains | r06, r12, r27 | 8ac5cfc, 967e4c1, 764dd2f |
+| DRC, LVS, antennas | clean | 0 DRC, LVS clean, no antenna violation | 0 DRC, LVS clean, no antenna violation | 0 DRC, LVS clean, no antenna violation | 0 DRC, LVS clean, no antenna violation | 0 DRC, LVS clean, no antenna violation | 0 DRC, LVS clean, no antenna violation | r06, r12, r27 | 8ac5cfc, 967e4c1, 764dd2f |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | 27 of 30, 19 of 20; 100% and 99.56% | 28 of 30, 19 of 20; 100% and 99.57% | 28 of 30, 19 of 20; 100% and 99.57% | 27 of 30, 19 of 20; 100% and 99.57% | 27 of 30, 19 of 20; 100% and 99.57% | 27 of 30, 19 of 20; 100% and 99.36% | r06, r12, r14, r27 | 8ac5cfc, 967e4c1, 15af5de, 764dd2f |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (30 passed, record written) | SIGNOFF PASS (29 passed, record written) | SIGNOFF PASS (30 passed, record written) | r06, r14, r27 | 8ac5cfc, 15af5de, 764dd2f |
 | release sign-off | SIGNOFF PASS with `--release`, nothing open | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) | | | | | r07 | 2ffd230 |
 | release 1.1 sign-off | SIGNOFF PASS with `--release` for all three | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) | SIGNOFF FAIL (30 passed; the open power goal fails the release bar) | | | | r11 | dfdcdaf |
 | release 1.2 sign-off | SIGNOFF PASS with `--release` for all three | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (31 passed) | | | | r13 | f540ac7 |
 | release 1.3 sign-off | SIGNOFF PASS with `--release` for all four | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (31 passed) | | | r16 | cc176b0 |
 | release 1.4 sign-off | SIGNOFF PASS with `--release` for all five | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (30 passed, record compared) | | r22 | ce554f7 |
 | release 1.5 sign-off | SIGNOFF PASS with `--release` for all six | SIGNOFF PASS (30 passed, lock and record compared) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (31 passed) | SIGNOFF PASS (30 passed, record compared) | SIGNOFF PASS (31 passed, record compared) | r26 | fd6d790 |
-| hand-off views | every view of each stepping, checked | check passes; port timing within 0.003 to 0.008 ps of the committed constraints | the same | the same | the same | the same checks, port timing within 0.008 ps | the same checks at 150 MHz, port timing within 0.007 ps | r07, r14, r15, r21, r24 | 2ffd230, 15af5de, b5b49dc, f68c2d7, 1ce7f41 |
-| Liberty views against flat timing | no port more than 5 ps optimistic, both modes and corners | +2.6 ps at most; up to 59 ps pessimistic in setup, 51 ps in hold | +2.8 ps at most; the same pessimism | +2.8 ps at most | +2.8 ps at most | +2.9 ps at most | +3.8 ps at most | r09, r14, r15, r21, r24 | 57084ff, 15af5de, b5b49dc, f68c2d7, 1ce7f41 |
+| hand-off views | every view of each stepping, checked | check passes; port timing within 0.003 to 0.008 ps of the committed constraints | the same | the same | the same | the same checks, port timing within 0.004 ps | the same checks at 150 MHz, port timing within 0.004 ps | r07, r14, r27 | 2ffd230, 15af5de, 764dd2f |
+| Liberty views against flat timing | no port more than 5 ps optimistic, both modes and corners | +2.6 ps at most; up to 59 ps pessimistic in setup, 51 ps in hold | +2.8 ps at most; the same pessimism | +2.8 ps at most | +2.8 ps at most | +2.4 ps at most | +4.1 ps at most | r09, r14, r27 | 57084ff, 15af5de, 764dd2f |
 
 ## State
 
@@ -73,13 +74,23 @@ hand-off view built and checked (r26). The final DEFs of steppings A to D are re
 E's is r24's, and every recorded figure repeated its row in `runs/signoff.csv`. Two earlier builds stopped on
 faults in the make files, since fixed (r25).
 
+A frame packet may follow an abort at once, and the aborted frame's last subchirps are then still in the
+loop's pipeline. In stepping C1, derivative D and speed grade E the clamp count and the timestamp log take
+them only while the frame's reference is set, which a frame gains at its first lock, so the new frame takes
+neither their limited corrections nor their log writes; the loop's link assertions hold each link only while
+the antenna tracks (r27). Stepping C1 stays a metal-only change on stepping C's final database, now with 68
+spare cells, and derivative D and speed grade E are laid out anew. From one build of commit 764dd2f their
+project checks passed, and sign-off gave SIGNOFF PASS for stepping C1 (30 passed), derivative D (29 passed)
+and speed grade E (30 passed), each writing its record again. Steppings A, B and C are frozen and keep the
+log-write race, so their integration notes ask the MAC to wait 32 cycles between an abort and the next frame
+packet; release 1.5 carries the earlier layouts of C1, D and E.
+
 Speed grade E closes stepping C1's function at `clk_core` 150 MHz in stepping A's die, rows and pin places
-(r23, r24). It needed no RTL change: after the replay sequencer was fenced between the ingress pairs, no loop,
+(r23, r24, r27). It needed no RTL change: after the replay sequencer was fenced between the ingress pairs, no loop,
 divider or CORDIC stage read under +0.15 ns at placement. Its bench runs E's cases, written by the model at
-150 MHz, with 768 samples per 900-cycle symbol. From one build of commit 1ce7f41, its project checks passed and
-sign-off gave SIGNOFF PASS (31 passed, r24) with +0.241 ns of setup, +0.050 ns of hold and 63.52 mW on the
-workload against its goal of 66.5 mW. Its utilization is 52.67%, its spares take 2.62% of the cell area, and its
-hand-off views lie within 3.8 ps of flat timing at 150 MHz. A VDD strap at each core edge closes stepping A's
+150 MHz, with 768 samples per 900-cycle symbol. Its layout of commit 764dd2f gives +0.275 ns of setup, +0.068 ns
+of hold and 63.15 mW on the workload against its goal of 66.5 mW (r27). Its utilization is 52.57%, its spares take
+2.63% of the cell area, and its hand-off views lie within 4.1 ps of flat timing at 150 MHz. A VDD strap at each core edge closes stepping A's
 VDD gap; VSS keeps stepping A's straps, the outermost 12.6 and 19.1 um inside the edges, which is listed.
 
 Release 1.4 is commit ce554f7 (tag `v1.4`). From one clean checkout of it, `make signoff SIGNOFF_ARGS=--release`
@@ -92,9 +103,8 @@ Derivative D lays stepping C1's netlist out anew in a die of 1,586.40 by 1,983.0
 is wide, fixed at its first placement for 53% utilization (53.3% routed). Its plan puts the ingress and
 timestamp-log pairs in the north and south bands and the frame buffers under the ingress pairs, facing the west
 and centre regions, with the east region at the middle band's full height (r20, three plans judged at global
-routing). It draws 59.16 mW on the workload, under stepping C's goal of 62.87 mW, with +0.148 ns of setup and
-+0.079 ns of hold, and its hand-off views lie within 2.9 ps of flat timing once its `clk_fe` root stands beside
-the pin (r21). Its spares take 2.62% of the cell area with two ECO clusters, and its integration notes give its
+routing). Its layout of commit 764dd2f draws 59.37 mW on the workload, under stepping C's goal of 62.87 mW, with
++0.220 ns of setup and +0.072 ns of hold, and its hand-off views lie within 2.4 ps of flat timing (r21, r27). Its spares take 2.62% of the cell area with two ECO clusters, and its integration notes give its
 insertion delays and its IR share with TopMetal2 crossings at most 200 um apart.
 
 Release 1.3 is commit cc176b0 (tag `v1.3`). From one clean checkout of it, `make signoff SIGNOFF_ARGS=--release`
@@ -121,7 +131,7 @@ is 52.2%, under the outline's 53%, listed in `signoff/pending` since nothing is 
 From one build of commit 15af5de, `make signoff-c`'s checks passed and sign-off gave SIGNOFF PASS (31 passed, r14).
 
 Stepping C1 adds the clamp count to trailer beat 0 bits [22:16] by a metal-only ECO on stepping C's final
-database, with 65 of stepping C's spare cells (r15). From one build of commit b5b49dc, its project checks
+database, with 68 of stepping C's spare cells (r15, r27). From one build of commit b5b49dc, its project checks
 passed and sign-off gave SIGNOFF PASS (30 passed, r15), and release 1.3 signed it off with the other three
 (r16).
 
@@ -131,14 +141,15 @@ proof and sign-off, stepping C's flow variant with its proof, checks and sign-of
 patch, model, cases, bench, unit bench, ECO and checks, stepping B's sticky flag in the records unit bench
 with six mutants (r17), derivative D's outline, plan, layout, checks, grid sweep and sign-off at its own level
 (r20, r21), speed grade E's model and cases at 150 MHz, bench, floorplan trials, layout, checks, grid sweep and
-sign-off at its own level (r23, r24), the hand-off views of all four steppings and derivative D with standalone constraints and Liberty
+sign-off at its own level (r23, r24), the mend for a frame started right after an abort with its cases, stepping
+C1's ECO and the layouts of D and E made again (r27), the hand-off views of all four steppings and derivative D with standalone constraints and Liberty
 views held to flat timing at every port (r09, r12, r14, r21), and the spare maps (`doc/spare_map.rst`,
 `doc/spare_map_c.rst`, `doc/spare_map_c1.rst`, `doc/spare_map_d.rst`, `doc/spare_map_e.rst`). Open and listed: the proofs that two of
 the mutants surviving the top bench change no port, which ended undecided in three different attempts
 (`make mutant-proofs` fails; unit benches catch all four mutants), stepping C's utilization above, and a mutant of stepping C1's count that drops
-the frame window, which only the count's unit bench catches. Derivative D's grid has one VSS spot at the east
-edge, 0.22% of drop at the `clk_core` root buffers past the last VSS strap, which sets its VSS figure at every
-crossing pitch (r21). Speed grade E's VSS straps do not reach its core's edges (above; r24). The specification's known limits list these and the other weaknesses found so far.
+the frame window, which only the count's unit bench catches. Derivative D's east-edge Metal1 rails run 41 um past the last VSS
+strap, and the cells there drop at most 0.85 mV on VSS (r27). Steppings A, B and C keep the log-write race of
+a frame started right after an abort (`log_restart` fails on A and B). Speed grade E's VSS straps do not reach its core's edges (above; r24, r27). The specification's known limits list these and the other weaknesses found so far.
 
 ## Use
 
