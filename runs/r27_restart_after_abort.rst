@@ -23,6 +23,12 @@ log write also checks the reference at cycle 15. The link assertions hold each l
 tracks. Steppings A, B and C are frozen and keep the log-write race, which the known limits and the integration
 notes give with a wait of 32 cycles between an abort and the next frame packet.
 
+The rest of the state that the loop's pipeline feeds needs no change. An ended frame's antennas stop tracking one
+cycle after its end, so the sequencer takes none of their steps (a step is taken only in the pause state), and
+the consumed and tracked counts follow the sequencer. Each antenna's loop bank (delay, carrier estimate and its
+seen flag) is cleared when the antenna is injected at its next lock, which comes after the last stale update.
+The sticky saturation flag is set from the log's entries, which the reference now guards.
+
 Stepping C1 stays a metal-only change on stepping C's final database. The ECO takes three more spare cells:
 ``spare_33_3`` (nor2) gives ``frame_active`` and the reference together from their inverted copies for the
 count's enable, and ``spare_119_2`` and ``spare_119_4`` (nand2 and inverter) give ``write_15`` and the reference

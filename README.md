@@ -165,7 +165,7 @@ project check there has a fault target that must fail.
 | Target | What it does |
 |---|---|
 | `make bench`, `make mutants`, `make bench-b`, `make bench-c1` | the twelve bench runs under sign-off, its mutants, and the runs of steppings B and C1 |
-| `make sim`, `make xcheck` | the bench in the second simulator, and the four-state reset check |
+| `make sim`, `make xcheck` | the bench in the second simulator, with stepping A's run of `clamp_count_restart` under the RTL's assertions, and the four-state reset check |
 | `make cases` | regenerates `tests/cases` (the expectations of steppings A, B and C1) from the model |
 | `make synth`, `make place`, `make gds` | synthesis and stepping A's layout stages, each rerun only when its inputs change |
 | `make synth-b`, `make eco-b`, `make gds-b` | stepping B: synthesis of the patched RTL, the ECO on A's final database, its GDS |
