@@ -353,16 +353,17 @@ sample index of the symbol's start (subchirp 0), with 10 fractional bits, modulo
      - zero
    * - 1
      - ``[63:32]``
-     - consumed samples, all antennas, from the first lock: every replay read, so a sample read again after a
-       backward step counts twice, and every sample passed over in a gap or forward step
+     - consumed samples, all antennas, from the first lock: every replay read, and the samples of every gap
+       (``G_SHORT`` or ``G_LONG``) and forward step, so a sample that a backward step brings back counts twice
    * - 1
      - ``[31:0]``
      - tracked cycles: ``clk_core`` cycles from the first lock to the trailer
 
 The throughput figure is ``round(consumed x 825 / tracked cycles)``. When the reader keeps up with four
-antennas at 32 MS/s, the figure approaches 768 as a frame grows, and a 200-symbol frame gives 767 to 769.
-Tracked cycles count from the first lock, while the replay starts up to ``G_LONG`` samples after the lock
-decision (``BOOT_SUB`` 3) or up to ``G_LONG - G_SHORT`` samples before it (``BOOT_SUB`` 0 to 2).
+antennas at 32 MS/s, the figure approaches 768 as a frame grows, and a 200-symbol frame with the gaps of
+sequences I to IV gives 767 to 769. Tracked cycles count from the first lock, while the replay starts up to
+``G_LONG`` samples after the lock decision (``BOOT_SUB`` 3) or up to ``G_LONG - G_SHORT`` samples before it
+(``BOOT_SUB`` 0 to 2).
 
 The clamp count of stepping C1 counts the subchirp corrections, over all four antennas, that the correction
 clamp limited to a quarter sample.
