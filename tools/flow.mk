@@ -113,17 +113,17 @@ SCAN_SHIFT := poppy sim --top scan_shift_tb -nospecify --threads 1 $(KIT_MODELS)
 
 .PHONY: scan-shift scan-shift-fault
 
-$(SCAN_DIR)/lengths.txt: $(FINAL_DEF)
+$(SCAN_DIR)/lengths.txt: $(A_FINAL_DEF)
 	mkdir -p $(SCAN_DIR)
-	$(SCAN_CHAINS) --def $(FINAL_DEF) > $@
+	$(SCAN_CHAINS) --def $(A_FINAL_DEF) > $@
 
 scan-shift: $(SCAN_DIR)/lengths.txt
-	$(SCAN_SHIFT) $(FLOW_RESULTS)/6_final.v $$(cat $<) > $(SCAN_DIR)/shift.log 2>&1 || { tail -20 $(SCAN_DIR)/shift.log; exit 1; }
+	$(SCAN_SHIFT) $(A_RESULTS)/6_final.v $$(cat $<) > $(SCAN_DIR)/shift.log 2>&1 || { tail -20 $(SCAN_DIR)/shift.log; exit 1; }
 	grep -E '^(chain|SCAN)' $(SCAN_DIR)/shift.log
 	grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/shift.log
 
 scan-shift-fault: $(SCAN_DIR)/lengths.txt
-	sed '0,/\.SCD(/s/\.SCD([^)]*)/.SCD(1'\''b0)/' $(FLOW_RESULTS)/6_final.v > $(SCAN_DIR)/cut_chain.v
+	sed '0,/\.SCD(/s/\.SCD([^)]*)/.SCD(1'\''b0)/' $(A_RESULTS)/6_final.v > $(SCAN_DIR)/cut_chain.v
 	! $(SCAN_SHIFT) $(SCAN_DIR)/cut_chain.v $$(cat $<) > $(SCAN_DIR)/cut_chain.log 2>&1
 	grep -E 'chain .*cycle|SCAN SHIFT' $(SCAN_DIR)/cut_chain.log
 	grep -q 'SCAN SHIFT FAIL' $(SCAN_DIR)/cut_chain.log
@@ -214,13 +214,14 @@ endef
 
 handoff: $(HANDOFF_DIR)/logs/handoff.done
 
-$(HANDOFF_DIR)/logs/handoff.done: $(FINAL_GDS) $(HANDOFF_INPUTS)
-	$(call handoff_views,$(ORFS),$(FLOW_RESULTS),$(FINAL_DEF),$(FINAL_GDS),$(HANDOFF_DIR))
+$(HANDOFF_DIR)/logs/handoff.done: $(A_FINAL_GDS) $(HANDOFF_INPUTS)
+	$(call handoff_views,$(ORFS_A),$(A_RESULTS),$(A_FINAL_DEF),$(A_FINAL_GDS),$(HANDOFF_DIR))
 
 # STEPPING B
 # Synthesis of the patched RTL gives sign-off's reference netlist for stepping B. Its layout is stepping A's
-# final database with the ECO, in a flow folder of its own: the netlist edit, routing of the changed nets alone
-# in a scratch copy, the splice of their wiring, and the final report and GDS steps of the flow.
+# final database, which carries the log-write ECO, with stepping B's ECO, in a flow folder of its own: the
+# netlist edit, routing of the changed nets alone in a scratch copy, the splice of their wiring, and the final
+# report and GDS steps of the flow.
 B_RTL_FILES = $(shell cd $(TSR_ROOT) && python3 -c 'import json; print(" ".join(json.load(open("eco/design_b.json"))["files"]))')
 B_SYNTH_DIR := $(STEPPING_B_DIR)/synth
 B_FLOW_DIR := $(STEPPING_B_DIR)/flow
@@ -252,10 +253,10 @@ $(B_SYNTH_DIR)/tsr_top.v: $(STEPPING_B_SOURCES) $(TSR_ROOT)/eco/design_b.json $(
 eco-b: $(B_RESULTS)/6_1_fill.odb
 
 # The edit starts from a copy of stepping A's final database, which stays as it is.
-$(B_ECO_DIR)/edit.def: $(FLOW_RESULTS)/6_final.odb $(ECO_SCRIPTS)
+$(B_ECO_DIR)/edit.def: $(A_RESULTS)/6_final.odb $(ECO_SCRIPTS)
 	rm -rf $(B_ECO_DIR)
 	mkdir -p $(B_ECO_DIR)
-	cp $(FLOW_RESULTS)/6_final.odb $(B_ECO_DIR)/a_final.odb
+	cp $(A_RESULTS)/6_final.odb $(B_ECO_DIR)/a_final.odb
 	cd $(B_ECO_DIR) && ECO_START_DB=a_final.odb ECO_NETS=changed_nets.txt ECO_EDIT_DB=edit.odb ECO_EDIT_DEF=edit.def \
 	    $(LAYPNR) -exit -no_init -threads $(THREADS) $(TSR_ROOT)/flow/eco_stepping_b.tcl > edit.log 2>&1 \
 	    || { tail -20 $(B_ECO_DIR)/edit.log; exit 1; }

@@ -1,6 +1,6 @@
 # STEPPING C SYNTHESIS AND LAYOUT
-# Stepping C is stepping B's RTL, synthesized with clock gates on the existing load enables and laid out anew
-# by the flow variant in flow/stepping_c, in a build folder of its own. The including make file sets
+# Stepping C's flow lays out stepping B's RTL as released, without the log-write patch, synthesized with clock
+# gates on the existing load enables, by the flow variant in flow/stepping_c, in a build folder of its own. The including make file sets
 # STEPPING_C_DIR and the variables of flow.mk.
 C_SYNTH_DIR := $(STEPPING_C_DIR)/synth
 C_FLOW_DIR := $(STEPPING_C_DIR)/flow
@@ -19,11 +19,11 @@ C_SCRIPTS_DIR := $(TSR_ROOT)/flow/stepping_c
 
 synth-c: $(C_SYNTH_DIR)/tsr_top.v
 
-$(C_SYNTH_DIR)/tsr_top.v: $(STEPPING_B_SOURCES) $(TSR_ROOT)/eco/design_b.json $(TSR_ROOT)/tools/synth.tcl \
+$(C_SYNTH_DIR)/tsr_top.v: $(C_BASE_SOURCES) $(TSR_ROOT)/eco/design_b.json $(TSR_ROOT)/tools/synth.tcl \
     $(C_SYNTH_SDC)
 	mkdir -p $(C_SYNTH_DIR)
 	cd $(TSR_ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) NUM_CORES=$(THREADS) SYNTH_CLOCK_GATES=1 \
-	    $(GATESYN) tools/synth.tcl $(C_SYNTH_DIR) $(C_SYNTH_SDC) $(B_RTL_FILES) > $(C_SYNTH_DIR)/synth.log 2>&1 \
+	    $(GATESYN) tools/synth.tcl $(C_SYNTH_DIR) $(C_SYNTH_SDC) $(C_BASE_RTL_FILES) > $(C_SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(C_SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '^(logic_cells|registers|clock_gates|buffers|ties|std_cell_area_um2) |SEQ-011' $(C_SYNTH_DIR)/synth.log
 
@@ -104,20 +104,20 @@ $(C_FINAL_GDS): $(C_FINAL_DEF)
 	cp $(C_RESULTS)/6_final.gds $@
 
 # EQUIVALENCE
-# Stepping C's final netlist is proved equal to the reference of stepping B's RTL, guided by the hints of its
-# own synthesis, which read the clock gates that synthesis added as the registers' load enables. The fault is
-# the one of steppings A and B, in stepping C's netlist.
-C_FINAL_NETLIST := $(C_RESULTS)/6_final.v
+# Stepping C's final netlist, after the log-write ECO, is proved equal to the reference of stepping B's RTL,
+# guided by the hints of that RTL's synthesis with stepping C's settings, which read the clock gates as the
+# registers' load enables. The fault is the one of steppings A and B, in stepping C's netlist.
+C_FINAL_NETLIST := $(C_LOG_RESULTS)/6_final.v
 
 .PHONY: equiv-c equiv-c-fault
 
-$(EQUIV_INPUTS)/hints_c/hints.lec: $(C_SYNTH_DIR)/tsr_top.v
-	test -f $(C_SYNTH_DIR)/hints/hints.lec
+$(EQUIV_INPUTS)/hints_c/hints.lec: $(C_LOG_SYNTH_DIR)/tsr_top.v
+	test -f $(C_LOG_SYNTH_DIR)/hints/hints.lec
 	rm -rf $(EQUIV_INPUTS)/hints_c
 	mkdir -p $(EQUIV_INPUTS)
-	cp -r $(C_SYNTH_DIR)/hints $(EQUIV_INPUTS)/hints_c
+	cp -r $(C_LOG_SYNTH_DIR)/hints $(EQUIV_INPUTS)/hints_c
 
-$(EQUIV_INPUTS)/final_c.v: $(C_FINAL_DEF) $(TSR_ROOT)/scripts/remove_ports.py $(TSR_ROOT)/tools/stepping_c.mk
+$(EQUIV_INPUTS)/final_c.v: $(C_LOG_FINAL_DEF) $(TSR_ROOT)/scripts/remove_ports.py $(TSR_ROOT)/tools/stepping_c.mk
 	mkdir -p $(EQUIV_INPUTS)
 	python3 $(TSR_ROOT)/scripts/remove_ports.py $(C_FINAL_NETLIST) $@ --top tsr_top $(addprefix --port ,$(SCAN_OUTPUTS))
 
@@ -137,27 +137,27 @@ equiv-c-fault: $(EQUIV_C_COMMON) $(EQUIV_INPUTS)/fault_c.v
 	$(call EQUIV_RUN,fault_c,NOT-EQUIVALENT)
 
 # SCAN SHIFT
-# Stepping C's chains are traced in its own final DEF and shifted through its final netlist.
+# Stepping C's chains are traced in its final DEF after the log-write ECO and shifted through its final netlist.
 C_SCAN_DIR := $(STEPPING_C_DIR)/scan
 
 .PHONY: scan-shift-c
 
-$(C_SCAN_DIR)/lengths.txt: $(C_FINAL_DEF)
+$(C_SCAN_DIR)/lengths.txt: $(C_LOG_FINAL_DEF)
 	mkdir -p $(C_SCAN_DIR)
-	$(SCAN_CHAINS) --def $(C_FINAL_DEF) > $@
+	$(SCAN_CHAINS) --def $(C_LOG_FINAL_DEF) > $@
 
 scan-shift-c: $(C_SCAN_DIR)/lengths.txt
-	$(SCAN_SHIFT) $(C_RESULTS)/6_final.v $$(cat $<) > $(C_SCAN_DIR)/shift.log 2>&1 || { tail -20 $(C_SCAN_DIR)/shift.log; exit 1; }
+	$(SCAN_SHIFT) $(C_LOG_RESULTS)/6_final.v $$(cat $<) > $(C_SCAN_DIR)/shift.log 2>&1 || { tail -20 $(C_SCAN_DIR)/shift.log; exit 1; }
 	grep -E '^(chain|SCAN)' $(C_SCAN_DIR)/shift.log
 	grep -q '^SCAN SHIFT PASS' $(C_SCAN_DIR)/shift.log
 
 # HAND-OFF VIEWS
-# The same views of stepping C, from its own final layout and database.
+# The same views of stepping C, from its final layout and database after the log-write ECO.
 C_HANDOFF_DIR ?= $(HANDOFF_ROOT)/c
 
 .PHONY: handoff-c
 
 handoff-c: $(C_HANDOFF_DIR)/logs/handoff.done
 
-$(C_HANDOFF_DIR)/logs/handoff.done: $(C_FINAL_GDS) $(HANDOFF_INPUTS)
-	$(call handoff_views,$(ORFS_C),$(C_RESULTS),$(C_FINAL_DEF),$(C_FINAL_GDS),$(C_HANDOFF_DIR))
+$(C_HANDOFF_DIR)/logs/handoff.done: $(C_LOG_FINAL_GDS) $(HANDOFF_INPUTS)
+	$(call handoff_views,$(ORFS_C_LOG),$(C_LOG_RESULTS),$(C_LOG_FINAL_DEF),$(C_LOG_FINAL_GDS),$(C_HANDOFF_DIR))
