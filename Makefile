@@ -2,7 +2,7 @@
 # make ci is the landing check; make signoff rebuilds to GDS and runs the whole sign-off.
 .PHONY: all ci design-c cases check-cases selftest bench bench-b bench-c1 unit-b unit-c1 mutants sim unit picture xcheck xcheck-fault xcheck-final xcheck-final-b \
     xcheck-final-c xcheck-final-c1 xcheck-final-d design-d \
-    check-cases-e bench-e sim-e xcheck-final-e
+    check-cases-e bench-e sim-e xcheck-final-e log-restart-frozen
 
 all: bench place
 
@@ -47,10 +47,10 @@ check-cases-e:
 	done
 
 # BENCH
-bench:
+bench: stepping-a-sources
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench -j $(JOBS)
 
-mutants:
+mutants: stepping-a-sources
 	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/mutants -j $(JOBS)
 
 # Stepping B's bench on the patched copy
@@ -73,13 +73,19 @@ unit-b: stepping-b-sources
 	tests/unit/reccmd/run.sh --stepping-b
 
 # The bench's runs in the second simulator, and speed grade E's at E's period. Stepping A's bench has no room
-# for a thirteenth run under sign-off, so the case of a frame started right after an abort runs here alone,
-# where the loop's link assertions are evaluated.
-SIM_EXTRA_RUNS := +test=clamp_count_restart
+# for a thirteenth run under sign-off, so the cases of a frame started right after an abort run here alone,
+# where the loop's link assertions are evaluated. log-restart-frozen runs the log case on the frozen RTL, without
+# the log-write patch, and must see it fail at the stale entry.
+SIM_EXTRA_RUNS := +test=clamp_count_restart +test=log_restart
 
-sim:
-	tools/bench_sim.sh
-	BENCH_RUNS="$(SIM_EXTRA_RUNS)" BENCH_SIM_DIR=build/bench_sim_extra tools/bench_sim.sh
+sim: stepping-a-sources
+	BENCH_DESIGN=eco/design_a.json tools/bench_sim.sh
+	BENCH_DESIGN=eco/design_a.json BENCH_RUNS="$(SIM_EXTRA_RUNS)" BENCH_SIM_DIR=build/bench_sim_extra tools/bench_sim.sh
+
+log-restart-frozen:
+	! BENCH_RUNS=+test=log_restart BENCH_SIM_DIR=build/bench_sim_frozen tools/bench_sim.sh > build/bench_sim_frozen.txt
+	cat build/bench_sim_frozen.txt
+	grep -q 'symbol 0 mismatch' build/bench_sim_frozen/log_restart.log
 
 sim-e: speed-e-sources
 	BENCH_DESIGN=eco/design_e.json BENCH_SIM_DIR=build/speed_e/bench_sim tools/bench_sim.sh
@@ -97,14 +103,14 @@ xcheck:
 xcheck-fault:
 	tests/xcheck/fault.sh
 
-xcheck-final: $(FINAL_DEF)
-	tools/xcheck.sh --out build/xcheck_final $(FLOW_RESULTS)/6_final.v
+xcheck-final: $(A_FINAL_DEF)
+	tools/xcheck.sh --out build/xcheck_final $(A_RESULTS)/6_final.v
 
 xcheck-final-b: $(B_FINAL_DEF)
 	tools/xcheck.sh --out build/stepping_b/xcheck_final $(B_RESULTS)/6_final.v
 
-xcheck-final-c: $(C_FINAL_DEF)
-	tools/xcheck.sh --out build/stepping_c/xcheck_final $(C_RESULTS)/6_final.v
+xcheck-final-c: $(C_LOG_FINAL_DEF)
+	tools/xcheck.sh --out build/stepping_c/xcheck_final $(C_LOG_RESULTS)/6_final.v
 
 xcheck-final-c1: $(C1_FINAL_DEF)
 	tools/xcheck.sh --out build/stepping_c1/xcheck_final $(C1_RESULTS)/6_final.v
@@ -115,7 +121,7 @@ xcheck-final-d: $(D_FINAL_DEF)
 xcheck-final-e: $(E_FINAL_DEF)
 	tools/xcheck.sh --out build/speed_e/xcheck_final $(E_RESULTS)/6_final.v
 
-signoff-a: xcheck-final
+signoff-a: xcheck-final sim
 signoff-b: xcheck-final-b bench-b unit-b
 signoff-c: xcheck-final-c bench-b
 signoff-c1: xcheck-final-c1 bench-c1 unit-c1

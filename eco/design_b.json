@@ -83,7 +83,7 @@
       "+test=reset_core",
       "+test=reset_fe,sticky_flag",
       "+test=backpressure",
-      "+test=commands,clamp_count_restart",
+      "+test=commands,clamp_count_restart,log_restart",
       "+test=overrun",
       "+test=saturation",
       "+test=stagger,clamp_step"

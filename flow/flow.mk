@@ -15,7 +15,8 @@ EARLY_DEF ?= $(PLACED_DEF)
 # Stepping B's RTL and bench are the frozen ones with stepping B's own two patches of eco/ applied, in a copy.
 STEPPING_B_DIR := $(TSR_ROOT)/build/stepping_b
 STEPPING_B_SOURCES := $(STEPPING_B_DIR)/patched
-STEPPING_B_PATCHES := $(TSR_ROOT)/eco/stepping_b_rtl.patch $(TSR_ROOT)/eco/stepping_b_bench.patch
+STEPPING_B_PATCHES := $(TSR_ROOT)/eco/stepping_b_rtl.patch $(TSR_ROOT)/eco/stepping_b_bench.patch \
+    $(TSR_ROOT)/eco/log_write_rtl.patch
 
 .PHONY: stepping-b-sources
 
@@ -28,8 +29,38 @@ $(STEPPING_B_SOURCES): $(wildcard $(TSR_ROOT)/rtl/*.sv) $(TSR_ROOT)/tb/tsr_tb.sv
 	for patch in $(STEPPING_B_PATCHES); do patch -p1 -s -d $(STEPPING_B_DIR) < $$patch || exit 1; done
 	touch $@
 
+# STEPPING A SOURCES AND LAYOUT
+# Stepping A's RTL is the frozen one with the log-write patch, in a copy, and its layout is the frozen design's
+# final database with the log-write ECO, in a flow folder of its own. The frozen design's flow in build/flow
+# stays as it is and gives the ECO's start.
+STEPPING_A_DIR := $(TSR_ROOT)/build/stepping_a
+STEPPING_A_SOURCES := $(STEPPING_A_DIR)/patched
+STEPPING_A_PATCHES := $(TSR_ROOT)/eco/log_write_rtl.patch
+A_RTL_FILES = $(shell cd $(TSR_ROOT) && python3 -c 'import json; print(" ".join(json.load(open("eco/design_a.json"))["files"]))')
+A_SYNTH_DIR := $(STEPPING_A_DIR)/synth
+A_FLOW_DIR := $(STEPPING_A_DIR)/flow
+A_RESULTS := $(A_FLOW_DIR)/results/ihp-sg13g2/tsr/base
+A_LOGS := $(A_FLOW_DIR)/logs/ihp-sg13g2/tsr/base
+A_FINAL_DEF := $(A_FLOW_DIR)/final.def
+A_FINAL_GDS := $(A_FLOW_DIR)/final.gds
+A_CONFIG := $(TSR_ROOT)/flow/config.mk
+
+.PHONY: stepping-a-sources synth-a
+
+stepping-a-sources: $(STEPPING_A_SOURCES)
+
+$(STEPPING_A_SOURCES): $(wildcard $(TSR_ROOT)/rtl/*.sv) $(TSR_ROOT)/tb/tsr_tb.sv $(STEPPING_A_PATCHES)
+	$(call patched_copy,$(STEPPING_A_DIR),$(STEPPING_A_PATCHES))
+
+synth-a: $(A_SYNTH_DIR)/tsr_top.v
+
 include $(TSR_ROOT)/tools/flow.mk
 include $(TSR_ROOT)/tools/equiv.mk
+include $(TSR_ROOT)/tools/log_write.mk
+
+A_BASE_RESULTS := $(FLOW_RESULTS)
+$(eval $(call log_write_eco,A,a))
+$(eval $(call reference_synthesis,$(STEPPING_A_SOURCES),eco/design_a.json,$(A_SYNTH_DIR),constraints/tsr_func.sdc))
 
 FLOORPLAN_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
     $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
@@ -65,11 +96,11 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: measure measure-fault clock-report clock-report-fault clock-report-unclocked-fault signoff
 
-measure: $(FINAL_DEF)
-	$(MEASURE) --def $(FINAL_DEF)
+measure: $(A_FINAL_DEF)
+	$(MEASURE) --def $(A_FINAL_DEF)
 
-measure-fault: $(FINAL_DEF)
-	sed 's/ ( u_cap\.stage2_q\\\[7\\\][^ ]* D )//' $(FINAL_DEF) > $(FLOW_DIR)/cut_capture.def
+measure-fault: $(A_FINAL_DEF)
+	sed 's/ ( u_cap\.stage2_q\\\[7\\\][^ ]* D )//' $(A_FINAL_DEF) > $(FLOW_DIR)/cut_capture.def
 	! $(MEASURE) --def $(FLOW_DIR)/cut_capture.def > $(FLOW_DIR)/cut_capture.txt
 	cat $(FLOW_DIR)/cut_capture.txt
 	grep -q '^FAIL  capture stages .*cap_in\[7\] stage 2 reaches' $(FLOW_DIR)/cut_capture.txt
@@ -83,8 +114,8 @@ clock_report = for corner in slow fast; do \
     sed -n '/^CLOCKS AT/,$$p' $(2)/clocks_$$corner.log; \
     done
 
-clock-report: $(FINAL_DEF)
-	$(call clock_report,$(FINAL_DEF),$(FLOW_DIR))
+clock-report: $(A_FINAL_DEF)
+	$(call clock_report,$(A_FINAL_DEF),$(A_FLOW_DIR))
 
 # The report must fail on the placed layout, whose SRAMs and registers hang on one untreed clock net.
 clock-report-fault: $(PLACED_DEF)
@@ -204,10 +235,10 @@ check-handoff-fault-$(2): $$($(1)_HANDOFF_DIR)/logs/handed.done
 endef
 
 check-handoff: $(HANDOFF_DIR)/logs/handed.done
-	$(call check_handoff,$(FINAL_DEF),$(HANDOFF_DIR),handed)
+	$(call check_handoff,$(A_FINAL_DEF),$(HANDOFF_DIR),handed)
 
 check-handoff-fault: $(HANDOFF_DIR)/logs/handed.done
-	$(call handoff_faults,$(FINAL_DEF),$(HANDOFF_DIR))
+	$(call handoff_faults,$(A_FINAL_DEF),$(HANDOFF_DIR))
 
 check-handoff-b: $(B_HANDOFF_DIR)/logs/handed.done
 	$(call check_handoff,$(B_FINAL_DEF),$(B_HANDOFF_DIR),handed)
@@ -232,8 +263,8 @@ clock-report-b: $(B_FINAL_DEF)
 
 signoff: signoff-a signoff-b
 
-signoff-a: $(FINAL_GDS) measure clock-report clock-report-unclocked-fault scan-shift check-floorplan check-handoff check-handoff-fault \
-    clamp-slack clamp-slack-fault
+signoff-a: $(A_FINAL_GDS) $(A_SYNTH_DIR)/tsr_top.v measure clock-report clock-report-unclocked-fault scan-shift check-floorplan \
+    check-handoff check-handoff-fault clamp-slack clamp-slack-fault equiv-a equiv-a-fault xor-base-a
 	cd $(TSR_ROOT) && signoff run signoff/tsr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-b: $(B_FINAL_GDS) $(B_SYNTH_DIR)/tsr_top.v measure-b clock-report-b scan-shift-b equiv-b equiv-b-fault \
@@ -255,7 +286,7 @@ CHECKS_DIR ?= $(TSR_ROOT)/build/checks
 CHECK_THREADS ?= 4
 PYTHON_EXE ?= python3
 
-CLAMP_DEF ?= $(FINAL_DEF)
+CLAMP_DEF ?= $(A_FINAL_DEF)
 CLAMP_SPEF ?= $(dir $(CLAMP_DEF))results/ihp-sg13g2/tsr/base/6_final.spef
 CLAMP_SDC ?= $(TSR_ROOT)/constraints/tsr_func.sdc
 CLAMP_REQUIRED ?= 3.0
@@ -263,11 +294,17 @@ CLAMP_SLACK = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) CLAMP_DEF=$(CLAM
     CLAMP_REQUIRED=$(CLAMP_REQUIRED) \
     openroad -exit -no_init -threads $(CHECK_THREADS) $(TSR_ROOT)/scripts/clamp_slack.tcl
 
-XOR_A ?= $(FINAL_GDS)
+XOR_A ?= $(A_FINAL_GDS)
 XOR_B ?= $(B_FINAL_GDS)
 XOR_BASE = $(PYTHON_EXE) $(TSR_ROOT)/scripts/xor_base_layers.py --top tsr_top --threads $(CHECK_THREADS)
 
-.PHONY: clamp-slack clamp-slack-fault xor-base xor-base-fault
+.PHONY: clamp-slack clamp-slack-fault xor-base xor-base-fault xor-base-a
+
+# Stepping A's layout after the log-write ECO against the frozen design's
+xor-base-a: $(A_FINAL_GDS) $(FINAL_GDS)
+	mkdir -p $(CHECKS_DIR)
+	$(XOR_BASE) $(FINAL_GDS) $(A_FINAL_GDS) > $(CHECKS_DIR)/xor_base_a.log 2>&1; status=$$?; cat $(CHECKS_DIR)/xor_base_a.log; \
+	    exit $$status
 
 clamp-slack:
 	mkdir -p $(CHECKS_DIR)
@@ -303,28 +340,32 @@ xor-base-fault:
 	grep -q '^FAIL  base layers differ on .*1/0 shapes' $(CHECKS_DIR)/xor_moved_gate.log
 
 # SPARE MAP
-# spare-map writes the map of the spare cells into the documents from the final DEFs of both steppings. The
-# script writes nothing and fails when a cell is in one layout and not the other, when a spare cell moved, or
-# when the cells that stepping B uses differ from the ECO table. spare-map-fault must see it refuse two broken
-# copies of stepping B's DEF: one with a general spare gate moved ten sites east, and one with the clamp's
-# constant-one inverter cut back to its tie.
+# spare-map writes the map of the spare cells into the documents from the final DEFs of the frozen design and of
+# both steppings, and from the log of stepping A's log-write ECO. The script writes nothing and fails when a cell
+# is in one layout and not another, when a cell moved between the frozen design and stepping A or a spare cell
+# between the frozen design and stepping B, or when the cells that a stepping uses differ from the ECO table and
+# the log-write ECO's log. spare-map-fault must see it refuse two broken copies of stepping B's DEF: one with a
+# general spare gate moved ten sites east, and one with the clamp's constant-one inverter cut back to its tie.
+# It must also refuse a copy of stepping A's DEF in which the log-write inverter's output is cut.
 SPARE_MAP_DIR ?= $(TSR_ROOT)/build/spare_map
-SPARE_MAP := python3 $(TSR_ROOT)/scripts/spare_map.py $(addprefix --lef ,$(FLOORPLAN_LEFS)) \
-    --eco $(TSR_ROOT)/flow/eco_stepping_b.tcl --def-a $(FINAL_DEF)
+SPARE_MAP_BASE := python3 $(TSR_ROOT)/scripts/spare_map.py $(addprefix --lef ,$(FLOORPLAN_LEFS)) \
+    --eco $(TSR_ROOT)/flow/eco_stepping_b.tcl --def-a $(FINAL_DEF) --eco-log-a $(A_FLOW_DIR)/eco/edit.log
+SPARE_MAP := $(SPARE_MAP_BASE) --def-log-a $(A_FINAL_DEF)
 
 .PHONY: spare-map spare-map-fault check-spare-map
 
-spare-map: $(FINAL_DEF) $(B_FINAL_DEF)
+spare-map: $(FINAL_DEF) $(A_FINAL_DEF) $(B_FINAL_DEF)
 	$(SPARE_MAP) --def-b $(B_FINAL_DEF) --out $(TSR_ROOT)/doc/spare_map.rst
 
 # The committed map must be the one that the layouts give now.
-check-spare-map: $(FINAL_DEF) $(B_FINAL_DEF)
+check-spare-map: $(FINAL_DEF) $(A_FINAL_DEF) $(B_FINAL_DEF)
 	mkdir -p $(SPARE_MAP_DIR)
 	$(SPARE_MAP) --def-b $(B_FINAL_DEF) --out $(SPARE_MAP_DIR)/spare_map.rst
 	diff $(TSR_ROOT)/doc/spare_map.rst $(SPARE_MAP_DIR)/spare_map.rst
 
-spare-map-fault: $(FINAL_DEF) $(B_FINAL_DEF)
+spare-map-fault: $(FINAL_DEF) $(A_FINAL_DEF) $(B_FINAL_DEF)
 	mkdir -p $(SPARE_MAP_DIR)
+	rm -f $(SPARE_MAP_DIR)/cut_log_write.rst
 	python3 $(TSR_ROOT)/scripts/move_instance.py $(B_FINAL_DEF) $(SPARE_MAP_DIR)/moved_spare.def \
 	    --instance spare_7_2 --dx 4800
 	! cmp -s $(B_FINAL_DEF) $(SPARE_MAP_DIR)/moved_spare.def
@@ -338,3 +379,11 @@ spare-map-fault: $(FINAL_DEF) $(B_FINAL_DEF)
 	    > $(SPARE_MAP_DIR)/cut_spare.txt
 	cat $(SPARE_MAP_DIR)/cut_spare.txt
 	grep -q '^FAIL  ECO table  *eco_clamp_27 named but unused in stepping B' $(SPARE_MAP_DIR)/cut_spare.txt
+	sed 's/ ( spare_119_4 Y )//' $(A_FINAL_DEF) > $(SPARE_MAP_DIR)/cut_log_write.def
+	! cmp -s $(A_FINAL_DEF) $(SPARE_MAP_DIR)/cut_log_write.def
+	! $(SPARE_MAP_BASE) --def-log-a $(SPARE_MAP_DIR)/cut_log_write.def --def-b $(B_FINAL_DEF) \
+	    --out $(SPARE_MAP_DIR)/cut_log_write.rst > $(SPARE_MAP_DIR)/cut_log_write.txt
+	cat $(SPARE_MAP_DIR)/cut_log_write.txt
+	test ! -e $(SPARE_MAP_DIR)/cut_log_write.rst
+	grep -q '^FAIL  log-write ECO in A  *spare_119_4/Y named but still tied or open in stepping A' \
+	    $(SPARE_MAP_DIR)/cut_log_write.txt

@@ -23,7 +23,45 @@ synthesis-sdc-fault-c:
 	grep '^FAIL' $(STEPPING_C_DIR)/checks/synthesis_sdc_fault.txt
 	test ! -e $(STEPPING_C_DIR)/checks/no_reset_bound_synthesis.sdc
 
+# RELEASED SOURCES
+# Stepping C's own flow lays out stepping B's RTL as it was released, without the log-write patch, so that
+# its database stays the one that the log-write ECO and stepping C1 start from.
+C_BASE_DIR := $(STEPPING_C_DIR)/released
+C_BASE_SOURCES := $(C_BASE_DIR)/patched
+C_BASE_RTL_FILES = $(subst build/stepping_b/,build/stepping_c/released/,$(B_RTL_FILES))
+
+$(C_BASE_SOURCES): $(wildcard $(TSR_ROOT)/rtl/*.sv) $(TSR_ROOT)/tb/tsr_tb.sv $(TSR_ROOT)/eco/stepping_b_rtl.patch
+	$(call patched_copy,$(C_BASE_DIR),$(TSR_ROOT)/eco/stepping_b_rtl.patch)
+
+# LOG-WRITE ECO
+# Stepping C's layout is its own flow's final database with the log-write ECO, in a folder of its own. The
+# synthesis of stepping B's RTL with stepping C's settings is sign-off's reference and guides the equivalence
+# check.
+C_LOG_DIR := $(STEPPING_C_DIR)/log_write
+C_LOG_SYNTH_DIR := $(C_LOG_DIR)/synth
+C_LOG_FLOW_DIR := $(C_LOG_DIR)/flow
+C_LOG_RESULTS := $(C_LOG_FLOW_DIR)/results/ihp-sg13g2/tsr/base
+C_LOG_LOGS := $(C_LOG_FLOW_DIR)/logs/ihp-sg13g2/tsr/base
+C_LOG_FINAL_DEF := $(C_LOG_FLOW_DIR)/final.def
+C_LOG_FINAL_GDS := $(C_LOG_FLOW_DIR)/final.gds
+C_LOG_HANDOFF_DIR := $(HANDOFF_ROOT)/c
+
 include $(TSR_ROOT)/tools/stepping_c.mk
+
+C_LOG_BASE_RESULTS := $(C_RESULTS)
+C_LOG_CONFIG := $(C_CONFIG)
+$(eval $(call log_write_eco,C_LOG,log-c))
+$(eval $(call reference_synthesis,$(STEPPING_B_SOURCES),eco/design_b.json,$(C_LOG_SYNTH_DIR),$(C_SYNTH_SDC),gates))
+
+.PHONY: synth-log-c xor-base-c
+
+synth-log-c: $(C_LOG_SYNTH_DIR)/tsr_top.v
+
+# Every layer below Metal1 of stepping C's GDS after the ECO must be that of its own flow.
+xor-base-c: $(C_LOG_FINAL_GDS) $(C_FINAL_GDS)
+	mkdir -p $(C_CHECKS_DIR)
+	$(XOR_BASE) $(C_FINAL_GDS) $(C_LOG_FINAL_GDS) > $(C_CHECKS_DIR)/xor_base.log 2>&1; status=$$?; \
+	    cat $(C_CHECKS_DIR)/xor_base.log; exit $$status
 
 # OPEN MISSES
 # A miss of one of the project's own checks that stands in signoff/pending under its key is reported as open
@@ -57,8 +95,8 @@ check-floorplan-fault-c: $(PLACED_DEF)
 	grep -q '^FAIL  no stepping B clusters ' $(C_CHECKS_DIR)/clusters.txt
 	grep -q '^FAIL  stepping C1 clusters  *12 loop_corr flops, 0 limit cells' $(C_CHECKS_DIR)/clusters.txt
 
-measure-c: $(C_FINAL_DEF)
-	$(MEASURE) --def $(C_FINAL_DEF) --no-eco-clusters
+measure-c: $(C_LOG_FINAL_DEF)
+	$(MEASURE) --def $(C_LOG_FINAL_DEF) --no-eco-clusters
 
 $(C_CHECKS_DIR)/arrival_a.txt: $(FINAL_DEF) $(TSR_ROOT)/scripts/port_arrival.tcl $(TSR_ROOT)/scripts/timing_common.tcl \
     $(TSR_ROOT)/flow/stepping_c/port_registers.tcl
@@ -70,10 +108,10 @@ $(C_CHECKS_DIR)/arrival_a.txt: $(FINAL_DEF) $(TSR_ROOT)/scripts/port_arrival.tcl
 	done
 	cat $(C_CHECKS_DIR)/arrival_a_slow.txt $(C_CHECKS_DIR)/arrival_a_fast.txt > $@
 
-clock-report-c: $(C_FINAL_DEF) $(C_CHECKS_DIR)/arrival_a.txt
-	$(call clock_report,$(C_FINAL_DEF),$(C_FLOW_DIR))
+clock-report-c: $(C_LOG_FINAL_DEF) $(C_CHECKS_DIR)/arrival_a.txt
+	$(call clock_report,$(C_LOG_FINAL_DEF),$(C_LOG_FLOW_DIR))
 	missed=; for corner in slow fast; do \
-	    ARRIVAL_CORNER=$$corner ARRIVAL_DEF=$(C_FINAL_DEF) ARRIVAL_OUT=$(C_CHECKS_DIR)/arrival_c_$$corner.txt \
+	    ARRIVAL_CORNER=$$corner ARRIVAL_DEF=$(C_LOG_FINAL_DEF) ARRIVAL_OUT=$(C_CHECKS_DIR)/arrival_c_$$corner.txt \
 	    ARRIVAL_REFERENCE=$(C_CHECKS_DIR)/arrival_a.txt $(PORT_ARRIVAL) > $(C_CHECKS_DIR)/arrival_c_$$corner.log 2>&1; \
 	    status=$$?; grep '^ARRIVAL\|^PASS\|^FAIL' $(C_CHECKS_DIR)/arrival_c_$$corner.log; \
 	    test $$(grep -c '^PASS\|^FAIL' $(C_CHECKS_DIR)/arrival_c_$$corner.log) -eq 2 || \
@@ -91,21 +129,24 @@ clock-report-c-fault: $(C_CHECKS_DIR)/arrival_a.txt
 
 # HAND-OFF VIEW CHECK
 
-$(eval $(call handoff_checks,C,c))
+$(eval $(call handoff_checks,C_LOG,c))
 
 # SPARE MAP
 # spare-map-c writes stepping C's spare map beside that of steppings A and B. The script holds C's general
 # groups and stepping C1's clusters to their make-up, the spares to the share and the reach, and every spare flop
-# to an ungated clk_core leaf. spare-map-c1 adds stepping C1's map, read from C1's final DEF and from the log of
-# its ECO edit, which reports the ECO's table, and holds what C1 leaves to the share and the reach. The check
-# targets hold the committed maps to the final DEFs.
+# to an ungated clk_core leaf, all on the layout of C's own flow. It holds C's layout after the log-write ECO to
+# the cells and places of that layout and to the spares that the ECO's log names. spare-map-c1 adds stepping
+# C1's map, read from C1's final DEF and from the log of its ECO edit, which reports the ECO's table, and holds
+# what C1 leaves to the share and the reach. Stepping C1's ECO starts from the layout of C's own flow, so C1 is
+# compared with that layout. The check targets hold the committed maps to the final DEFs.
 # spare-map-fault-c must see the script refuse three broken copies of stepping C's DEF: one without the flops of
 # spare_47 (the group nearest to the farthest row point) and eco_count_flop8, one without groups 1 to 50, and one
 # with a count flop on the bootstrap detector's gated clock. spare-map-fault-c1 must see it refuse two broken
 # copies of stepping C1's DEF: one with the count flops on that gated clock, and one without the general groups
 # east of x = 1,580 um.
 SPARE_MAP_C_DIR := $(STEPPING_C_DIR)/spare_map
-SPARE_MAP_C := $(SPARE_MAP) --def-b $(B_FINAL_DEF)
+SPARE_MAP_C := $(SPARE_MAP) --def-b $(B_FINAL_DEF) --def-log-c $(C_LOG_FINAL_DEF) \
+    --eco-log-c $(C_LOG_FLOW_DIR)/eco/edit.log
 C1_SPARE_DEF := $(TSR_ROOT)/build/stepping_c1/flow/final.def
 C1_ECO_LOG := $(TSR_ROOT)/build/stepping_c1/flow/eco/edit.log
 SPARE_MAP_C1_DIR := $(TSR_ROOT)/build/stepping_c1/spare_map
@@ -119,16 +160,16 @@ gate_clocks = python3 $(TSR_ROOT)/scripts/move_clock_pins.py $(1) $(3) --driver 
 
 .PHONY: spare-map-c check-spare-map-c spare-map-fault-c spare-map-c1 check-spare-map-c1 spare-map-fault-c1
 
-spare-map-c: $(FINAL_DEF) $(B_FINAL_DEF) $(C_FINAL_DEF)
+spare-map-c: $(FINAL_DEF) $(A_FINAL_DEF) $(B_FINAL_DEF) $(C_FINAL_DEF) $(C_LOG_FINAL_DEF)
 	$(SPARE_MAP_C) --def-c $(C_FINAL_DEF) --out $(TSR_ROOT)/doc/spare_map.rst --out-c $(TSR_ROOT)/doc/spare_map_c.rst
 
-check-spare-map-c: $(FINAL_DEF) $(B_FINAL_DEF) $(C_FINAL_DEF)
+check-spare-map-c: $(FINAL_DEF) $(A_FINAL_DEF) $(B_FINAL_DEF) $(C_FINAL_DEF) $(C_LOG_FINAL_DEF)
 	mkdir -p $(SPARE_MAP_C_DIR)
 	$(SPARE_MAP_C) --def-c $(C_FINAL_DEF) --out $(SPARE_MAP_C_DIR)/spare_map.rst --out-c $(SPARE_MAP_C_DIR)/spare_map_c.rst
 	diff $(TSR_ROOT)/doc/spare_map.rst $(SPARE_MAP_C_DIR)/spare_map.rst
 	diff $(TSR_ROOT)/doc/spare_map_c.rst $(SPARE_MAP_C_DIR)/spare_map_c.rst
 
-spare-map-fault-c: $(FINAL_DEF) $(B_FINAL_DEF) $(C_FINAL_DEF)
+spare-map-fault-c: $(FINAL_DEF) $(A_FINAL_DEF) $(B_FINAL_DEF) $(C_FINAL_DEF) $(C_LOG_FINAL_DEF)
 	mkdir -p $(SPARE_MAP_C_DIR)
 	rm -f $(SPARE_MAP_C_DIR)/no_flop*.rst $(SPARE_MAP_C_DIR)/few_groups*.rst $(SPARE_MAP_C_DIR)/gated_flop*.rst
 	python3 $(TSR_ROOT)/scripts/remove_spare_groups.py $(C_FINAL_DEF) $(SPARE_MAP_C_DIR)/no_flop.def \
@@ -159,17 +200,17 @@ spare-map-fault-c: $(FINAL_DEF) $(B_FINAL_DEF) $(C_FINAL_DEF)
 
 # Stepping C1's map needs its final DEF, so it has targets of its own. The ECO's log is written with that DEF.
 # They write the maps of steppings A, B and C again beside it, which come out as spare-map-c writes them.
-spare-map-c1: $(FINAL_DEF) $(B_FINAL_DEF) $(C_FINAL_DEF) $(C1_SPARE_DEF)
+spare-map-c1: $(FINAL_DEF) $(A_FINAL_DEF) $(B_FINAL_DEF) $(C_FINAL_DEF) $(C_LOG_FINAL_DEF) $(C1_SPARE_DEF)
 	$(SPARE_MAP_C1) --def-c1 $(C1_SPARE_DEF) --out $(TSR_ROOT)/doc/spare_map.rst \
 	    --out-c $(TSR_ROOT)/doc/spare_map_c.rst --out-c1 $(TSR_ROOT)/doc/spare_map_c1.rst
 
-check-spare-map-c1: $(FINAL_DEF) $(B_FINAL_DEF) $(C_FINAL_DEF) $(C1_SPARE_DEF)
+check-spare-map-c1: $(FINAL_DEF) $(A_FINAL_DEF) $(B_FINAL_DEF) $(C_FINAL_DEF) $(C_LOG_FINAL_DEF) $(C1_SPARE_DEF)
 	mkdir -p $(SPARE_MAP_C1_DIR)
 	$(SPARE_MAP_C1) --def-c1 $(C1_SPARE_DEF) --out $(SPARE_MAP_C1_DIR)/spare_map.rst \
 	    --out-c $(SPARE_MAP_C1_DIR)/spare_map_c.rst --out-c1 $(SPARE_MAP_C1_DIR)/spare_map_c1.rst
 	diff $(TSR_ROOT)/doc/spare_map_c1.rst $(SPARE_MAP_C1_DIR)/spare_map_c1.rst
 
-spare-map-fault-c1: $(FINAL_DEF) $(B_FINAL_DEF) $(C_FINAL_DEF) $(C1_SPARE_DEF)
+spare-map-fault-c1: $(FINAL_DEF) $(A_FINAL_DEF) $(B_FINAL_DEF) $(C_FINAL_DEF) $(C_LOG_FINAL_DEF) $(C1_SPARE_DEF)
 	mkdir -p $(SPARE_MAP_C1_DIR)
 	rm -f $(SPARE_MAP_C1_DIR)/gated_count*.rst $(SPARE_MAP_C1_DIR)/no_east*.rst
 	$(call gate_clocks,$(C1_SPARE_DEF),$(COUNT_FLOPS),$(SPARE_MAP_C1_DIR)/gated_count.def)
@@ -199,7 +240,7 @@ spare-map-fault-c1: $(FINAL_DEF) $(B_FINAL_DEF) $(C_FINAL_DEF) $(C1_SPARE_DEF)
 
 signoff: signoff-c
 
-signoff-c: $(C_FINAL_GDS) $(C_SYNTH_DIR)/tsr_top.v synthesis-sdc-fault-c check-floorplan-c check-floorplan-fault-c measure-c \
+signoff-c: $(C_LOG_FINAL_GDS) $(C_LOG_SYNTH_DIR)/tsr_top.v xor-base-c synthesis-sdc-fault-c check-floorplan-c check-floorplan-fault-c measure-c \
     clock-report-c clock-report-c-fault \
     scan-shift-c equiv-c equiv-c-fault check-handoff-c check-handoff-fault-c check-spare-map-c spare-map-fault-c
 	cd $(TSR_ROOT) && signoff run signoff/tsr_c.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)

@@ -4,10 +4,9 @@
 STEPPING_C1_DIR := $(TSR_ROOT)/build/stepping_c1
 
 # SOURCES
-# Stepping B's two patches go first, then the clamp count's RTL patch and, when eco/ holds it, its bench patch.
+# Stepping B's patches go first, then the clamp count's RTL patch and, when eco/ holds it, its bench patch.
 STEPPING_C1_SOURCES := $(STEPPING_C1_DIR)/patched
-STEPPING_C1_PATCHES := $(TSR_ROOT)/eco/stepping_b_rtl.patch $(TSR_ROOT)/eco/stepping_b_bench.patch \
-    $(TSR_ROOT)/eco/stepping_c1_rtl.patch $(wildcard $(TSR_ROOT)/eco/stepping_c1_bench.patch)
+STEPPING_C1_PATCHES := $(STEPPING_B_PATCHES) $(TSR_ROOT)/eco/stepping_c1_rtl.patch $(wildcard $(TSR_ROOT)/eco/stepping_c1_bench.patch)
 
 .PHONY: stepping-c1-sources
 

@@ -500,15 +500,19 @@ def used_table(netlist, used, table):
     return simple_table(["Instance", "Cell", "Group", "Function", "Pins wired"], rows)
 
 
-def reach_table(figures_first, figures_second, first, second):
+# Columns of (title, figures), the last of which names its nearest free spare
+def reach_table(*columns, nearest=None):
     rows = []
-    for (kind, _, a), (_, _, b) in zip(figures_first, figures_second):
-        row = [kind]
-        for figure in (a, b):
+    for kinds in zip(*(figures for _, figures in columns)):
+        row = [kinds[0][0]]
+        for _, _, figure in kinds:
             row += [f"{figure[0]:.1f}", f"{um(figure[1])}, {um(figure[2])}"] if figure else ["none free", ""]
-        rows.append(row + [literal(b[3]) if b else ""])
-    return simple_table(["Free spare", f"{first} (um)", f"{first} at (x, y)", f"{second} (um)", f"{second} at (x, y)",
-                         f"Nearest in {second}"], rows)
+        last = kinds[-1][2]
+        rows.append(row + [literal(last[3]) if last else ""])
+    headers = ["Free spare"]
+    for title, _ in columns:
+        headers += [f"{title} (um)", f"{title} at (x, y)"]
+    return simple_table(headers + [nearest or f"Nearest in {columns[-1][0]}"], rows)
 
 
 def left_table(netlist, groups, free, touched):
@@ -553,7 +557,8 @@ def stepping_c_sections(c, figures_a):
     text += ("The limit cluster is placed beside the loop unit's correction register "
              f"({literal('u_trk.u_loop.u_update.loop_corr')}) and the count cluster beside the record builder "
              f"({literal('u_rec.u_builder')}). ")
-    text += "None of the spare cells is used." if not used else f"{used} of the spare cells are used."
+    text += (f"{used} of the spare cells are used" if used else "None of the spare cells is used") + \
+        " before the log-write ECO."
     lines += [wrap(text), ""]
 
     lines += [wrap(f"The spare cells take {area_of(netlist, spares):,.0f} um\\ :sup:`2` of the {c['cell_area']:,.0f} "
@@ -563,15 +568,38 @@ def stepping_c_sections(c, figures_a):
     lines += kind_table(netlist, spares, c["cell_area"])
 
     lines += [wrap("Reach is measured on stepping C's own rows as it is for stepping A, and the clusters count as "
-                   "stepping A's do. The column of stepping A repeats its figures from the map of steppings A and B. "
-                   "The last column names the free spare nearest to stepping C's farthest point."), ""]
+                   "stepping A's do. The column of the frozen design repeats its figures from the map of steppings A "
+                   "and B. The last column names the free spare nearest to stepping C's farthest point."), ""]
     rows = []
     for (kind, _, a), (_, _, figure) in zip(figures_a, c["figures"]):
         row = [kind, f"{a[0]:.1f}" if a else "none free"]
         if figure:
             row += [f"{figure[0]:.1f}", f"{um(figure[1])}, {um(figure[2])}", literal(figure[3])]
         rows.append(row if figure else row + ["none free"])
-    lines += simple_table(["Free spare", "A (um)", "C (um)", "C at (x, y)", "Nearest in C"], rows)
+    lines += simple_table(["Free spare", "Frozen (um)", "C (um)", "C at (x, y)", "Nearest in C"], rows)
+
+    # LOG-WRITE ECO
+    log = c["log"]
+    left = [inst for inst in spares if inst in log["free"]]
+    lines += ["Log-write ECO", "-------------", ""]
+    lines += [wrap(
+        f"The log-write ECO adds {literal('frame_ref_valid')} to the loop's log write, as in stepping A. In stepping C "
+        f"it uses {cells_of(log['used'], general)}. The script writes nothing when a cell differs in type or place "
+        "from the layout of stepping C's own flow, or when the spares in use differ from those that the ECO's log "
+        "names. The functions are those of the ECO's log, and the pins listed are those on nets other than spare "
+        "ties."), ""]
+    lines += used_table(log["netlist"], log["used"], log["table"])
+
+    lines += [wrap(f"The spare cells left after the log-write ECO take {area_of(netlist, left):,.0f} um\\ :sup:`2`, "
+                   "counted as above. A tie cell counts as left while its net still ties an input of a free cell."), ""]
+    rows = [["all spares", f"{len(spares):,} cells"] + area_columns(netlist, spares, c["cell_area"]),
+            ["used", f"{len(log['used']):,} cells"] + area_columns(netlist, log["used"], c["cell_area"]),
+            ["left", f"{len(left):,} cells"] + area_columns(netlist, left, c["cell_area"])]
+    lines += simple_table(["Spares", "Where", "Area (um\\ :sup:`2`)", "Share (%)"], rows)
+
+    lines += [wrap("Reach is measured as above, on the free spares alone. The last column names the free spare "
+                   "nearest to the farthest point after the ECO."), ""]
+    lines += reach_table(("Before ECO", c["figures"]), ("After ECO", log["figures"]), nearest="Nearest after ECO")
 
     lines += ["Groups and cells", "----------------", ""]
     leaves = c["leaves"]
@@ -586,23 +614,25 @@ def stepping_c_sections(c, figures_a):
 
 
 def write_document(path, path_c, netlist, groups, positions, table, used, free, figures_a, figures_b, cell_area,
-                   stepping_c=None):
+                   log_a, stepping_c=None):
     spares = [inst for cells in groups.values() for inst in cells]
     general = [group for group in groups if group.startswith("spare_")]
     gates = sum(1 for inst in spares if not is_tie(inst))
     flops = sum(1 for inst in spares if is_flop(netlist, inst))
 
-    lines = [".. Generated by scripts/spare_map.py from the final DEFs of both steppings. Do not edit.", "",
-             "Spare cells", "===========", ""]
+    lines = [".. Generated by scripts/spare_map.py from the final DEFs of the frozen design and both steppings. "
+             "Do not edit.", "", "Spare cells", "===========", ""]
     lines += [wrap(
         f"Stepping A carries {len(general)} general spare groups spread over the core, and the clamp and flag "
-        f"clusters that stepping B's ECO wires up, {gates:,} spare cells besides their ties. This map is kept so "
+        f"clusters that stepping B's ECO wires up, {gates:,} spare cells besides their ties. Stepping A's layout "
+        "is the frozen design's with the log-write ECO, and stepping B's ECO starts from it. This map is kept so "
         "that a later metal-only change can pick its cells by place, clock leaf and scan position. It is read "
-        "from the final layouts of both steppings. Its script refuses to write it when a cell is in one layout and "
-        "not the other, when a spare cell moved between them, or when the cells that stepping B uses differ from "
-        "those that the ECO table names."), ""]
+        "from the final layouts of the frozen design and of both steppings. Its script refuses to write it when a "
+        "cell is in one layout and not another, when a cell moved between the frozen design and stepping A or a "
+        "spare cell between the frozen design and stepping B, or when the cells that a stepping uses differ from "
+        "those that the ECO table and the log-write ECO's log name."), ""]
     lines += [wrap(item, bullet=True) for item in [
-        "A cell counts as used in stepping B when one of its signal pins is on a net other than a spare tie net. "
+        "A cell counts as used when one of its signal pins is on a net other than a spare tie net. "
         "The clock, reset, scan enable and scan data pins of a spare flop do not count, and neither does its "
         "output while it drives scan data inputs alone.",
         "Tie cells are summarized per group. A tie cell counts as left while its net still ties an input of a "
@@ -614,17 +644,21 @@ def write_document(path, path_c, netlist, groups, positions, table, used, free, 
     ]] + [""]
 
     # AREA AND REACH
+    left_a = [inst for inst in spares if inst in log_a["free"]]
     left = [inst for inst in spares if inst in free]
     lines += ["Area and reach", "--------------", ""]
     lines += [wrap(f"The spare cells take {area_of(netlist, spares):,.0f} um\\ :sup:`2` of the {cell_area:,.0f} "
-                   f"um\\ :sup:`2` of cell area, and {area_of(netlist, left):,.0f} um\\ :sup:`2` of them is left free "
-                   "after stepping B."), ""]
+                   f"um\\ :sup:`2` of cell area. Of these, {area_of(netlist, left_a):,.0f} um\\ :sup:`2` are left "
+                   f"free in stepping A after the log-write ECO and {area_of(netlist, left):,.0f} um\\ :sup:`2` in "
+                   "stepping B."), ""]
     general_cells = [inst for group in general for inst in groups[group]]
     rows = [["general groups", "A", f"{len(general)} groups"] + area_columns(netlist, general_cells, cell_area)]
     for group, title in CLUSTERS.items():
         if group in groups:
             rows.append([title, "A", literal(group + "_*")] + area_columns(netlist, groups[group], cell_area))
     rows.append(["all spares", "A", f"{len(spares):,} cells"] + area_columns(netlist, spares, cell_area))
+    rows.append(["used", "A", f"{len(log_a['used']):,} cells"] + area_columns(netlist, log_a["used"], cell_area))
+    rows.append(["left", "A", f"{len(left_a):,} cells"] + area_columns(netlist, left_a, cell_area))
     rows.append(["used", "B", f"{len(used):,} cells"] + area_columns(netlist, used, cell_area))
     rows.append(["left", "B", f"{len(left):,} cells"] + area_columns(netlist, left, cell_area))
     lines += simple_table(["Spares", "Stepping", "Where", "Area (um\\ :sup:`2`)", "Share (%)"], rows)
@@ -632,19 +666,29 @@ def write_document(path, path_c, netlist, groups, positions, table, used, free, 
     lines += [wrap(
         "The reach of each kind of free spare is the farthest row point from it. Row points are sampled every "
         "5 um along each row and measured to the nearest edge of a cell, as the specification's spare reach is, and "
-        "a scan flop is reached through the cells of its group. The last column names the free spare nearest to "
+        "a scan flop is reached through the cells of its group. In the frozen design every spare is free, and "
+        "stepping A's column is taken after the log-write ECO. The last column names the free spare nearest to "
         "stepping B's farthest point."), ""]
-    lines += reach_table(figures_a, figures_b, "A", "B")
+    lines += reach_table(("Frozen", figures_a), ("A", log_a["figures"]), ("B", figures_b))
+
+    # LOG-WRITE ECO
+    lines += ["Log-write ECO", "-------------", ""]
+    lines += [wrap(
+        f"The log-write ECO adds {literal('frame_ref_valid')} to the loop's log write. In stepping A it uses "
+        f"{cells_of(log_a['used'], general)}, and stepping B keeps them. The functions are those of the ECO's log, "
+        "and the pins listed are those on nets other than spare ties."), ""]
+    lines += used_table(log_a["netlist"], log_a["used"], log_a["table"])
 
     # STEPPING B
     lines += ["Stepping B", "----------", ""]
     in_clusters = {group: sum(1 for inst in used if inst.startswith(group + "_")) for group in CLUSTERS}
-    used_general = {SPARE.match(inst).group(1) for inst in used} & set(general)
+    used_general = [inst for inst in used if SPARE.match(inst).group(1) in general]
     text = (f"Stepping B uses {len(used)} spare cells, {in_clusters['eco_clamp']} of the clamp cluster and "
             f"{in_clusters['eco_sticky']} of the flag cluster")
-    text += f", and cells of {len(used_general)} general groups." if used_general else ", and no general spare."
-    lines += [wrap(text + " The functions are those of the ECO table, and the pins listed are those on nets other "
-                   "than spare ties."), ""]
+    text += f", and {len(used_general)} of {groups_named(used_general, general)}." if used_general else \
+        ", and no general spare."
+    lines += [wrap(text + " The functions are those of the ECO table and of the log-write ECO's log, and the pins "
+                   "listed are those on nets other than spare ties."), ""]
     lines += used_table(netlist, used, table)
 
     whole = [group for group in general if all(inst in free for inst in groups[group])]
@@ -664,7 +708,8 @@ def write_document(path, path_c, netlist, groups, positions, table, used, free, 
 
     # Stepping C's map is a document of its own, so that the released map of steppings A and B stays as it is.
     if stepping_c:
-        lines = [".. Generated by scripts/spare_map.py from the final DEFs of steppings A and C. Do not edit.", "",
+        lines = [".. Generated by scripts/spare_map.py from the final DEFs of the frozen design and stepping C. "
+                 "Do not edit.", "",
                  "Spare cells of stepping C", "=========================", ""]
         lines += [wrap(
             "Stepping C is laid out anew with general groups of its own and two clusters for stepping C1. Its spare "
@@ -673,9 +718,26 @@ def write_document(path, path_c, netlist, groups, positions, table, used, free, 
             f"an ungated {literal('clk_core')} leaf, and no row point may lie farther than {REACH_C_UM:.0f} um from "
             "a group with a free scan flop. The script writes nothing when one of these fails. Places, clock leaves "
             "and scan positions are given as in the map of steppings A and B."), ""]
+        lines += [wrap(
+            "Stepping C's final layout is that of its own flow with the log-write ECO. Stepping C1's ECO starts "
+            "from the layout of stepping C's own flow, before the log-write ECO, and this map is read from that "
+            "layout except for its section on the log-write ECO."), ""]
         lines += stepping_c_sections(stepping_c, figures_a)
         with open(path_c, "w") as handle:
             handle.write("\n".join(lines).rstrip() + "\n")
+
+
+# The groups of some cells, as in "the general group spare_119"
+def groups_named(cells, general):
+    groups = sorted({SPARE.match(inst).group(1) for inst in cells}, key=group_key)
+    names = [literal(group) if group in general else group_name(group) for group in groups]
+    where = names[0] if len(names) == 1 else ", ".join(names[:-1]) + " and " + names[-1]
+    kind = "general group" if all(group in general for group in groups) else "group"
+    return f"the {kind}{'s' if len(groups) > 1 else ''} {where}"
+
+
+def cells_of(cells, general):
+    return f"{len(cells)} cell{'s' if len(cells) != 1 else ''} of {groups_named(cells, general)}"
 
 
 def write_c1_document(path, c, c1, table):
@@ -696,9 +758,9 @@ def write_c1_document(path, c, c1, table):
         parts += [f"{count} from {group_count} general group{'s' if group_count > 1 else ''}"]
     listed = ", ".join(parts[:-1]) + " and " + parts[-1] if len(parts) > 1 else parts[0]
     lines += [wrap(
-        "Stepping C1 adds the clamp count to stepping C by a metal-only change on stepping C's final layout. It uses "
-        f"{len(used)} spare cells, {listed}. This map is read from the final layouts of both "
-        "steppings and from the ECO's table, as the log of the edit reports it. Its script writes nothing when a "
+        "Stepping C1 adds the clamp count to stepping C by a metal-only change on the final layout of stepping C's own "
+        f"flow. It uses {len(used)} spare cells, {listed}. This map is read from that layout, stepping C1's final layout "
+        "and the ECO's table, as the log of the edit reports it. Its script writes nothing when a "
         "cell is in one layout and not the other, when a spare cell moved, when the cells that stepping C1 uses "
         f"differ from those that the table names, when a spare flop is not on an ungated {literal('clk_core')} "
         "leaf, or when a used flop changed its clock leaf or scan position. The spares left must take at least "
@@ -733,7 +795,7 @@ def write_c1_document(path, c, c1, table):
 
     lines += [wrap("Reach is measured as in the map of stepping C, on the free spares alone. The last column names "
                    "the free spare nearest to stepping C1's farthest point."), ""]
-    lines += reach_table(c["figures"], c1["figures"], "C", "C1")
+    lines += reach_table(("C", c["figures"]), ("C1", c1["figures"]))
 
     touched = [group for group in groups if not all(inst in free for inst in groups[group])]
     lines += [wrap(f"Stepping C1 leaves {len(groups) - len(touched)} of the {len(groups)} groups whole. What is "
@@ -885,6 +947,32 @@ def report_reach(check, figures, limit=REACH_C_UM):
                   f"farthest row point {reach[0]:.1f} um from a group with a free scan flop, at {um(reach[1])} "
                   f"{um(reach[2])}, required {limit:.0f} um at most" if reach else
                   "no group with a free scan flop")
+
+
+# LOG-WRITE ECO
+# The log-write ECO only reconnects cells, so every cell keeps its type and place, and the spares in use are
+# those that the ECO's log names, each with all of its named pins off the ties.
+def check_log_write(before, after, spares, table, stepping):
+    earlier = f"{stepping} before the log-write ECO"
+    faults = same_cell_faults(before.components, after.components, earlier, stepping)
+    faults += moved_spares(list(before.components), before.components, after.components, earlier, stepping)
+    passed = report(f"same cells in {stepping}", not faults, listed(faults) or
+                    f"{len(after.components)} cells, each of the same type and at the same place as before the ECO")
+
+    used = {inst: after.used_pins(inst) for inst in spares if not is_tie(inst)}
+    used = {inst: pins for inst, pins in used.items() if pins}
+    faults = table_faults(table, spares, used, stepping, stepping)
+    retyped = sorted(inst for inst in table if inst in after.components and table[inst]["cell"] != after.master(inst))
+    faults += [f"{', '.join(retyped[:3])} of another cell in the ECO's log"] if retyped else []
+    passed &= report(f"log-write ECO in {stepping}", not faults, "; ".join(faults) or
+                     f"{', '.join(sorted(table))} as the ECO's log names them, and no other spare used")
+    return used if passed else None
+
+
+def log_write_figures(netlist, groups, table, used):
+    free = free_cells(netlist, groups)
+    return {"netlist": netlist, "table": table, "used": used, "free": free,
+            "figures": reach_figures(netlist, groups, free, netlist.rows)}
 
 
 # STEPPING C
@@ -1155,10 +1243,17 @@ def print_closing(own_maps, written, started):
 
 def main():
     parser = argparse.ArgumentParser(description="Maps the spare cells of the steppings and writes the maps.")
-    parser.add_argument("--def-a", help="stepping A's final DEF, needed for every map but those of D and E")
-    parser.add_argument("--def-b", help="stepping B's final DEF, needed with stepping A's")
+    parser.add_argument("--def-a", help="the frozen design's final DEF, needed for every map but those of D and E")
+    parser.add_argument("--def-log-a", help="stepping A's final DEF, the frozen design's after the log-write ECO")
+    parser.add_argument("--eco-log-a", default=os.path.join(ROOT, "build", "stepping_a", "flow", "eco", "edit.log"),
+                        help="the log of the log-write ECO's edit in stepping A, which reports its table")
+    parser.add_argument("--def-b", help="stepping B's final DEF, needed with the frozen design's and stepping A's")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEFs")
-    parser.add_argument("--def-c", help="stepping C's final DEF, for a map of its own")
+    parser.add_argument("--def-c", help="the final DEF of stepping C's own flow, for a map of its own")
+    parser.add_argument("--def-log-c", help="stepping C's final DEF after the log-write ECO, needed with --def-c")
+    parser.add_argument("--eco-log-c",
+                        default=os.path.join(ROOT, "build", "stepping_c", "log_write", "flow", "eco", "edit.log"),
+                        help="the log of the log-write ECO's edit in stepping C")
     parser.add_argument("--out-c", default=os.path.join(ROOT, "doc", "spare_map_c.rst"), help="stepping C's map")
     parser.add_argument("--def-c1", help="stepping C1's final DEF, for a map of its own (with --def-c)")
     parser.add_argument("--eco-c1", default=os.path.join(ROOT, "build", "stepping_c1", "flow", "eco", "edit.log"),
@@ -1174,13 +1269,19 @@ def main():
     started = time.monotonic()
 
     # The maps of derivative D and speed grade E read no stepping's layout. Every other map needs steppings A and B.
-    steppings = bool(arguments.def_a or arguments.def_b or arguments.def_c or not (arguments.def_d or arguments.def_e))
+    steppings = bool(arguments.def_a or arguments.def_log_a or arguments.def_b or arguments.def_c or
+                     arguments.def_log_c or not (arguments.def_d or arguments.def_e))
     try:
         if arguments.def_c1 and not arguments.def_c:
             raise Failure("stepping C1's map needs stepping C's final DEF too", "inputs")
-        if steppings and not (arguments.def_a and arguments.def_b):
-            raise Failure("the map of steppings A and B needs the final DEFs of both", "inputs")
-        inputs = [arguments.def_a, arguments.def_b, arguments.def_c] + ([arguments.eco] if steppings else [])
+        if steppings and not (arguments.def_a and arguments.def_log_a and arguments.def_b):
+            raise Failure("the map of steppings A and B needs the final DEFs of the frozen design and of both "
+                          "steppings", "inputs")
+        if bool(arguments.def_c) != bool(arguments.def_log_c):
+            raise Failure("stepping C's map needs the final DEFs of its own flow and of the log-write ECO", "inputs")
+        inputs = [arguments.def_a, arguments.def_log_a, arguments.def_b, arguments.def_c, arguments.def_log_c]
+        inputs += [arguments.eco, arguments.eco_log_a] if steppings else []
+        inputs += [arguments.eco_log_c] if arguments.def_log_c else []
         inputs += arguments.lef + [arguments.def_d, arguments.def_e]
         inputs += [arguments.def_c1, arguments.eco_c1] if arguments.def_c1 else []
         missing = [path for path in inputs if path is not None and not os.path.isfile(path)]
@@ -1190,9 +1291,13 @@ def main():
         own_layouts = [(level, Netlist(read_def(path), masters), out) for level, path, out in
                        (("D", arguments.def_d, arguments.out_d), ("E", arguments.def_e, arguments.out_e)) if path]
         stepping_a = Netlist(read_def(arguments.def_a), masters) if steppings else None
+        stepping_log_a = Netlist(read_def(arguments.def_log_a), masters) if steppings else None
         stepping_b = Netlist(read_def(arguments.def_b), masters) if steppings else None
         table = read_eco_table(arguments.eco) if steppings else None
+        table_log_a = read_eco_log(arguments.eco_log_a) if steppings else None
         stepping_c = Netlist(read_def(arguments.def_c), masters) if arguments.def_c else None
+        stepping_log_c = Netlist(read_def(arguments.def_log_c), masters) if arguments.def_log_c else None
+        table_log_c = read_eco_log(arguments.eco_log_c) if arguments.def_log_c else None
         stepping_c1 = Netlist(read_def(arguments.def_c1), masters) if arguments.def_c1 else None
         table_c1 = read_eco_log(arguments.eco_c1) if arguments.def_c1 else None
     except Failure as error:
@@ -1227,15 +1332,24 @@ def main():
     if not passed:
         return 1
 
-    # USE IN BOTH STEPPINGS
+    # USE IN THE STEPPINGS
     used_a = [inst for inst in spares if not is_tie(inst) and stepping_a.used_pins(inst)]
-    passed &= report("spares free in A", not used_a, f"{len(used_a)} used, such as {used_a[0]} on "
+    passed &= report("spares free as frozen", not used_a, f"{len(used_a)} used, such as {used_a[0]} on "
                      f"{stepping_a.used_pins(used_a[0])[0][1]}" if used_a else "every spare cell is tied")
+    used_log_a = check_log_write(stepping_a, stepping_log_a, spares, table_log_a, "A")
+    passed &= used_log_a is not None
+
+    # Stepping B's ECO starts from stepping A, so stepping B keeps the log-write ECO's cells.
     used = {inst: stepping_b.used_pins(inst) for inst in spares if not is_tie(inst)}
     used = {inst: pins for inst, pins in used.items() if pins}
-    faults = table_faults(table, spares, used, "A", "B")
+    both = sorted(set(table) & set(table_log_a))
+    table_b = dict(table, **table_log_a)
+    faults = [f"{', '.join(both[:3])} named in {' or '.join(ECO_TABLES)} and in the log-write ECO's log"] \
+        if both else []
+    faults += table_faults(table_b, spares, used, "A", "B")
     passed &= report("ECO table", not faults, "; ".join(faults) or
-                     f"{len(table)} cells named in {' and '.join(ECO_TABLES)}, each used in stepping B and no other")
+                     f"{len(table_b)} cells named in {', '.join(ECO_TABLES)} and the log-write ECO's log, each used "
+                     "in stepping B and no other")
 
     try:
         positions = stepping_a.scan_positions()
@@ -1255,6 +1369,7 @@ def main():
     free_b = free_cells(stepping_b, groups)
     figures_a = reach_figures(stepping_a, groups, free_a, stepping_a.rows)
     figures_b = reach_figures(stepping_b, groups, free_b, stepping_b.rows)
+    log_a = log_write_figures(stepping_log_a, groups, table_log_a, used_log_a)
 
     # STEPPINGS C AND C1
     summary_c = summary_c1 = None
@@ -1262,19 +1377,24 @@ def main():
         summary_c = check_stepping_c(stepping_c, stepping_a)
         if summary_c is None:
             return 1
+        spares_c = [inst for cells in summary_c["groups"].values() for inst in cells]
+        used_log_c = check_log_write(stepping_c, stepping_log_c, spares_c, table_log_c, "C")
+        if used_log_c is None:
+            return 1
+        summary_c["log"] = log_write_figures(stepping_log_c, summary_c["groups"], table_log_c, used_log_c)
     if stepping_c1:
         summary_c1 = check_stepping_c1(stepping_c1, summary_c, table_c1)
         if summary_c1 is None:
             return 1
 
-    write_document(arguments.out, arguments.out_c, stepping_a, groups, positions, table, used, free_b, figures_a, figures_b, cell_area,
-                   summary_c)
+    write_document(arguments.out, arguments.out_c, stepping_a, groups, positions, table_b, used, free_b, figures_a,
+                   figures_b, cell_area, log_a, summary_c)
     written = [arguments.out] + ([arguments.out_c] if summary_c else [])
     if summary_c1:
         write_c1_document(arguments.out_c1, summary_c, summary_c1, table_c1)
         written.append(arguments.out_c1)
     written += write_own_maps(own_maps)
-    for stepping, summary in (("B", {"figures": figures_b}), ("C", summary_c), ("C1", summary_c1)):
+    for stepping, summary in (("A", log_a), ("B", {"figures": figures_b}), ("C", summary_c), ("C1", summary_c1)):
         for kind, title, figure in summary["figures"] if summary else []:
             print(f"farthest from a {title} in stepping {stepping}: " +
                   (f"{figure[0]:.1f} um at {um(figure[1])} {um(figure[2])}" if figure else "none free"))

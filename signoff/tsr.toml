@@ -1,10 +1,32 @@
 include = "signoff/tsr.limits.toml"
-design = "design.json"
+design = "eco/design_a.json"
 
 [files]
-synth = "build/synth/tsr_top.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "build/stepping_a/synth/tsr_top.v"
+def = "build/stepping_a/flow/final.def"
+gds = "build/stepping_a/flow/final.gds"
+
+# METAL-ONLY ECO ON THE FROZEN DESIGN'S DATABASE
+[frozen]
+start = "build/flow/final.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+reason = "the log write's reference gate is wired from two spare cells of the frozen design's routed database"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -9,7 +9,7 @@ gds = "build/stepping_b/flow/final.gds"
 
 # METAL-ONLY ECO ON STEPPING A
 [frozen]
-start = "build/flow/final.def"
+start = "build/stepping_a/flow/final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 
 [[goal]]

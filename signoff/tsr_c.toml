@@ -3,15 +3,32 @@ name = "tsr_c"
 design = "eco/design_b.json"
 
 [files]
-synth = "build/stepping_c/synth/tsr_top.v"
-def = "build/stepping_c/flow/final.def"
-gds = "build/stepping_c/flow/final.gds"
+synth = "build/stepping_c/log_write/synth/tsr_top.v"
+def = "build/stepping_c/log_write/flow/final.def"
+gds = "build/stepping_c/log_write/flow/final.gds"
 
-# DROP-IN FOR STEPPINGS A AND B
+# METAL-ONLY ECO ON STEPPING C'S OWN LAYOUT
+# The start is the database of stepping C's own flow, whose ports, pins, pin order and outline are stepping A's.
 [frozen]
-start = "build/flow/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "stepping C takes stepping A's place in the chip, with the same die, ports and pin shapes"
+start = "build/stepping_c/flow/final.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+reason = "the log write's reference gate is wired from two spare cells of stepping C's routed database"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
