@@ -356,3 +356,14 @@ Derivative D review
      - The goal is stepping C's with only its clock and sequential groups scaled, 66.5 mW, locked in
        ``tsr_e``'s limits.
      - sign-off's power goal on E's workload run at 150 MHz (r24, r27)
+   * - DR-29
+     - In steppings A, B and C a log write checks the frame's reference at loop cycle 13 and ``frame_active``
+       at cycle 15. Frame 55 (mask 0xF) is aborted while antenna 2's log write of symbol 0 is at cycle 14, and
+       frame 0xB7 (mask 0x8) starts 7 cycles after the abort beat. The write lands at address 0 behind the new
+       frame's clearing sweep, and frame 0xB7's symbol 0 record carries presence 0xC with frame 55's timestamp.
+     - high
+     - The log-write ECO checks the reference again at cycle 15 in steppings A, B and C, metal-only from two
+       spare cells (specification, Log-write ECO). Stepping C1, derivative D and speed grade E carry the same
+       term.
+     - ``log_restart`` on the bench of every level, stepping A's in the second simulator, and
+       ``make log-restart-frozen``, which fails it on the frozen RTL (r28)

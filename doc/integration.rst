@@ -8,7 +8,9 @@ the sticky saturation flag by a metal-only change, with stepping A's clock tree 
 a full-layer revision with stepping B's function and less power, which drops in for either. Stepping C1 adds
 the clamp count to stepping C's trailer by a metal-only change, with stepping C's clock tree and base layers.
 Derivative D has stepping C1's function in a slot 1.25 times as tall as it is wide, and speed grade E has it
-at ``clk_core`` 150 MHz in stepping A's slot. The ports, commands and
+at ``clk_core`` 150 MHz in stepping A's slot. Steppings A, B and C carry the log-write ECO, a metal-only change
+that keeps an aborted frame's log writes out of a frame started right after it, as the later levels do. The
+ports, commands and
 records are specified in the interface document, and the architecture, floorplan and the steppings in the
 specification.
 
@@ -166,12 +168,8 @@ delays are zero from the mean register arrival, so the chip must hold the MAC's 
 long, and the block adds only these margins of its own.
 
 After a core reset the MAC sends a one-beat null packet before any other command packet, and after a
-front-end reset the first two samples are dropped. With steppings A, B and C the MAC must also leave at least
-32 ``clk_core`` cycles between an abort packet and the next frame packet. A frame that starts sooner can take a
-log write of the aborted frame into its symbol 0 record (specification, Known limits). The figure is an
-estimate from the pipeline's depth, about 25 cycles from the abort beat to the last such write. Stepping C1
-and the later levels need no wait. The interface document gives the outcome of every
-reset at the ports.
+front-end reset the first two samples are dropped. A frame packet may follow an abort at once on every level.
+The interface document gives the outcome of every reset at the ports.
 
 Stepping B at the ports
 -----------------------
@@ -214,16 +212,13 @@ records are stepping B's. What differs for the chip:
 Stepping C1 at the ports
 ------------------------
 
-Stepping C1 is stepping C with the clamp count, made by a metal-only change on stepping C's final layout. Its
-die, pins, pin shapes, layers, pin order, clocks, modes and constraints are stepping C's, and its hand-off views
-are the same set. Sign-off's [frozen] table holds its clock tree, placement and base layers to stepping C's
-final database, so its clock arrival is stepping C's. Only the records differ:
-
-* Trailer beat 0 bits [22:16] carry the clamp count, which is zero in steppings A, B and C. It counts the
-  corrections that the clamp limited while the frame ran, saturating at 127, and the interface document
-  (Records) gives its rules. A MAC that ignores these bits sees stepping C's records.
-* A frame packet may follow an abort at once. The new frame takes neither corrections nor log writes of the
-  aborted frame, which steppings A to C can take into its symbol 0 record.
+Stepping C1 is stepping C with the clamp count, made by a metal-only change on the final layout of stepping C's
+own flow. Its die, pins, pin shapes, layers, pin order, clocks, modes and constraints are stepping C's, and its
+hand-off views are the same set. Sign-off's [frozen] table holds its clock tree, placement and base layers to
+stepping C's final database, so its clock arrival is stepping C's. Only the records differ. Trailer beat 0 bits
+[22:16] carry the clamp count, which is zero in steppings A, B and C. It counts the corrections that the clamp
+limited while the frame ran, saturating at 127, and the interface document (Records) gives its rules. A MAC that
+ignores these bits sees stepping C's records.
 
 Derivative D at the ports
 -------------------------

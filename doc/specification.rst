@@ -612,9 +612,10 @@ Known limits
 * Equivalence proves stepping B's final netlist against the patched RTL, and its fault case is the capture
   path's. Faults inside the patch (an inverted clamp select, an inverted trailer selection) end undecided
   in the proof's budget, because only long runs bring them to a port, so the bench stands for them.
-* Four of sign-off's mutants survive the top bench in stepping A (27 of 30 and 19 of 20 are caught), and three
-  in stepping B (28 of 30 and 19 of 20). Each is kept as a patch in ``tests/mutants``, and ``make unit`` shows
-  that a unit bench catches it. Sign-off's bench rules keep these benches out of its mutant count.
+* Four of sign-off's mutants survive the top bench in steppings A and B (27 of 30 and 19 of 20 are caught,
+  run record r28). Earlier runs of stepping B judged the unreset flag's mutant below equivalent (28 of 30).
+  Each is kept as a patch in ``tests/mutants``, and ``make unit`` shows that a unit bench catches it.
+  Sign-off's bench rules keep these benches out of its mutant count.
 
   - ``sat_d`` of the divider's last stage never reset. The flag then stays set from the moment the reset
     falls until the next ``clk_core`` edge. The loop error unit's reset bench drops the reset between edges
@@ -650,14 +651,6 @@ Known limits
 * Stepping C's utilization is 52.2% (run record r14), under the 53% that the frozen outline was set
   for, since the clock gates replaced the enable multiplexers. Nothing was added to reach a size, and the figure
   stands in the pending list.
-* Steppings A, B and C keep a race between a frame's end and a frame started right after it. A log write of
-  the ended frame's last subchirp checks the reference at loop cycle 13, while the ended frame's reference
-  still stands, and ``frame_active`` at cycle 15, when the new frame may already run. When a frame packet
-  follows an abort so closely that the write lands in the second cycle of the new frame's log clearing sweep,
-  the entry at address 0 survives, and the new frame's symbol 0 record carries an entry of the ended frame.
-  The case ``log_restart`` shows it. It fails on the benches of steppings A and B, so it runs only on those of
-  stepping C1 and speed grade E. These steppings are frozen and keep the race, and the integration notes give
-  the MAC's way round it. Stepping C1, derivative D and speed grade E check the reference again at cycle 15.
 * A mutant of stepping C1's count that drops the frame-window term passes every bench case. Only a limited
   correction between a frame's end and the writing of its trailer would show it, and the model, which is not
   exact to the cycle, cannot place one there. Only the count's unit bench catches it (``frame_dropped``, in
@@ -695,8 +688,9 @@ clock tree and repair and 2.5% for spares.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen. Later RTL changes need a reason from a report, a review or a failing test, and stepping B
-is an ECO on stepping A's routed database.
+The RTL is frozen. Later RTL changes need a reason from a report, a review or a failing test, and they are
+made as patches that the build applies to a copy, with a metal-only ECO on the routed database: stepping B's
+and the log-write ECO.
 
 The first routed design, at the estimated die of 2,300 by 1,437.5 um, had 898,340 um\ :sup:`2` of standard
 cells and 769,382 um\ :sup:`2` of SRAM over a core of 3.2226 mm\ :sup:`2`, which is 51.7%. The core that gives
@@ -913,11 +907,12 @@ Stepping C
 ----------
 
 Stepping C is a full-layer revision that carries stepping B's function and draws less power, and it drops
-into the chip in place of steppings A and B. Its RTL is stepping A's frozen RTL with the stepping B patch, and
-its bench, cases and time limits are stepping B's. It changes no RTL, so every difference from stepping B lies
-in synthesis and layout. Steppings A and B stay as released: their RTL, constraints, layout scripts and
-settings are not changed, and stepping C is a flow variant of its own (``flow/stepping_c``) that reads
-stepping A's settings and replaces some of its hooks, in its own build folder.
+into the chip in place of steppings A and B. Its RTL is stepping B's, and its bench, cases and time limits are
+stepping B's. It changes no RTL, so every difference from stepping B lies in synthesis and layout. Steppings A
+and B stay as released: their RTL, constraints, layout scripts and settings are not changed, and stepping C is
+a flow variant of its own (``flow/stepping_c``) that reads stepping A's settings and replaces some of its
+hooks, in its own build folder. That flow lays out stepping B's RTL as released, without the log-write patch,
+and stepping C's layout is its final database with the log-write ECO.
 
 Stepping C was revised so that it can take a metal-only change, and stepping C1 is the first such change. The
 revision puts every spare flop on an ungated clock leaf, adds two clusters for stepping C1, balances the tree on
@@ -1126,18 +1121,16 @@ reference is low in that cycle (DR-20).
 Log writes
 ~~~~~~~~~~
 
-In steppings A to C a log write checks the frame's reference at loop cycle 13 and ``frame_active`` at cycle
-15. When a frame starts two or three cycles before an ended frame's last log write, that write lands in the new
-frame's log under the ended frame's symbol number. The start's clearing sweep overwrites it later, except at
-address 0, which the sweep has already passed. Stepping C1 also checks the reference at cycle 15
-(``loop_average``), and the reference is low from a frame's start until its first lock.
+A log write checks the frame's reference at loop cycle 15 as well as at cycle 13 (section Log-write ECO).
+Stepping C1's sources carry that term through stepping B's, and its ECO wires it from the same two spare cells
+of stepping C's database as the log-write ECO of stepping C.
 
 Sources
 ~~~~~~~
 
 The change is a patch (``eco/stepping_c1_rtl.patch``) on stepping C's sources, which are stepping B's patched
-sources, as stepping B's patch is on stepping A's. ``make stepping-c1-sources`` applies stepping B's two patches
-and then stepping C1's RTL and bench patches to a copy in ``build/stepping_c1``.
+sources, as stepping B's patch is on stepping A's. ``make stepping-c1-sources`` applies stepping B's patches
+with the log-write patch and then stepping C1's RTL and bench patches to a copy in ``build/stepping_c1``.
 
 .. list-table:: RTL patch
    :header-rows: 1
@@ -1152,8 +1145,6 @@ and then stepping C1's RTL and bench patches to a copy in ``build/stepping_c1``.
    * - ``rec_top.sv``
      - instantiates the count (``u_clamp_count``) on the frame controller's ``frame_start`` and ``frame_active``,
        with ``corr_valid`` taken only while ``frame_ref_valid`` is set
-   * - ``loop_average.sv``
-     - a log write also needs ``frame_ref_valid`` at cycle 15
    * - ``rec_builder.sv``
      - puts the count on bits 22 to 16 of the ``TRAILER0`` write data
 
@@ -1175,8 +1166,8 @@ Stepping C1 keeps the requirements' rules for stepping B:
 ECO
 ~~~
 
-The ECO is a scripted stage (``flow/eco_stepping_c1.tcl``) on a copy of stepping C's final routed database,
-which stays as it is. It only rewires stepping C's spare cells and existing cells, from a table of spare
+The ECO is a scripted stage (``flow/eco_stepping_c1.tcl``) on a copy of the final routed database of stepping C's
+own flow, which stays as it is. It only rewires stepping C's spare cells and existing cells, from a table of spare
 instance, function and pins, and times its choices at the slow corner with stepping C's final constraints. The
 routing step then routes only the changed nets with every repair step off and every other net held, as for
 stepping B, and fixes antennas by a layer change alone. The spliced database goes through stepping C's final
@@ -1266,12 +1257,12 @@ Four directed cases cover the change:
 * ``log_restart``. Frame 0xC1 is aborted while antenna 0's log write of symbol 0 is in the loop's pipeline, and
   null packets time frame 0xC2 so that the write lands in the second cycle of its log clearing sweep, after
   the sweep has passed address 0. Frame 0xC2 leaves antenna 0 out, so its symbol 0 record must not carry
-  antenna 0. The abort's sample and the number of null packets differ at 150 MHz. Steppings A and B keep such
-  a write, so only the benches of stepping C1 and speed grade E run this case.
+  antenna 0. The abort's sample and the number of null packets differ at 150 MHz. Every level's bench runs
+  this case, stepping A's in the second simulator (section Log-write ECO).
 
 Sign-off allows twelve bench runs, so the new cases run behind other cases, as stepping B's do, in the runs
 ``commands,clamp_count_abort,clamp_count_restart,log_restart`` and ``stagger,clamp_step,clamp_count_saturate``.
-Stepping B's bench runs ``clamp_count_restart`` behind ``commands``.
+Stepping B's bench runs ``clamp_count_restart`` and ``log_restart`` behind ``commands``.
 
 .. list-table:: Counts in stepping C1's expected records
    :header-rows: 1
@@ -1332,13 +1323,144 @@ Known limits
 The bench checks the count only where the model can decide it, so the count's cycle rules rest on the unit
 bench. The mutant that only the unit bench catches is listed with the specification's known limits.
 
+Log-write ECO
+-------------
+
+Every level takes a frame packet right after an abort without letting the aborted frame's log writes into the
+new frame. A log write leaves ``loop_average`` at loop cycle 16, as ``log_wr_valid[a] <= write_15 &&
+frame_active && frame_ref_valid && ant_15 == a``. ``write_15`` carries the frame's reference of cycle 13, and
+the reference is checked again at cycle 15, since a frame can start between the two. The reference is cleared
+when a frame starts and set at its first lock, at least a symbol later, so a write of the ended frame that
+reaches cycle 15 after the start is dropped, and the new frame's log holds its own entries only.
+
+Steppings A, B and C are frozen and released, so the term is a patch to the frozen RTL
+(``eco/log_write_rtl.patch``), which the build applies to copies, and a metal-only ECO on their routed
+databases. Stepping C1, derivative D and speed grade E carry the same patch among their sources.
+
+.. list-table:: Levels and the log-write term
+   :header-rows: 1
+
+   * - Level
+     - Sources
+     - Layout
+   * - stepping A
+     - the frozen RTL with the log-write patch (``build/stepping_a``)
+     - the frozen design's final database (``build/flow``) with the log-write ECO
+   * - stepping B
+     - the frozen RTL with stepping B's patches and the log-write patch
+     - stepping A's final database, which carries the log-write ECO, with stepping B's ECO
+   * - stepping C
+     - stepping B's
+     - stepping C's own flow, which lays out stepping B's RTL as released, with the log-write ECO
+       (``build/stepping_c/log_write``)
+   * - stepping C1, derivative D, speed grade E
+     - stepping B's with their own patches
+     - stepping C1's ECO on stepping C's own flow, which wires the same term from the same spare cells, and the
+       layouts of D and E from stepping C1's synthesis
+
+The databases that the ECO starts from stay as they are, so stepping C1 still starts from the database of
+stepping C's own flow. Stepping C1's, derivative D's and speed grade E's syntheses are the same as before the
+patch moved from stepping C1's patch into stepping B's sources, netlist for netlist.
+
+ECO
+~~~
+
+The script (``flow/eco_log_write.tcl``) finds ``write_15`` and ``frame_ref_valid`` by their registers' names
+and takes the nand2 and the inverter of the general spare group nearest to ``write_15``'s pins whose two cells
+are both free. The nand2 reads ``write_15`` and the copy of ``frame_ref_valid`` in its own polarity, with room
+for a load, nearest to it, and the inverter gives ``eco_log_write``. The logic loads of ``write_15`` move to
+``eco_log_write``, and the next flop's scan input stays. The edit times the new path at the slow corner on
+placement estimates with the level's final constraints and stops on negative slack. Routing, splicing and the
+final report and GDS steps are stepping B's, with only the changed nets routed and every other net held.
+
+.. list-table:: The edit on each database
+   :header-rows: 1
+
+   * - Level
+     - Spare cells
+     - Loads moved
+     - Nets routed
+     - Log write's slack, estimate
+   * - stepping A
+     - ``spare_119_2`` (nand2), ``spare_119_4`` (inverter)
+     - 2
+     - 6
+     - +4.747 ns
+   * - stepping C
+     - ``spare_119_2`` (nand2), ``spare_119_4`` (inverter), as stepping C1's ECO
+     - 2
+     - 6
+     - +4.313 ns
+
+Stepping B's ECO reroutes 90 nets on stepping A's database after the log-write ECO, and it keeps the log
+write's wiring as stepping A has it.
+
+Verification
+~~~~~~~~~~~~
+
+.. list-table:: Checks of the log-write ECO
+   :header-rows: 1
+
+   * - Check
+     - What it holds
+     - Target
+   * - sign-off, levels ``tsr``, ``tsr_b`` and ``tsr_c``
+     - each level's limits, and a [frozen] table on the database that the ECO starts from for ports, clock
+       tree, placement, base layers, pins, pin order and outline, with zero cells added, removed, resized and
+       moved. Stepping C's drop-in rule for ports, pins, pin order and outline against stepping A is held by
+       the sign-off of stepping C's own flow, whose final DEF is the ECO's start.
+     - ``make signoff-a``, ``make signoff-b``, ``make signoff-c``
+   * - bench
+     - ``log_restart`` on every level: stepping A's in the second simulator, with ``clamp_count_restart``, since
+       its bench under sign-off is full, and steppings B and C in their bench behind ``commands``
+     - ``make sim``, ``make bench-b``
+   * - the case without the term
+     - ``log_restart`` on the frozen RTL must fail at frame 194's symbol 0 record
+     - ``make log-restart-frozen``
+   * - equivalence
+     - complete proofs of stepping A's final netlist against the frozen RTL with the log-write patch and of
+       stepping C's against stepping B's RTL, with the fault cases of steppings A and C
+     - ``make equiv-a``, ``make equiv-c`` and their fault targets
+   * - base layers
+     - the XOR of every layer below Metal1 against the ECO's start is empty, and stepping B's against stepping A's
+     - ``make xor-base-a``, ``make xor-base-c``, ``make xor-base``
+   * - spare maps
+     - the spares that the ECO uses, and the share and reach of the spares left
+     - ``make check-spare-map``, ``make check-spare-map-c``
+
+The three layouts keep release 1.5's figures (run record r28):
+
+.. list-table:: Steppings A, B and C after the log-write ECO
+   :header-rows: 1
+
+   * - Figure
+     - Stepping A
+     - Stepping B
+     - Stepping C
+   * - sign-off
+     - SIGNOFF PASS, 31 passed
+     - SIGNOFF PASS, 31 passed
+     - SIGNOFF PASS, 31 passed
+   * - setup and hold slack, worst
+     - +0.217 ns, +0.058 ns
+     - +0.216 ns, +0.058 ns
+     - +0.231 ns, +0.072 ns
+   * - power on the workload
+     - 69.83 mW
+     - 69.86 mW
+     - 59.32 mW
+   * - nets rerouted against the start, sign-off's count
+     - 6
+     - 88
+     - 6
+
 Derivative D
 ------------
 
 Derivative D is the block for a second anchor chip, whose floorplan gives it a slot 1.25 times as tall as it is
 wide, with the same edges as stepping A. It carries stepping C1's function and stepping C's low-power
 synthesis, and it is laid out anew at its own level, ``tsr_d``. Its sources are stepping C1's (stepping A's
-frozen RTL with the stepping B and C1 patches), and its netlist is stepping C1's synthesis, with clock gates on
+frozen RTL with the stepping B, log-write and C1 patches), and its netlist is stepping C1's synthesis, with clock gates on
 the registers' existing load enables and their test enables on ``scan_en``. No RTL changes. The bench is
 stepping C1's, with stepping C1's expected records. Steppings A, B, C and C1 stay as released, and derivative
 D is a flow variant of its own (``flow/derivative_d``) that reads stepping C's settings, with a plan and an
@@ -1499,7 +1621,7 @@ Speed grade E
 Speed grade E is the block for the anchor chip's faster version, whose fabric and so ``clk_core`` run at
 150 MHz (6.6667 ns). It carries stepping C1's function and stepping C's low-power synthesis, laid out anew at its
 own level, ``tsr_e``, in stepping A's die with stepping A's rows and pin places, so that it drops into the same
-slot. Its sources are stepping C1's (stepping A's frozen RTL with the stepping B and C1 patches) with E's bench
+slot. Its sources are stepping C1's (stepping A's frozen RTL with the stepping B, log-write and C1 patches) with E's bench
 patch (``eco/speed_e_bench.patch``), its netlist is synthesized at 6.6667 ns with clock gates on the registers'
 existing load enables and their test enables on ``scan_en``, and it is a flow variant of its own
 (``flow/speed_e``) in its own build folder. Steppings A, B, C and C1 and derivative D stay as released.

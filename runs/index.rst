@@ -322,3 +322,12 @@ writes it), and sign-off's record check compares each later run with it.
      - 0 after routing
      - 0
      - 867,321 (C1), 867,911 (D), 880,008 (E)
+   * - r28 log-write ECO of steppings A, B and C
+     - 5aa31be
+     - GDS, SIGNOFF PASS for tsr, tsr_b and tsr_c, record compared
+     - +0.217 (A), +0.216 (B), +0.231 (C)
+     - 0
+     - +0.058 (A), +0.058 (B), +0.072 (C)
+     - 0 after routing
+     - 0
+     - 897,589 (A, B), 867,321 (C)
