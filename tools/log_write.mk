@@ -1,6 +1,7 @@
 # LOG-WRITE ECO
 # The including make files set the level's folders and sources: PREFIX_FLOW_DIR, PREFIX_RESULTS, PREFIX_LOGS,
-# PREFIX_FINAL_DEF, PREFIX_FINAL_GDS, PREFIX_BASE_RESULTS and PREFIX_CONFIG, and the variables of flow.mk.
+# PREFIX_FINAL_DEF, PREFIX_FINAL_GDS, PREFIX_BASE_RESULTS, PREFIX_BASE_DEF and PREFIX_CONFIG, and the variables
+# of flow.mk.
 
 # $(eval $(call log_write_eco,PREFIX,suffix)) wires the log write's reference gate from two spare cells of the
 # base level's final database, which stays as it is: the netlist edit, routing of the changed nets alone in a
@@ -14,6 +15,10 @@ $(1)_ECO_DIR := $$($(1)_FLOW_DIR)/eco
 .PHONY: eco-$(2) final-$(2) gds-$(2)
 
 eco-$(2): $$($(1)_RESULTS)/6_1_fill.odb
+
+# The flow's final report writes the database and constraints beside the final DEF.
+$$($(1)_BASE_RESULTS)/6_final.odb $$($(1)_BASE_RESULTS)/6_final.sdc: | $$($(1)_BASE_DEF) ;
+$$($(1)_RESULTS)/6_final.odb: | $$($(1)_FINAL_DEF) ;
 
 $$($(1)_ECO_DIR)/edit.def: $$($(1)_BASE_RESULTS)/6_final.odb $$($(1)_BASE_RESULTS)/6_final.sdc $$(LOG_WRITE_SCRIPTS)
 	rm -rf $$($(1)_ECO_DIR)
