@@ -59,6 +59,7 @@ include $(TSR_ROOT)/tools/equiv.mk
 include $(TSR_ROOT)/tools/log_write.mk
 
 A_BASE_RESULTS := $(FLOW_RESULTS)
+A_BASE_DEF := $(FINAL_DEF)
 $(eval $(call log_write_eco,A,a))
 $(eval $(call reference_synthesis,$(STEPPING_A_SOURCES),eco/design_a.json,$(A_SYNTH_DIR),constraints/tsr_func.sdc))
 

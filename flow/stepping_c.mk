@@ -49,6 +49,7 @@ C_LOG_HANDOFF_DIR := $(HANDOFF_ROOT)/c
 include $(TSR_ROOT)/tools/stepping_c.mk
 
 C_LOG_BASE_RESULTS := $(C_RESULTS)
+C_LOG_BASE_DEF := $(C_FINAL_DEF)
 C_LOG_CONFIG := $(C_CONFIG)
 $(eval $(call log_write_eco,C_LOG,log-c))
 $(eval $(call reference_synthesis,$(STEPPING_B_SOURCES),eco/design_b.json,$(C_LOG_SYNTH_DIR),$(C_SYNTH_SDC),gates))
