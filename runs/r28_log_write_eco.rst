@@ -33,6 +33,10 @@ added, removed, resized and moved, and ``tsr_b``'s table now starts from steppin
 No ECO script or patch became unused: stepping B's and stepping C1's ECOs run as before, and stepping C1's patch
 only lost the term that stepping B's sources now carry.
 
+On a clean clone of commit e22b727, ``make -n signoff`` resolves every level, and ``make synth-c`` from the
+released copy gave the netlist of stepping C's database byte for byte. A whole clean ``make signoff`` was not
+run in this record.
+
 Stepping C1's sources differ from before only in the comment above the term, and the syntheses of stepping C1
 and speed grade E from them gave the same netlists byte for byte, so stepping C1, derivative D and speed grade
 E keep the layouts of run record r27.
