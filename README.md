@@ -94,7 +94,7 @@ applies to copies of the frozen RTL, and the log-write ECO (`flow/eco_log_write.
 a nand2 and an inverter of spare group 119 on the routed databases of stepping A's frozen design and of
 stepping C's own flow, which stay as they are. Stepping B's ECO runs on stepping A's database after it, and
 stepping C1's ECO still starts from the database of stepping C's own flow and wires the same term from the same
-two cells. The case `log_restart` fails on the frozen RTL and on stepping B's RTL without the patch, and passes on
+two cells, so every ECO script and patch stays in use. The case `log_restart` fails on the frozen RTL and on stepping B's RTL without the patch, and passes on
 every level. From one build of commit 5aa31be the project's checks passed, and sign-off gave SIGNOFF PASS
 for stepping A (31 passed), stepping B (31 passed) and stepping C (31 passed), each with its record compared,
 with setup, hold and power within 1 ps and 0.01 mW of release 1.5's. Release 1.5 carries the earlier layouts of steppings A, B
